@@ -78,9 +78,12 @@ module ingress (
     end
   end
 
+  // The input register loads in every ready cycle, because seg_valid cannot
+  // reach a clock gate enable within its input budget. Its contents are used
+  // only while input_valid_q is set.
   clock_gate u_input_gate (
     .clock       (clock),
-    .enable      (taking),
+    .enable      (ready_q),
     .test_enable (test_enable),
     .gated_clock (input_clock)
   );
@@ -113,19 +116,23 @@ module ingress (
   logic [5:0]  start_lane_q;
   logic        descriptor_clock;
 
+  // The descriptor holds for the whole segment, so the accept of a first beat
+  // selects the load inside a branch gated by ready_q alone.
   clock_gate u_descriptor_gate (
     .clock       (clock),
-    .enable      (taking & seg_first),
+    .enable      (ready_q),
     .test_enable (test_enable),
     .gated_clock (descriptor_clock)
   );
 
   always_ff @(posedge descriptor_clock) begin
-    flow_q           <= seg_flow;
-    sequence_q       <= seg_sequence;
-    header_length_q  <= seg_header_length;
-    payload_length_q <= seg_payload_length;
-    start_lane_q     <= start_lane;
+    if (taking & seg_first) begin
+      flow_q           <= seg_flow;
+      sequence_q       <= seg_sequence;
+      header_length_q  <= seg_header_length;
+      payload_length_q <= seg_payload_length;
+      start_lane_q     <= start_lane;
+    end
   end
 
   // stage I outputs

@@ -214,7 +214,7 @@ module staging_buffer (
   // beat that arrives is written into the ring, even when it also goes
   // straight to the output register, so that no data select and no ring
   // write depends on pw_ready. pw_ready reaches only the output register's
-  // clock gate and the ring's read pointer. Upstream counts the beats held
+  // load select and the ring's read pointer. Upstream counts the beats held
   // here before the pop, so it never depends on pw_ready either.
   logic       out_valid_q;
   logic [1:0] wait_count_q;
@@ -253,15 +253,20 @@ module staging_buffer (
 
   logic out_clock;
 
+  // The gate opens for any waiting beat, and pw_ready selects the load inside
+  // the gated branch. A clock gate enable would have to settle a whole branch
+  // delay ahead of the output flops, which a port at 470 ps cannot meet.
   clock_gate u_out_gate (
     .clock       (clock),
-    .enable      (out_load),
+    .enable      (beat_waiting),
     .test_enable (test_enable),
     .gated_clock (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_q <= (wait_count_q != 2'd0) ? wait_q[wait_read_q] : push0;
+    if (out_load) begin
+      out_q <= (wait_count_q != 2'd0) ? wait_q[wait_read_q] : push0;
+    end
   end
 
   // Two beats arrive only into an empty ring, so both entries are free then.
