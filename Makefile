@@ -10,6 +10,7 @@ THREADS      ?= 8
 PYTHON       ?= python3
 PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
+RECORD       ?= 0
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -55,10 +56,10 @@ $(FLOW_DIR)/5_groute.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_groute.odb flow/route.tcl $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_final.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_eco.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -111,15 +112,16 @@ $(FLOW_DIR)/5_groute.odb: $(FLOW_DIR)/5_groute.stamp
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/6_route.log 2>&1 || (tail -20 $(FLOW_DIR)/6_route.log; false)
 
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
+	STAGE=6_eco $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
+	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco.log
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -20 $(FLOW_DIR)/6_final.log; false)
 	$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds > $(FLOW_DIR)/6_final.stream.log 2>&1
 
 final-report: $(FLOW_DIR)/6_final.odb
 	STAGE=6_final $(OPENROAD) flow/final_report.tcl > $(FLOW_DIR)/6_final.report.log 2>&1 || (tail -20 $(FLOW_DIR)/6_final.report.log; false)
-
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
-	STAGE=7_eco $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/7_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/7_eco.log; false)
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -128,7 +130,7 @@ cts:       $(FLOW_DIR)/4_cts.odb
 groute:    $(FLOW_DIR)/5_groute.odb
 route:     $(FLOW_DIR)/6_route.odb
 final:     $(FLOW_DIR)/6_final.odb
-eco:       $(FLOW_DIR)/7_eco.odb
+eco:       $(FLOW_DIR)/6_eco.odb
 
 # ----------------------------------------------------------------------------
 # Views and checks
@@ -185,6 +187,6 @@ ci:
 # The command judges the final database and the project's own scripts cover the rest. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_DIR)/6_final.odb views
-	VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) bash scripts/signoff.sh
+	VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh
 
 include flow/views.mk

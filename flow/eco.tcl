@@ -1,53 +1,89 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed database, incremental routing
+# eco.tcl : timing ECO on the routed database
 # ============================================================================
 
 set out $::env(FLOW_DIR)
 
-read_db $out/6_final.odb
+read_db $out/6_route.odb
 source flow/platform.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# Extraction is read per corner, because one set of parasitics for both left fast-corner hold
+# a few picoseconds off the sign-off figure.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $out/6_route.spef
+read_spef -corner slow $out/6_route.spef
+read_spef -corner fast $out/6_route.spef
+
+set ::env(STAGE) 6_route
 source flow/report.tcl
 
 # ----------------------------------------------------------------------------
-# Changes
+# Repair
 # ----------------------------------------------------------------------------
 
-# Fill makes way for the new cells and is put back at the end.
-remove_fillers
-
-# A listed change (sizing, buffers) is applied first. Whatever still fails is repaired with the
-# placed cells kept where they are.
-if {[info exists ::env(ECO_CHANGES)]} {
-    source $::env(ECO_CHANGES)
+# Every cell that exists now keeps its place: only new and resized cells are legalized.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10
+
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets on a new, moved or resized cell lose their wires, so that the router draws them again
+# from the new guides.
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Routing and views
+# Routing
 # ----------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $out/7_eco.drc.rpt \
+    -output_drc $out/6_eco.drc.rpt \
+    -droute_end_iter 10 \
     -verbose 1
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
+write_db $out/6_eco.odb
 
-write_db      $out/7_eco.odb
-write_def     $out/7_eco.def
-write_verilog $out/7_eco.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $out/6_eco.spef
+read_spef -corner slow $out/6_eco.spef
+read_spef -corner fast $out/6_eco.spef
+set ::env(STAGE) 6_eco
 source flow/report.tcl

@@ -23,9 +23,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Core side for 44% utilization with scan: 9,962 um2 synthesized plus 1,272 um2 for the SDFH
-# swap, over 0.44, plus 22,249 um2 of macros and halos gives 47,780 um2, rounded up to whole rows.
-set core_side 218.70
+# Core side for 44% utilization with scan: 10,039 um2 synthesized plus 1,272 um2 for the SDFH
+# swap, over 0.44, plus 22,249 um2 of macros and halos gives 47,957 um2, rounded up to whole rows.
+set core_side 219.24
 set margin    2.16
 
 set core_x0 $margin

@@ -240,6 +240,14 @@ foreach net $tie_nets {
 # Stitch
 # ----------------------------------------------------------------------------
 
+# scan_out is low outside scan mode, so each chain leaves through an AND with scan_mode, placed
+# at its last register.
+set and_master    [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+    error "scan_stitch: scan_mode has no net"
+}
+
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
 puts $report [format "# %-5s %-9s %6s %10s" chain clock length "wire (um)"]
 puts "scan_stitch: [llength $flops] scan flops in [llength $chain_clocks] chains"
@@ -271,7 +279,14 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
         }
         incr step
     }
-    $port_out connect $net
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$gate findITerm Y] connect $out_net
+    $port_out connect $out_net
+    $gate setLocation $previous_x $previous_y
+    $gate setPlacementStatus PLACED
     set box  [$port_out getBBox]
     set wire [expr {($wire + abs([$box xMin] - $previous_x) + abs([$box yMin] - $previous_y)) / double($dbu)}]
 

@@ -26,8 +26,14 @@ step() {
     fi
 }
 
+# RECORD=1 renews runs/signoff.csv from this run's figures.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+
 signoff_full() {
-    signoff run signoff/witten_rpa.toml -D variant="$variant" --out build/signoff/"$variant" \
+    signoff run signoff/witten_rpa.toml -D variant="$variant" --out build/signoff/"$variant" "${record[@]}" \
         | tee build/signoff/"$variant".log
     [ "${PIPESTATUS[0]}" -eq 0 ] && grep -q '^SIGNOFF PASS' build/signoff/"$variant".log
 }
