@@ -39,7 +39,7 @@ report_worst_slack -min -digits 1
 report_group "bank read"      -from [get_cells -filter "ref_name == fakeram_256x64" *]
 report_group "rotators"       -to   [registers_in *rotator*]
 report_group "staging read"   -from [get_cells -filter "ref_name == fakeram7_64x256" *]
-report_group "gate enables"   -to   [get_pins -quiet *gate_cell/ENA]
+report_group "gate enables"   -to   [get_pins -quiet *gate_cell*/ENA]
 
 # ----------------------------------------------------------------------------
 # Margins kept for the storage revision

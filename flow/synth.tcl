@@ -44,12 +44,19 @@ hierarchy -check -top $top
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-synth -top $top -flatten -run :fine
+# FSM recoding is off because the one-hot register would keep the name of the binary one, and
+# the register-by-register comparison with the RTL would then pair unlike bits.
+synth -top $top -flatten -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
 techmap
-opt -fast -purge
+
+# Flops whose input and reset value are both 1 are kept as in the RTL rather than tied off.
+# Because -keepdc also stops like flops from merging, the merge is run once more without it.
+opt -fast -purge -keepdc
+opt_merge
+opt_clean -purge
 
 # Register names stay readable because equivalence is proved register by register.
 splitnets
