@@ -301,12 +301,22 @@ and 1% in M5, the followpins and the cells.
 ``core_clk`` enters at the north edge and ``ahb_clk`` at the south edge. The
 SRAM clock pins hang on the register tree. Registers on port paths are
 balanced within 30 ps. Clock gates are ICG cells in the ``clock_gate``
-wrapper, with their test enable on ``scan_en``.
+wrapper, with their test enable on ``scan_en``. In layout each gate is copied
+until every copy drives at most 32 registers of one area, so that the copies
+stand at the level of the tree's leaf buffers.
+
+No port reaches a clock gate enable. A gate enable must settle a gated
+branch's delay ahead of the registers, which the 375 ps and 470 ps input
+budgets leave no room for. The input register loads in every cycle in which
+``seg_ready`` is high, and its contents are used only with the registered
+valid. The descriptor and the payload output register load through a select
+inside a branch gated by a registered term.
 
 Full scan uses 16 chains, 15 on ``core_clk`` and one on ``ahb_clk``, so no
 chain crosses a domain. Chains are ordered by placement and never end on a
-synchronizer's first stage. LVT is the main threshold, RVT is allowed, and
-SLVT is held to 28% of instances.
+synchronizer's first stage. Each chain leaves through an AND gate with
+``scan_mode``, so ``scan_out`` is low in functional mode. LVT is the main
+threshold, RVT is allowed, and SLVT is held to 28% of instances.
 
 10. Size
 ========

@@ -35,10 +35,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Hold repair stops with RSZ-0060 once its buffer budget is spent (r08: 18,882 buffers). What it
+# inserted stands, the stage goes on, and the misses are left to the reports and sign-off.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10
+if {[catch {repair_timing -hold -hold_margin 10} message]} {
+    puts "eco: hold repair stopped: $message"
+}
 
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -25,6 +25,11 @@ source flow/scan_stitch.tcl
 
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Each data input gets a buffer at its pin. The parser's and the DMA engine's BUFx2 would drive
+# the whole input net, and pw_ready spent 116 ps on its own net before reaching its 641 load
+# selects (run r09 placement).
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 

@@ -413,7 +413,10 @@ else:
                 ended = True
                 break
             scan_inputs = [t for t in sinks if t.getMTerm().getName() == "SI"]
-            through = [t for t in sinks if len([p for p in t.getInst().getITerms() if p.isInputSignal()]) == 1]
+            # Buffers, and the AND with scan_mode that ends each chain
+            through = [t for t in sinks
+                       if len([p for p in t.getInst().getITerms() if p.isInputSignal()]) == 1
+                       or t.getInst().getName() == f"scan_out_gate_{chain}"]
             if scan_inputs:
                 flop = scan_inputs[0].getInst()
                 members.append(flop)
