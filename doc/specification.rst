@@ -248,9 +248,9 @@ area less the macros and their halos, the definition under which 44% for the
 base and 48% for the storage revision (8% more logic) agree. The first outline
 was derived from an estimate of 8,800 um2 of standard cells and 19,016 um2 of
 macros and is about 208 um by 208 um. The outline was set again at RTL freeze
-from the frozen RTL's synthesis, which gives 10,039 um2 of standard cells, and
+from the frozen RTL's synthesis, which gives 10,038 um2 of standard cells, and
 the swap to scan flops adds 1,272 um2. At 44% of the core less 22,249 um2 of
-macros and halos this needs 47,957 um2, so the core is 219.24 um square (812
+macros and halos this needs 47,954 um2, so the core is 219.24 um square (812
 rows) and the die, which adds 2.16 um on each side, is 223.56 um square
 (49,979 um2). The storage revision keeps this outline.
 

@@ -23,8 +23,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Core side for 44% utilization with scan: 10,039 um2 synthesized plus 1,272 um2 for the SDFH
-# swap, over 0.44, plus 22,249 um2 of macros and halos gives 47,957 um2, rounded up to whole rows.
+# Core side for 44% utilization with scan: 10,038 um2 synthesized plus 1,272 um2 for the SDFH
+# swap, over 0.44, plus 22,249 um2 of macros and halos gives 47,954 um2, rounded up to whole rows.
 set core_side 219.24
 set margin    2.16
 
@@ -277,9 +277,11 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Without M7 in the band, current reaches its cells and banks sideways on M6. Each 5.4 um period
-# gets two more 0.544 um straps per rail, which brings M6 to a quarter of the tracks per rail.
-# They run on to the second M7 strap pair beyond each side of the band, and take the grid's own
-# vias where same-net M5 and M7 straps cross them.
+# gets one more 0.544 um strap per rail, which brings M6 to 15.4% of the tracks per rail and keeps
+# the sideways drop within its 1% share. Two more per rail (a quarter) left half of M6 to signals,
+# and with the staging macros over M2 and M4 the band's east part overflowed in global routing
+# (run r09). The straps run on to the second M7 strap pair beyond each side of the band, and take
+# the grid's own vias where same-net M5 and M7 straps cross them.
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
@@ -327,7 +329,7 @@ set extra_x0 [expr {$band_x0 - 2 * $m7_pitch}]
 set extra_x1 [expr {$band_x1 + 2 * $m7_pitch}]
 for {set y [expr {$core_y0 + 0.513}]} {$y < $core_y1} {set y [expr {$y + 5.4}]} {
     set strap [expr {$y + 0.672 + 0.51}]
-    foreach net {VDD VSS VDD VSS} {
+    foreach net {VDD VSS} {
         if {$strap + 0.544 < $core_y1} { band_strap $net $strap $extra_x0 $extra_x1 }
         set strap [expr {$strap + 1.054}]
     }

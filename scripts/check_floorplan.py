@@ -337,9 +337,9 @@ if band is not None:
             in_band.append(f"{bterm.getName()} pin")
 check("no M7 shape in the band and no signal on M8 or M9", not in_band, "; ".join(in_band[:5]))
 
-# Across the band the rails are fed sideways on M6, which must cover a quarter of the tracks
-# per rail there.
-BAND_M6_COVER = 0.25
+# Across the band the rails are fed sideways on M6, which must cover 15% of the tracks per rail
+# there to keep the sideways drop within its 1% share.
+BAND_M6_COVER = 0.15
 for name in ("VDD", "VSS"):
     spans = []
     for swire in block.findNet(name).getSWires():
