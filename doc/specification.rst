@@ -290,10 +290,17 @@ block's supply pins. Sign-off feeds them at points on a 40 um pitch per rail,
 as the chip's bumps over the block, and the static drop must stay within 3%
 per rail, taking 3 mW per ``fakeram_256x64`` and 6 mW per
 ``fakeram7_64x256``. Inside the band, current reaches the cells and the
-context banks sideways on M6 over up to a sixth of the core width, so the M6
-straps there cover at least a quarter of the tracks per rail. The 3% is shared
-as about 1% in M9 and M8 from the feed points, 1% in the M6 across the band,
-and 1% in M5, the followpins and the cells.
+context banks sideways on M6 over up to a sixth of the core width. The 3% is
+shared as about 1% in M9 and M8 from the feed points, 1% in the M6 across the
+band, and 1% in M5, the followpins and the cells. With the grid's own 5.3% of
+the tracks per rail, the band's banks dropped about 2.8%, and the drop falls
+with the cover, so the M6 straps in the band cover at least 15% of the width
+per rail (one more 0.544 um strap per rail in each 5.4 um period, 15.4%), for
+about 0.96% on that estimate. A quarter per rail would leave only half of M6
+to signals where the staging macros already block M2 and M4. The M7 straps on
+each side end within 1.5 um of the band, so the sideways path is at most half
+the band's width. The estimate takes the banks only, and the sign-off IR
+check with the 40 um feed points is the measure.
 
 9. Clock tree and scan
 ======================

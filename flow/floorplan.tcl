@@ -250,7 +250,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -off
 
 # M7 straps only outside the band, a left and a right set
 set m7_pitch  10.8
-set m7_sets   [expr {int(($band_x0 - $core_x0 - 1.0) / $m7_pitch)}]
+# The left set is counted so that its last VSS strap ends within 1.5 um of the band, which keeps
+# the sideways M6 path across the band as short as the right set's.
+set m7_sets   [expr {int(($band_x0 - $core_x0 - 1.0 - 5.4 - 0.544) / $m7_pitch) + 1}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch \
     -offset 1.0 -number_of_straps $m7_sets
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch \

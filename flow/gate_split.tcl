@@ -38,6 +38,13 @@ set gates [lmap inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue
 }]
 
+# An ICGx1 reaches the 60 ps clock slew of the typical corner at about 14 clock pins, so the gate
+# and its copies become ICGx4 of the same threshold, which drives a group and its wire.
+foreach gate $gates {
+    set strong [regsub {^ICGx1_} [[$gate getMaster] getName] ICGx4_]
+    $gate swapMaster [[ord::get_db] findMaster $strong]
+}
+
 set copies 0
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
