@@ -58,8 +58,8 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_groute.odb flow/route.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_eco.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_eco.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Libraries

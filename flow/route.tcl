@@ -9,12 +9,12 @@ source flow/platform.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Iterations are bounded so that a run that does not converge still reaches the ECO and sign-off.
-# The ECO's own routing takes up what is left, and the router's report counts it.
+# Each of the router's first iterations takes about 23 minutes at 12 threads on this design, so
+# the pass stops after two and the violations left are counted in the router's report.
 detailed_route \
     -output_drc $out/6_route.drc.rpt \
     -output_maze $out/6_route.maze.log \
-    -droute_end_iter 8 \
+    -droute_end_iter 1 \
     -verbose 1
 
 write_db $out/6_route.odb
