@@ -11,7 +11,8 @@ Witten-RPA design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding shows a
-failing case. A second review of the plan followed (findings S1 to S6). The
+failing case. A second review of the plan followed (findings S1 to S6), and
+a third review took the changes made at RTL freeze (findings T1 to T5). The
 tables give each finding's failing case, its severity, the fix taken or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument.
@@ -50,16 +51,16 @@ R6    A 9,000-byte segment at position 4,000 crosses     medium    The aligner e
       three pages, and one split point left a write                point and then every 4,096 bytes.
       across two pages.
 R7    No M6-to-M8 via inside the M7 band: 9.6 mW of      medium    M6 covers at least a quarter of the tracks per  sign-off ``ir`` with 40 um feed
-      banks per row fed sideways on stock M6 straps                rail inside the band; the 3% is shared between  points (run r08: not run, open);
-      dropped 2.8% by itself.                                      feed, band and rails.                           floorplan and LEF checks (no M7
-                                                                                                                   in the band, run r08)
+      banks per row fed sideways on stock M6 straps                rail inside the band; the 3% is shared between  points (run r09); floorplan and
+      dropped 2.8% by itself.                                      feed, band and rails. Revised to 15% per rail   LEF checks (no M7 in the band,
+                                                                   with M7 at both band edges (T1).                run r09)
 R8    core_rst_n falls in mid-segment: seg_ready, a      high      seg_ready (and both write valids) are gated by  bench ``core_reset``
       synchronously reset flop, is still high at                   the asynchronously asserted reset, and
       the next edge, which accepts a beat that the                 ahb_rst_n is the fabric's HRESETn.
       reset drops.
 R9    The registers of the plan add up to 15,348 flops   low       Estimates raised to 15,500 flops and 8,800 um2  run r01 (sizing) and the RTL
-      against 12,500, so the outline started near 52%.             and the outline to about 208 um square; set     freeze synthesis of run r08
-                                                                   again at RTL freeze.                            (17,452 flops, 9,962 um2)
+      against 12,500, so the outline started near 52%.             and the outline to about 208 um square; set     freeze synthesis of run r09
+                                                                   again at RTL freeze.                            (17,453 flops, 10,038 um2)
 ====  =================================================  ========  ==============================================  ==================================
 
 3. Second review
@@ -95,3 +96,40 @@ S6    core_rst_n falls while the AHB side is capturing   medium    The core half
       read data after the acknowledge: cleared or                  registers have no reset and change only when a
       mixed data returns with OKAY.                                request is taken.
 ====  =================================================  ========  ==============================================  ==================================
+
+4. Third review
+===============
+
+The third review took four changes made at RTL freeze: M6 in the band at
+15.4% of the width per rail instead of a quarter, no port on a clock gate
+enable, clock gates copied per 32 registers (later dropped), and
+``scan_out`` gated by ``scan_mode``. It worked from the requirements, the specification and the
+scripts, and ran no tool on the design. Its five findings are listed below.
+
+====  =================================================  ========  ==============================================  ==================================
+ID    Failing case                                       Severity  Fix                                             Covered by
+====  =================================================  ========  ==============================================  ==================================
+T1    The left M7 set ended 12.1 um (VSS) and 17.5 um    high      The left set gets a seventh pair that ends      sign-off ``ir`` with 40 um feed
+      (VDD) short of the band, so M6 ran 92 um between             1.3 um from the band. The 15% cover stands      points (run r09); floorplan check
+      feeds, and the banks between the feeds are                   until a measured drop says otherwise, because   (M6 cover per rail, run r09)
+      12.7 mW per row, not 9.6. A sheet resistance of              the quarter cover overflowed global routing
+      0.38 ohm/sq gives 1.5% to 2.3% sideways at 15.4%.            (8,115 against 812 at placement, run r09).
+T2    15.4% counts metal width. With the 0.072 um        medium    The cover is stated as width per rail. The      global routing overflow on M6
+      spacing to wide straps, the straps block 42.7%               routed overflow is the measure of what is       (run r09)
+      of the M6 tracks in the band.                                left to signals.
+T3    An ICGx1 copy reaches the 60 ps clock slew of the  medium    None needed now. The copies were made ICGx4,    run r09 clock tree stage (copies
+      typical corner at about 14 clock pins, and a copy            and were then dropped, because they left        dropped)
+      drives up to 32 with its wire.                               timing far worse after the tree (run r09).
+T4    The copies share the scan enable net that          low       None needed now, since the copies were          run r09 clock tree stage (copies
+      placement buffered for one gate, and no stage                dropped.                                        dropped)
+      repairs it, since scan_en is constant in both
+      modes.
+T5    The run that decided the band cover had no         low       runs/r09_routing_and_closure.rst and the run    review of runs/
+      record.                                                      table.
+====  =================================================  ========  ==============================================  ==================================
+
+The review found the load selects functionally equal to the old enables.
+Every reader of the input register is qualified by its valid, the descriptor
+load is the old one bit for bit, and after reset every gate stays closed. Its
+estimate for ``pw_ready`` left about 100 ps at placement, against the -67.7 ps
+that run r09's placement measured.

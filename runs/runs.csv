@@ -18,3 +18,13 @@ r08-cts,1b3f911,clock tree,-0.1237,-3.658,0.0040,,,13381,,86 gate delay buffers;
 r08-groute,1b3f911,global route,-0.4400,-511.8,-0.2608,15098,,13381,,five congestion iterations; overflow in x 110 to 150 um on M2 M4 M6
 r08-route,1b3f911,detailed route,,,,,26106,,,four iterations; M6 shorts 4942; no antenna repair
 r08-final,1b3f911,final and sign-off,-0.4990,-601,-0.2544,,26106,13177,,SIGNOFF FAIL (18 passed); hold at FF -0.2256 ns; gatesim power ir blocked by scan_out in func mode; die 49738 um2
+r09x-region,5e9a264,placement,,,,,,,,staging output registers fenced east of the band; HPWL 1.04e9 against 0.79e9 at the same overflow; stopped
+r09x-groute-r08,5e9a264,global route,,,,10823,,,,r08 placement without tree; M2 1823 M4 5827 M6 3075
+r09x-split,6ee5463,clock tree,,,,,,,,r08 placement with gates copied per 32 registers (599 copies); register arrivals 483 to 528 ps (p10 to p90) against 458 to 540
+r09x-eco,b359331,ECO test,-0.4990,,-0.2544,,,,,r08 routed database; extraction equals sign-off; setup repair to -0.3443; hold repair stopped at 18882 buffers (RSZ-0060)
+r09a-place,6ee5463,placement,-0.0983,-34.71,-0.0091,,,,,load selects; pw_ready to 641 selects -98.3 ps of which 116.3 ps on the port net
+r09b-place,bda3c59,placement,-0.0677,-7.050,0.0023,,,,,input ports buffered
+r09x-band-quarter,bda3c59,global route,,,,8115,,,,r09b placement; M6 quarter per rail in the band; M2 1471 M4 4373 M6 2176
+r09x-band-15,bda3c59,global route,,,,812,,,,same netlist; M6 15.4% per rail in the band; M2 89 M4 281 M6 434
+r09-place,1717e9f,placement,-0.0471,-1.983,0.0019,,,,,band M6 15.4% and M7 at the band edge; utilization 43.7%; context loop 218.9 ps; prediction 200.8 ps; byte enables 227.8 ps; pw in -47.1 ps
+r09c-cts,1717e9f,clock tree,-0.2187,-363.7,0.0040,,,,,gates copied per 32 registers (599 ICGx4 copies); 5433 hold buffers; rotators -132.7 ps; dropped

@@ -354,7 +354,7 @@ for name in ("VDD", "VSS"):
             covered += top - bottom
             reach = top
     check(f"{name} M6 across the band", covered >= BAND_M6_COVER * core_height,
-          f"{100 * covered / core_height:.1f}% of the tracks (limit {100 * BAND_M6_COVER:.0f}%)")
+          f"{100 * covered / core_height:.1f}% of the band height (limit {100 * BAND_M6_COVER:.0f}%)")
 
 supply_pins = {box.getTechLayer().getName() for name in ("VDD", "VSS")
                for bterm in [block.findBTerm(name)] if bterm for pin in bterm.getBPins() for box in pin.getBoxes()}

@@ -72,8 +72,9 @@ ends with a line of passed and failed steps.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
+| `make eco` | timing and hold ECO on the routed database with incremental routing (not yet in the sign-off path) |
 | `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SDC, pin order |
-| `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks |
+| `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks; with `RECORD=1` the run renews `runs/signoff.csv` |
 | `python3 model/make_vectors.py --out tb/vectors` | regenerates the bench vectors |
 
 Build results go to `build/`, which should be a link to a folder outside the
