@@ -65,7 +65,8 @@ proc nearest_order {items start} {
 }
 
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
-puts $report [format "# %-5s %6s %7s %10s" chain length leaves "wire (um)"]
+# Same columns as the stitch's list, which the scan shift check reads, with the leaf count last
+puts $report [format "# %-5s %-9s %6s %10s %7s" chain clock length "wire (um)" leaves]
 set old_nets {}
 set relinked 0
 
@@ -139,8 +140,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set previous [lindex $unit end]
     }
     set count [llength [concat {*}$ordered]]
-    puts $report [format "chain %-3d %6d %7d %10.0f" $chain $count [dict size $leaves] \
-                      [expr {$wire / double($dbu)}]]
+    set clock [expr {$chain == 15 ? "ahb_clk" : "core_clk"}]
+    puts $report [format "chain %-3d %-9s %6d %10.0f %7d" $chain $clock $count \
+                      [expr {$wire / double($dbu)}] [dict size $leaves]]
     foreach unit $ordered {
         foreach flop $unit { puts $report "    [$flop getName]" }
     }

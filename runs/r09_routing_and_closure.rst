@@ -155,8 +155,97 @@ cell, so no antenna repair step runs. The sign-off ``antenna`` check reads
 3. Full run
 ===========
 
+The stages' own summaries (slow corner, func mode) read as follows.
+
+===================  ==========  ==========  ==========  ====================
+Stage                WNS (ps)    TNS (ns)    hold (ps)   other
+===================  ==========  ==========  ==========  ====================
+placement            -47.1       -1.98       1.9         utilization 43.7%
+clock tree, repair   -120.0      -91.9       -95.2       12,067 hold buffers
+global route         -401.6      -423.6      -226.1      overflow 860
+===================  ==========  ==========  ==========  ====================
+
+The placed margins for the storage revision are 218.9 ps (context loop),
+200.8 ps (prediction) and 227.8 ps (byte enables). ``pw_ready`` still
+misses its load selects by 47.1 ps at placement and 29.3 ps after the tree.
+
+The tree stage balanced the gated branches with 40 delay buffers around a
+free-register mean of 410.6 ps, but the registers' arrivals still spread
+from 464 ps to 542 ps (10th to 90th percentile) and up to 631 ps. Repair was
+bounded to 30% of the 2,702 failing endpoints, and hold repair at the fast
+corner left misses (RSZ-0064) after 12,067 buffers. Both come from the
+uneven gated branches, which remain the main open item.
+
+Global routing overflowed by 860 (M2 155, M4 418, M6 262), against 15,098
+in r08, so the band's funnel is gone. Detailed routing took 22 minutes for
+its first iteration (44,993 violations) and the pass was bounded to two.
+
+The second iteration left 9,514 violations (r08: 26,106 after four)::
+
+    [INFO DRT-0199]   Number of violations = 9514.
+    Short                0    413     21    410      7    382      5     65     10    180      1      2
+    eolKeepOut           0   1602      0    662      0   1084      0    231      0    126      0      0
+
 4. Sign-off
 ===========
 
+``make signoff RECORD=1`` ran the sign-off command on the final database and
+wrote runs/signoff.csv. The verdict was SIGNOFF FAIL with 17 checks passed.
+gatesim, rtl, power and record failed only because their r08 rows in
+signoff/pending had nothing left under them. The bench now passes on the
+final netlist, the rtl check matches every register, and power and IR ran
+for the first time. The lock check was not applicable in the clean
+checkout, which has no lock folder beside it.
+
+=============  ===============================  ===============================
+Check          r08 sign-off                     r09 sign-off
+=============  ===============================  ===============================
+slack          setup -499 ps SS, hold -226 ps   setup -370.5 ps SS (3,797
+               FF                               endpoints), hold -44.8 ps FF
+                                                (434 endpoints)
+gatesim        fails (scan_out)                 pass
+rtl            10,466 registers unmatched       pass
+power          not run                          177.6 mW
+ir             not run                          15.1% VSS, 7.3% VDD
+lvs            202 shorts                       552 shorts
+drc            15 of 18 rules fail              13 of 16 rules fail
+electrical     1,017 slew pins at SS            222 slew pins at SS, 20 output
+                                                ports without a buffer
+clocks         port skew 97.3 ps, clock slew    port skew 133.7 ps (5
+               638.9 ps on 63 pins              registers), clock slew 283.7 ps
+                                                on 272 pins
+=============  ===============================  ===============================
+
+The IR drop is the new large miss. Its worst points lie on the band's centre
+line (x = 106 um) at the south and north edges, in the pin channels of the
+bank pairs under the band, where current reaches the rails only sideways.
+The figure is five times the plan's estimate, so the feed, the band and the
+rails' shares are to be measured apart before the grid is changed again.
+
+Of the project's own checks, the four-state check of the final netlist, the
+SLVT share (0.0%) and the LEF check passed. The port-register skew check
+failed (pw 150.7 ps against 30 ps). The scan shift step failed because the
+tree stage wrote its chain list with other columns than the stitch's, which
+the script reads; with r09's list rewritten in the stitch's columns the
+shift passed through all 16 chains, and the tree stage now writes those
+columns. The floorplan check failed on the final database (starting
+utilization 44.5% after repair upsized cells, and a chain walk that takes a
+logic branch where hold buffers share a register's output); on the placed
+database it passed.
+
 5. Next
 =======
+
+* The gated branches are the main setup and hold problem. Balancing moves
+  each gate to an ancestor net or delays it, but the registers' arrivals
+  still spread by about 80 ps (10th to 90th percentile) and up to 220 ps.
+  Copies per 32 registers narrowed the spread on average but left single
+  pairs 135 ps apart. The next attempt is per-leaf delay by
+  ``insert_buffer -load_pins`` against each gated leaf's measured arrival,
+  before timing repair.
+* ``pw_ready`` reaches 641 load selects. The plan has it load only the output
+  skid register, so the output stage gets a true skid entry and the selects
+  are driven from a register.
+* Detailed routing needs a session of its own: iterations take 22 to 45
+  minutes at 12 threads, and eight or more are needed. The ECO stage then
+  joins the sign-off path between routing and fill.

@@ -9,44 +9,54 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built later from the same floorplan.
 
-![Base revision, run r08](doc/layout_final.png)
+![Base revision, run r09](doc/layout_final.png)
 
-*Base revision, run r08 (final database, cells only): context banks along the north and south
+*Base revision, run r09 (final database, cells only): context banks along the north and south
 edges, payload staging macros at the east edge with their 20 um pin channel,
 header staging macro at the north-east corner, the M7 band over the middle
 third.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `1b3f911`
+The design is **not signed off**. The RTL is frozen at commit `98f5b83`
 (RTL freeze), and the outline was set from that RTL's synthesis for 44%
-utilization by the plan's definition: a 218.70 um core and a 223.02 um die
-(49,738 um2). Run r08 took it through every stage to a GDS with a first,
-shortened routing pass, and the full sign-off run on it gave SIGNOFF FAIL
-(18 checks passed), with every miss in [signoff/pending](signoff/pending). The open work is in
-[runs/r08_first_full_pass.rst](runs/r08_first_full_pass.rst): clock gate
-enables fed from `pw_ready` and `seg_valid`, routing overflow in one
-horizontal funnel at the band's east edge, and hold buffers on scan links.
+utilization by the plan's definition: a 219.24 um core and a 223.56 um die
+(49,979 um2). Run r09 took it through every stage to a GDS, with a routing
+pass of two iterations, and the full sign-off run on it
+(`make signoff RECORD=1` in a clean checkout) gave SIGNOFF FAIL with 17
+checks passed. Of the failed checks, gatesim, rtl, power and record failed
+only because their rows from r08 in [signoff/pending](signoff/pending) had
+nothing left under them, and those rows are removed. Routing, ir, drc, lvs,
+slack, clocks and electrical stand open there with their figures. The lock
+check was not applicable in that checkout, which has no lock folder beside
+it, and passed in the function-group run of the RTL freeze commit.
+The open work is in [runs/r09_routing_and_closure.rst](runs/r09_routing_and_closure.rst):
+setup and hold after the clock tree, where gated branches still arrive
+unevenly, the unfinished routing pass, and the ECO stage, which is written and
+tested but not yet in the sign-off path.
+
+The table gives every target with its measured figure and the run that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -9.6 ps (TNS -30.6 ps) | r08 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -123.7 ps (TNS -3.66 ns), at `pw_ready` to a clock gate enable | r08 clock tree |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload` |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs |
-| Context update loop, placed setup slack | >= 100 ps kept for the storage revision | 224.5 ps | r08 placement |
-| Boundary prediction, placed setup slack | >= 100 ps kept for the storage revision | 177.9 ps | r08 placement |
-| Byte-enable mask, placed setup slack | >= 100 ps kept for the storage revision | 217.6 ps | r08 placement |
-| SLVT share of instances | <= 28% | 0.0% | r08 final database |
-| Starting utilization (plan's definition) | 44% base | 43.8% | r08 placement (floorplan check) |
-| Instances after scan (estimate) | about 48,000 | 70,920 synthesized (17,452 flops), 48% over | r08 synthesis |
-| Global routing overflow | 0 | 15,098 (M2 2,046, M4 7,636, M6 5,318) | r08 global route |
-| Static IR drop per rail | <= 3% | not measured: sign-off `ir` needs the workload on the final netlist, which fails (see `signoff/pending`); flow estimate 4.32% VDD, 4.51% VSS | r08 sign-off, r05 estimate |
-| Hold at the fast corner | >= 0 | -226 ps (3,633 of 37,459 endpoints) | r08 sign-off |
-| Setup at SS, routed and extracted | >= 0 | -499 ps (3,097 of 37,467 endpoints) | r08 sign-off |
-| Detailed routing violations | 0 | 26,106 after four iterations | r08 route |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass (coverage and mutants in CI from RTL freeze) | commit `000ee15` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss in `signoff/pending` | r08 sign-off |
+| Core clock at SS, placed setup WNS | 0.941 ns | -47.1 ps (TNS -1.98 ns), at `pw_ready` to the output register's load select | r09 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -120.0 ps (TNS -91.9 ns), at a wait-entry gate enable | r09 clock tree |
+| Setup at SS, routed and extracted | >= 0 | -370.5 ps (3,797 of 38,065 endpoints) | r09 sign-off |
+| Hold at the fast corner | >= 0 | -44.8 ps (434 of 38,057 endpoints); -40.7 ps at SS | r09 sign-off |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r09 sign-off |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r09 sign-off |
+| Context update loop, placed setup slack | >= 100 ps kept for the storage revision | 218.9 ps | r09 placement |
+| Boundary prediction, placed setup slack | >= 100 ps kept for the storage revision | 200.8 ps | r09 placement |
+| Byte-enable mask, placed setup slack | >= 100 ps kept for the storage revision | 227.8 ps | r09 placement |
+| SLVT share of instances | <= 28% | 0.0% | r09 final database |
+| Starting utilization (plan's definition) | 44% base | 43.7% | r09 placement (floorplan check) |
+| Instances after scan (estimate) | about 48,000 | 71,310 synthesized (17,453 flops), 49% over | r09 synthesis |
+| Static IR drop per rail | <= 3% | 15.1% VSS, 7.3% VDD (worst at the band's centre line in the bank rows) | r09 sign-off |
+| Global routing overflow | 0 | 860 (M2 155, M4 418, M6 262) | r09 global route |
+| Detailed routing violations | 0 | 9,514 after two iterations | r09 route |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass (coverage and mutants in CI from RTL freeze) | commit `98f5b83` |
+| Port-register skew (plan) | <= 30 ps | 150.7 ps (pw), 106.8 ps (hw), 101.9 ps (seg), 44.6 ps (ahb) at SS | r09 final database (own check) |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (17 passed), every open miss in `signoff/pending` | r09 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -94,6 +104,13 @@ the final database. Each was seen to fail once on the bad input listed.
 | Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: band free of M7, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
+
+On run r09's final database the four-state check, the SLVT share and the
+LEF check passed. The port-register skew check failed (see the table), the
+floorplan check failed on the final database's starting utilization and on
+its chain walk through hold buffers, and the scan shift step failed on a
+chain list whose columns the tree stage wrote differently; these three are
+listed in `signoff/pending` with their figures.
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed.
