@@ -49,7 +49,7 @@ $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/4_1_tree.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+	$(call stamp,$@,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/gate_split.tcl flow/scan_reorder.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/4_1_tree.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/5_groute.stamp: $(FLOW_DIR)/4_cts.odb FORCE

@@ -102,8 +102,8 @@ S6    core_rst_n falls while the AHB side is capturing   medium    The core half
 
 The third review took four changes made at RTL freeze: M6 in the band at
 15.4% of the width per rail instead of a quarter, no port on a clock gate
-enable, clock gates copied per 32 registers (later dropped), and
-``scan_out`` gated by ``scan_mode``. It worked from the requirements, the specification and the
+enable, clock gates copied per 32 registers, and ``scan_out`` gated by
+``scan_mode``. It worked from the requirements, the specification and the
 scripts, and ran no tool on the design. Its five findings are listed below.
 
 ====  =================================================  ========  ==============================================  ==================================
@@ -117,11 +117,11 @@ T1    The left M7 set ended 12.1 um (VSS) and 17.5 um    high      The left set 
 T2    15.4% counts metal width. With the 0.072 um        medium    The cover is stated as width per rail. The      global routing overflow on M6
       spacing to wide straps, the straps block 42.7%               routed overflow is the measure of what is       (run r09)
       of the M6 tracks in the band.                                left to signals.
-T3    An ICGx1 copy reaches the 60 ps clock slew of the  medium    None needed now. The copies were made ICGx4,    run r09 clock tree stage (copies
-      typical corner at about 14 clock pins, and a copy            and were then dropped, because they left        dropped)
-      drives up to 32 with its wire.                               timing far worse after the tree (run r09).
-T4    The copies share the scan enable net that          low       None needed now, since the copies were          run r09 clock tree stage (copies
-      placement buffered for one gate, and no stage                dropped.                                        dropped)
+T3    An ICGx1 copy reaches the 60 ps clock slew of the  medium    Gates and copies are ICGx4 of their threshold.  sign-off ``clocks`` (run r09: clock
+      typical corner at about 14 clock pins, and a copy                                                            slew 283.7 ps at TT on 272 pins,
+      drives up to 32 with its wire.                                                                               open)
+T4    The copies share the scan enable net that          low       The clock stage lifts the scan case analysis    sign-off ``electrical`` (run r09)
+      placement buffered for one gate, and no stage                for one repair pass after the split.
       repairs it, since scan_en is constant in both
       modes.
 T5    The run that decided the band cover had no         low       runs/r09_routing_and_closure.rst and the run    review of runs/

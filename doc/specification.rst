@@ -308,7 +308,10 @@ check with the 40 um feed points is the measure.
 ``core_clk`` enters at the north edge and ``ahb_clk`` at the south edge. The
 SRAM clock pins hang on the register tree. Registers on port paths are
 balanced within 30 ps. Clock gates are ICG cells in the ``clock_gate``
-wrapper, with their test enable on ``scan_en``.
+wrapper, with their test enable on ``scan_en``. In layout each gate is copied
+until every copy drives at most 32 registers of one area, and the gate and
+its copies are ICGx4 cells, so that they stand at the level of the tree's
+leaf buffers.
 
 No port reaches a clock gate enable. A gate enable must settle a gated
 branch's delay ahead of the registers, which the 375 ps and 470 ps input

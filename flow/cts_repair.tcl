@@ -20,6 +20,12 @@ estimate_parasitics -placement
 # Relinked chains can leave long scan links, so slew and load are repaired ahead of timing.
 repair_design -slew_margin 20 -cap_margin 20
 
+# The gate copies share the scan enable net that placement buffered for one gate. scan_en is
+# constant in both modes' case analysis, so it is lifted for one pass that buffers the net again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # Clock gate enables lose the gated branch (about 200 ps after r08's tree), and 2,597 endpoints
 # missed before repair. Setup repair is bounded so that the stage ends, and hold is repaired
 # after it at the fast corner with 5 ps of margin.

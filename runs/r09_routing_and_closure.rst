@@ -16,9 +16,15 @@ scan chain ends, and added an ECO stage between detailed routing and fill.
 The last RTL change is commit ``98f5b83``, which is the RTL freeze. Each
 decision below was taken on a short experiment on a copy of a database or on
 a stage of the run itself. The run was made with ``make signoff RECORD=1
-THREADS=12`` in a clean checkout. Synthesis ran at commit ``6ee5463``,
-floorplan and placement at ``1717e9f`` (whose synthesis inputs are the
-same), and the clock tree stage and all later ones at ``6dc8b3c``.
+THREADS=12`` in a clean checkout, pulled as decisions were taken. Synthesis
+ran at commit ``6ee5463``, and floorplan, placement, the clock tree stage
+and global routing at ``1717e9f``, with the clock gates copied per 32
+registers. Routing, the final stage and sign-off ran at ``e7312d3``. A rerun
+of the tree stage without the copies (commit ``6dc8b3c``) was made in the
+same folder, but the global routing process of the earlier tree had not
+been stopped, and its database, written last, is the one that was routed.
+The routed and signed-off design is therefore the one with the copies, and
+the flow keeps them.
 
 2. Changes and the evidence for each
 ====================================
@@ -98,14 +104,15 @@ The design review's third pass (T1) found the left M7 set ending 12.1 um and
 it. Its estimate of the sideways drop at 15.4% is 1.5% to 2.3%, over the 1%
 share, against the plan's 0.96%. The sign-off ``ir`` check is the measure.
 
-2.6 Clock gates copied per 32 registers, dropped
--------------------------------------------------
+2.6 Clock gates copied per 32 registers
+---------------------------------------
 
 In r08 every gate drove its registers through a subtree of its own, and
 three balancing passes aligned the 61 branches with the free registers only
-on average. A script copied each gate until every copy drove at most 32
-registers of one area. On r08's placement (ICGx1 copies) the register clock
-arrivals at the tree stage narrowed:
+on average. A script now copies each gate until every copy drives at most 32
+registers of one area, and the gate and its copies are ICGx4 (T3). On r08's
+placement (ICGx1 copies) the register clock arrivals at the tree stage
+narrowed:
 
 ==================  ===========  =======================
 Arrival (ps, SS)    r08          copies, r08 placement
@@ -116,19 +123,22 @@ median              483.9        498.4
 latest              590.7        573.3
 ==================  ===========  =======================
 
-On the r09 placement with ICGx4 copies (599 copies of 61 gates, 427 delay
-buffers in the balancing passes) the clock stage after bounded repair read
-WNS -218.7 ps and TNS -363.7 ns, against -123.7 ps and -3.66 ns in r08.
-Hold repair needed 5,433 buffers against 10,241. The worst paths were the
-rotator's first register stage, clocked 135 ps ahead of the payload queue's
-read pointer that launches it::
+On the r09 placement (599 copies of 61 gates, 427 delay buffers in the
+balancing passes) the clock stage after bounded repair read WNS -218.7 ps
+and TNS -363.7 ns, and hold repair needed 5,433 buffers. The worst paths
+were the rotator's first register stage, clocked 135 ps ahead of the
+payload queue's read pointer that launches it::
 
     539.0  clock network delay   u_payload_queue.read_pointer_q[0]/CLK
     404.1  clock network delay   u_payload_aligner.u_byte_rotator.middle_q[196]/CLK
    -132.7  slack
 
-and the wait entries' gate enables (-191.9 ps). The copies were dropped, and
-the tree stage was run again with the balanced branches of r08.
+and the wait entries' gate enables (-191.9 ps). A rerun without the copies
+gave WNS -120.0 ps and TNS -91.9 ns at the same stage, but hold -95.2 ps
+after 12,067 buffers, and it was never routed (section 1). After routing
+and extraction the design with the copies reads setup -370.5 ps and hold
+-44.8 ps at sign-off, against -499 ps and -226 ps in r08, so the copies
+stay until a routed comparison says otherwise.
 
 2.7 Chain ends and the ECO stage
 --------------------------------
@@ -161,20 +171,19 @@ The stages' own summaries (slow corner, func mode) read as follows.
 Stage                WNS (ps)    TNS (ns)    hold (ps)   other
 ===================  ==========  ==========  ==========  ====================
 placement            -47.1       -1.98       1.9         utilization 43.7%
-clock tree, repair   -120.0      -91.9       -95.2       12,067 hold buffers
+clock tree, repair   -218.7      -363.7      4.0         5,433 hold buffers
 global route         -401.6      -423.6      -226.1      overflow 860
 ===================  ==========  ==========  ==========  ====================
 
 The placed margins for the storage revision are 218.9 ps (context loop),
 200.8 ps (prediction) and 227.8 ps (byte enables). ``pw_ready`` still
-misses its load selects by 47.1 ps at placement and 29.3 ps after the tree.
+misses its load selects by 47.1 ps at placement.
 
-The tree stage balanced the gated branches with 40 delay buffers around a
-free-register mean of 410.6 ps, but the registers' arrivals still spread
-from 464 ps to 542 ps (10th to 90th percentile) and up to 631 ps. Repair was
-bounded to 30% of the 2,702 failing endpoints, and hold repair at the fast
-corner left misses (RSZ-0064) after 12,067 buffers. Both come from the
-uneven gated branches, which remain the main open item.
+The tree stage's repair was bounded to 30% of the failing endpoints, and
+the remaining misses come from gated branches that still arrive unevenly,
+which is the main open item. The global routing log was written by two
+processes (section 1); its congestion table and summary are those of the
+routed database's own stage as far as the interleaved log shows.
 
 Global routing overflowed by 860 (M2 155, M4 418, M6 262), against 15,098
 in r08, so the band's funnel is gone. Detailed routing took 22 minutes for

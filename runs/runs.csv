@@ -27,8 +27,8 @@ r09b-place,bda3c59,placement,-0.0677,-7.050,0.0023,,,,,input ports buffered
 r09x-band-quarter,bda3c59,global route,,,,8115,,,,r09b placement; M6 quarter per rail in the band; M2 1471 M4 4373 M6 2176
 r09x-band-15,bda3c59,global route,,,,812,,,,same netlist; M6 15.4% per rail in the band; M2 89 M4 281 M6 434
 r09-place,1717e9f,placement,-0.0471,-1.983,0.0019,,,,,band M6 15.4% and M7 at the band edge; utilization 43.7%; context loop 218.9 ps; prediction 200.8 ps; byte enables 227.8 ps; pw in -47.1 ps
-r09c-cts,1717e9f,clock tree,-0.2187,-363.7,0.0040,,,,,gates copied per 32 registers (599 ICGx4 copies); 5433 hold buffers; rotators -132.7 ps; dropped
-r09-cts,6dc8b3c,clock tree,-0.1200,-91.95,-0.0952,,,,,balanced gated branches (40 delay buffers); 12067 hold buffers; worst at a wait-entry gate enable; rotators -37.5 ps; pw in -29.3 ps
-r09-groute,6dc8b3c,global route,-0.4016,-423.6,-0.2261,860,,,,five congestion iterations; M2 155 M4 418 M6 262
+r09-cts,1717e9f,clock tree,-0.2187,-363.7,0.0040,,,,,gates copied per 32 registers (599 ICGx4 copies); 5433 hold buffers; rotators -132.7 ps; this tree was routed
+r09x-cts-nocopies,6dc8b3c,clock tree,-0.1200,-91.95,-0.0952,,,,,without gate copies (40 delay buffers); 12067 hold buffers; not routed, its global route was overwritten
+r09-groute,1717e9f,global route,-0.4016,-423.6,-0.2261,860,,,,five congestion iterations; M2 155 M4 418 M6 262
 r09-route,e7312d3,detailed route,,,,,9514,,,two iterations (44993 then 9514); 22 and 48 minutes at 12 threads; shorts M2 413 M3 410 M4 382 M6 180
 r09-final,e7312d3,final and sign-off,-0.3705,,-0.0448,,9514,13395,,SIGNOFF FAIL (17 passed); gatesim rtl power pass on their merits; IR 15.1% VSS 7.3% VDD; 552 shorts; power 177.6 mW; die 49979 um2

@@ -31,16 +31,17 @@ slack, clocks and electrical stand open there with their figures. The lock
 check was not applicable in that checkout, which has no lock folder beside
 it, and passed in the function-group run of the RTL freeze commit.
 The open work is in [runs/r09_routing_and_closure.rst](runs/r09_routing_and_closure.rst):
-setup and hold after the clock tree, where gated branches still arrive
-unevenly, the unfinished routing pass, and the ECO stage, which is written and
-tested but not yet in the sign-off path.
+setup and hold after the clock tree, where gated branches (now copied per 32
+registers) still arrive unevenly, the IR drop, the unfinished routing pass,
+and the ECO stage, which is written and tested but not yet in the sign-off
+path.
 
 The table gives every target with its measured figure and the run that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed setup WNS | 0.941 ns | -47.1 ps (TNS -1.98 ns), at `pw_ready` to the output register's load select | r09 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -120.0 ps (TNS -91.9 ns), at a wait-entry gate enable | r09 clock tree |
+| Core clock at SS after the clock tree | WNS >= 0 | -218.7 ps (TNS -363.7 ns), at a wait-entry gate enable; 5,433 hold buffers | r09 clock tree |
 | Setup at SS, routed and extracted | >= 0 | -370.5 ps (3,797 of 38,065 endpoints) | r09 sign-off |
 | Hold at the fast corner | >= 0 | -44.8 ps (434 of 38,057 endpoints); -40.7 ps at SS | r09 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r09 sign-off |
