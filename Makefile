@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth floorplan place cts groute route final final-report eco image feedpoints ir \
+.PHONY: all ci signoff synth floorplan place cts groute route final final-report eco image feedpoints ir tree-report \
         check-sdc check-floorplan ci-flow early clean-flow FORCE
 
 all: final
@@ -58,8 +58,8 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_groute.odb flow/route.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_eco.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -67,7 +67,7 @@ $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_route.odb FORCE
 
 # Run-time copies: the logic libraries unpacked for ABC, and the SRAM views under a second library
 # name for the fast corner.
-LIB_NAMES := $(foreach vt,LVT RVT,$(foreach corner,SS FF, \
+LIB_NAMES := $(foreach vt,LVT RVT,$(foreach corner,SS FF TT, \
                asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
                asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
                asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
@@ -139,12 +139,29 @@ eco:       $(FLOW_DIR)/6_eco.odb
 image: $(FLOW_DIR)/3_place.odb
 	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.png
 
+# Arrivals, slews and gate loads of the built tree at the slow corner and, for the sign-off slew
+# limit, at the typical one; then the port-register spread by interface.
+tree-report: $(FLOW_DIR)/4_1_tree.odb
+	TREE_DATABASE=$(FLOW_DIR)/4_1_tree.odb $(OPENROAD) flow/tree_report.tcl > $(FLOW_DIR)/4_1_tree.report.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/4_1_tree.report.log; false)
+	TREE_DATABASE=$(FLOW_DIR)/4_1_tree.odb CORNERS="typical TT" $(OPENROAD) flow/tree_report.tcl \
+	    > $(FLOW_DIR)/4_1_tree.report_typical.log 2>&1 || (tail -20 $(FLOW_DIR)/4_1_tree.report_typical.log; false)
+	SKEW_DATABASE=$(FLOW_DIR)/4_1_tree.odb $(OPENROAD) scripts/port_skew.tcl > $(FLOW_DIR)/4_1_tree.port_skew.log 2>&1; true
+	@grep -hE '^(clock tree|core_clk|ahb_clk|clock network|clock gates|hold buffers|worst slack|tns)' \
+	    $(FLOW_DIR)/4_1_tree.report.log $(FLOW_DIR)/4_1_tree.report_typical.log
+	@tail -n 14 $(FLOW_DIR)/4_1_tree.port_skew.log
+
 feedpoints: $(FLOW_DIR)/2_floorplan.odb
 	$(OPENROAD) flow/feed_points.tcl
 
-ir: $(FLOW_DIR)/4_cts.odb
-	IR_STAGE=4_cts $(OPENROAD) flow/ir.tcl > $(FLOW_DIR)/4_cts.ir.log 2>&1 || (tail -20 $(FLOW_DIR)/4_cts.ir.log; false)
-	@grep -E 'Worstcase IR drop|Percentage drop' $(FLOW_DIR)/4_cts.ir.log
+# IR_POWER names sign-off's power/instances.tsv. Without it the drop is a toggle-rate estimate.
+IR_STAGE ?= 4_cts
+IR_POWER ?=
+
+ir: $(FLOW_DIR)/$(IR_STAGE).odb
+	IR_STAGE=$(IR_STAGE) IR_POWER=$(IR_POWER) IR_FEED=$(SIGNOFF_TOML) $(OPENROAD) flow/ir.tcl \
+	    > $(FLOW_DIR)/$(IR_STAGE).ir.log 2>&1 || (tail -20 $(FLOW_DIR)/$(IR_STAGE).ir.log; false)
+	@grep -E '^(IR |Power file|No power file)' $(FLOW_DIR)/$(IR_STAGE).ir.log
 
 # A constraint that names nothing only warns in OpenSTA, so its log is searched.
 check-sdc: $(FLOW_DIR)/3_place.odb
@@ -159,7 +176,8 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_TOML) -D variant=$(VARIANT) --early $(FLOW_DIR)/3_place.odb
 
 # The floorplan check must catch every fault planted in a copy of the placed design.
-PLANTED := "faces" "within a macro halo" "interface's side" "no M7 shape in the band"
+PLANTED := "faces" "within a macro halo" "interface's side" "M7 blockage over group" "no M7 shape in any group" \
+           "VDD M7 strap within"
 
 ci-flow: check-sdc check-floorplan
 	$(OPENROAD) tests/cases/check_floorplan_bad.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1

@@ -105,11 +105,13 @@ set_false_path -hold -from [get_ports ahb_rst_n]
 # Crossings between core_clk and ahb_clk
 # ----------------------------------------------------------------------------
 
-# The tester clocks are independent and no chain crosses between them. The functional crossings keep
-# their one core_clk period bound, and none has a hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+# The tester clocks are independent and no chain crosses between them. With scan_en high every
+# register takes its scan input, so no functional crossing is captured during shift: the crossings
+# are bounded to one shift period instead of the functional 941 ps, which func mode checks. At
+# 941 ps the bridge's address to core_read_data missed by 73 ps in shift mode (run r09 sign-off).
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 
 # The acknowledge level and held read data back to the bridge are bounded alike, without hold.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]

@@ -133,3 +133,54 @@ Every reader of the input register is qualified by its valid, the descriptor
 load is the old one bit for bit, and after reset every gate stays closed. Its
 estimate for ``pw_ready`` left about 100 ps at placement, against the -67.7 ps
 that run r09's placement measured.
+
+5. Fourth review
+================
+
+The fourth review took the M7 reservation as six full-height track groups in
+place of the single band, with the power grid changed to suit: two 2 um M8 and
+M9 straps per net in every 20 um, the bump pad model and the measured IR
+shares. One reviewer worked from the requirements and the specification only,
+with the technology LEF for pitches and width rules, and ran no tool on the
+design. The findings below were raised against the first draft of the change,
+whose groups were a third of the core width.
+
+====  =================================================  ========  ==============================================  ==================================
+ID    Failing case                                       Severity  Fix                                             Covered by
+====  =================================================  ========  ==============================================  ==================================
+G1    The chip's bus must split into six bundles to      high      None in the block. The shape is the one that    integration notes (groups, bus
+      cross the block; a centred bundle of 1,140 tracks            the plan set after the first pass, so that      crossing); sign-off ``ir`` on the
+      needs a 24 um channel at each crossed edge and               via stacks and the block's own M7 stand         routed groups
+      up to 122 um of detour. A band with five narrow              between groups everywhere. The bundle spacing
+      power slots would keep one bundle.                           is stated for chip integration, and the band
+                                                                   with power slots is recorded as the
+                                                                   alternative if the top level cannot route six.
+G2    A third of the core width is 1,142 tracks, short   medium    The groups are 6 x 195 tracks on the M7 grid    floorplan check and LEF check
+      of a third of the 3,493 tracks over the die, and             from the die origin, 1,170 in all, with edges   (group edges from the track grid)
+      the edges were off the 0.064 um grid.                        half a pitch outside the outer tracks.
+G3    "Obstructs M7 only between them" left the die      medium    The LEF obstructs M7 everywhere outside the     LEF check (M7 obstructed outside
+      edge strips unobstructed, over the block's own               groups, from die edge to die edge.              every group)
+      M7 straps.
+G4    With VDD and VSS straps evenly interleaved, a      medium    M9 straps are placed for the pads: VDD 0.5 um   sign-off ``ir``; the feed-point
+      16 um pad covers two straps of one rail and one              inside a VDD pad's west edge, VSS 3 um east of  script stops on a pad without a
+      of the other, which raised the M8 and M9 drop               it, so every pad covers two straps.              strap
+      1.5 to 1.8 times.
+G5    The IR shares came from the band's grid and a      medium    The table is labelled as the first pass's, and  sign-off ``ir`` on the final
+      4 um strap that M8 does not allow; no figure                 the adopted grid is judged by the sign-off      database (run r10)
+      exists for the adopted grid.                                 check on its own final database.
+G6    With M7 straps only beside the groups, cells in    low       One more strap pair in the middle of each gap.  floorplan check (distance to an
+      the middle of a 24 um gap are 12 um from a via                                                               M7 strap of each rail)
+      stack.
+G7    The plan did not state the power that the IR       low       The specification states the workload power,    sign-off ``ir`` of the storage
+      check uses, and the storage revision's 16% more              the SRAM load as the sign-off counts it, and    revision
+      logic is not budgeted.                                       the storage revision's share.
+G8    M9 has no width limit in the LEF.                  low       The 2 um limit on M9 is the DRC deck's          sign-off ``drc``
+                                                                   (M9.W.5); the specification says so.
+====  =================================================  ========  ==============================================  ==================================
+
+The review recomputed and passed the group geometry, the sideways M6 drop
+across a group (about 0.1% at 7 um with the band's cover), the pad currents
+(11.3 mA per VDD pad and 7.8 mA per VSS pad without the SRAMs), the M8
+spacing and cut rules at 2 um, and the pin layers against vertical M7 groups.
+It could not judge the rotators' M7 demand, because the specification gives
+no rotator placement.

@@ -50,11 +50,29 @@ tied low.
 4. Routing over the block
 =========================
 
-The top level owns one third of the M7 tracks over the block: a vertical band
-over the middle third of the core width, full height. The block draws no M7
-metal in the band, and its LEF obstructs M7 only outside the band, so the chip
-router can use the band for the host interface's write bus. M8 and M9 over
-the block carry the block's supply straps. The M9 straps are the supply pins.
+The top level owns one third of the M7 tracks over the block for the host
+interface's write bus. M7 is vertical, with tracks at x = 0.016 + 0.064 i um
+from the die's west edge. The reservation is six full-height groups of 195
+tracks, each centred on the track nearest an odd twelfth of the die width. A
+group's edges lie half a pitch outside its outer tracks, so the chip can use
+every track of a group and block metal on the next track still keeps the
+0.032 um spacing. The groups are listed below in die coordinates.
+
+=======  ============  ============  ============
+Group    Tracks        West edge um  East edge um
+=======  ============  ============  ============
+1        194 to 388    12.400        24.880
+2        776 to 970    49.648        62.128
+3        1358 to 1552  86.896        99.376
+4        1940 to 2134  124.144       136.624
+5        2523 to 2717  161.456       173.936
+6        3105 to 3299  198.704       211.184
+=======  ============  ============  ============
+
+The block draws no M7 metal inside a group, signal or power, and its LEF
+obstructs M7 everywhere else, in the seven gaps beside and between the groups
+from die edge to die edge. M8 and M9 over the block carry the block's supply
+straps. The M9 straps are the supply pins.
 
 5. Power
 ========
@@ -85,25 +103,28 @@ File                     Contents
 ``witten_rpa.gds``       layout
 =======================  ========================================================
 
-6.1 Abstract and the M7 band
-----------------------------
+6.1 Abstract and the M7 groups
+------------------------------
 
 The abstract is written from the final database, and its M7 obstructions are
-then replaced. The band is taken from the M7 routing blockage that the
-floorplan places over the middle third of the core width. M7 is obstructed by
-exactly two full-height rectangles, one from the west die edge to the band and
-one from the band to the east die edge, so the band itself carries no
-obstruction. The M1 to M6 obstructions are kept as the abstract writer merged
-them. M8 is obstructed along the block's straps, and the M9 straps are the
-``VDD`` and ``VSS`` pins. Signal pins are on M4, M5 and M6 only.
+then replaced. The groups are taken from the six M7 routing blockages that the
+floorplan places. The writer stops with an error if the database holds any
+other number of M7 obstructions, if a group does not span the die height, or
+if groups touch each other or a die edge. M7 is then obstructed by seven
+full-height rectangles, one in each gap of section 4, so the groups carry no
+obstruction. The M1 to M6 obstructions are kept as the abstract
+writer merged them. M8 is obstructed along the block's straps, and the M9
+straps are the ``VDD`` and ``VSS`` pins. Signal pins are on M4, M5 and M6
+only.
 
-The project's LEF check runs at the end of ``make views``. It takes the band
-from the LEF's ``SIZE`` as the floorplan derives it (2.16 um margin, middle
-third of the core) unless the band edges are given on its command line. It
-fails on any statement it does not parse and checks the following:
+The project's LEF check runs at the end of ``make views``. It derives the
+groups from the width in the LEF's ``SIZE`` as the floorplan does (section 4)
+unless the group edges are given on its command line (``--groups`` followed
+by the west and east edge of every group). It fails on any statement it does
+not parse and checks the following:
 
-- no M7 obstruction and no M7 pin shape overlaps the band,
-- M7 is obstructed everywhere outside the band,
+- no M7 obstruction and no M7 pin shape overlaps a group,
+- M7 is obstructed everywhere in the gaps,
 - every signal pin is on the side of its interface (section 2),
 - the ``seg_``, ``pw_`` and ``hw_`` data pins and their byte valid or byte
   enable pins are in byte-lane order, with lane 0 at the same end of the west

@@ -17,6 +17,12 @@ verification needs at the ports and registers is given here. The parameter
 ``HEADER_BYTES`` is the depth of the header assembly register (128 in this
 release, accepted from 64 to 192, always a multiple of 32).
 
+The storage revision adds NVMe/TCP PDU header split, whose rules are given in
+the Witten-RPA block specification, section 11. Its fields, records and
+registers are listed here and marked as storage revision only. With
+``PDU_CONTROL.ENABLE`` at 0 the storage revision behaves as described for the
+base, apart from a latency two cycles longer.
+
 All data ports are synchronous to ``core_clk``. The AHB-Lite port and ``irq``
 are synchronous to ``ahb_clk``. Byte lane ``i`` of a data bus is bits
 ``8i+7..8i``.
@@ -86,8 +92,9 @@ pw_last                out  1      last beat of a write
 2.3 Header write stream
 -----------------------
 
-The header write stream writes one record per segment, one 32-byte line a
-beat, with the same handshake as the payload stream.
+The header write stream writes one record per segment, and in the storage
+revision one per PDU header part, one 32-byte line a beat, with the same
+handshake as the payload stream.
 
 =====================  ===  =====  ==========================================================
 Port                   Dir  Width  Meaning
@@ -156,7 +163,11 @@ Bits     Field                  Meaning
 31:0     expected_sequence      TCP sequence that the next in-order segment must carry
 43:32    position               byte position within the current page
 47:44    page                   page index in the flow's 64 KiB posted buffer
-63:48    reserved               stored as written, never changed by segments
+63:48    reserved               base: stored as written, never changed by segments
+63:48    pdu_count              storage revision only: stored as written while
+                                ``PDU_CONTROL.ENABLE`` is 0. Otherwise 0 turns PDU header
+                                split off for the flow, and n >= 1 places the next PDU
+                                header n - 1 payload bytes after expected_sequence
 =======  =====================  ==========================================================
 
 The buffer offset of the flow is ``offset = page * 4096 + position``, from 0
@@ -191,6 +202,11 @@ context:
 An in-order segment with ``P = 0`` (a zero-length payload) writes a record
 and nothing on the payload stream, and its context is unchanged.
 
+In the storage revision, a segment with PDU header split active places only
+the payload bytes that are not removed as PDU headers, so ``P`` is ``L`` less
+the removed bytes. Its context update and its PDU records follow the
+Witten-RPA block specification, section 11.3.
+
 3.3 Payload writes
 ------------------
 
@@ -224,7 +240,9 @@ written to ``slot address + 32t``. Header line ``t`` (from 1) carries header
 bytes ``32(t - 1)`` to ``32t - 1`` in lanes 0 to 31. Its last line has byte
 enables for lanes 0 to ``k - 1``, ``k = Hs - 32 * (ceil(Hs / 32) - 1)``, and
 every other line has all 32. ``hw_last`` is high on the record's last line.
-Records leave in segment order.
+Records leave in segment order. In the storage revision with
+``PDU_CONTROL.ENABLE`` at 1, the PDU records of a segment (section 3.7) leave
+just ahead of its record.
 
 The status line is laid out as follows.
 
@@ -237,16 +255,21 @@ Bits       Field                  Meaning
 87:80      header_length          H
 88         out_of_order           the segment is out of order and nothing was placed
 89         unsplit                H > HEADER_BYTES
-95:90      zero
+90         pdu_record             0, which tells a segment record from a PDU record in the
+                                  storage revision
+95:91      zero
 107:96     flow                   seg_flow
 127:108    zero
 191:128    payload_address        payload_address(offset) of the flow before this segment
 223:192    placed_bytes           P if in order, otherwise 0
-255:224    zero
+239:224    pdu_records            storage revision only, 0 while ``PDU_CONTROL.ENABLE`` is
+                                  0: PDU records written just ahead of this record
+255:240    pdu_count              storage revision only, 0 while ``PDU_CONTROL.ENABLE`` is
+                                  0: the flow's pdu_count after this segment
 =========  =====================  ==========================================================
 
-The order of a segment's record against its payload writes is free: the two
-streams are independent.
+In the base, bits 255:224 are zero. The order of a segment's record against
+its payload writes is free, because the two streams are independent.
 
 3.5 Acceptance
 --------------
@@ -268,6 +291,20 @@ The ring is full when the records reserved and not yet consumed,
 then waits for the host to advance ``RING_CONSUMER``, and ``RING_FULL`` is
 set in the interrupt status.
 
+In the storage revision with ``PDU_CONTROL.ENABLE`` at 1, three rules are
+added. They are derived in the Witten-RPA block specification, sections 11.4,
+11.6 and 11.7.
+
+* A first beat is also held while an earlier segment of any flow is late for
+  the ordering of PDU updates (the S1 hold).
+* ``seg_ready`` can also drop inside a segment while the four PDU record slots
+  are full, and for one cycle per extra pass of a beat that holds two removed
+  PDU header runs.
+* PDU records take no ring reservation. A record of either kind is started
+  only while fewer than ``2^RING_SIZE`` records have been started and not yet
+  consumed (``RING_CONSUMER``). While one waits, ``RING_FULL`` is set and
+  ``PDU_STATUS[8]`` is high.
+
 3.6 Latency and throughput
 --------------------------
 
@@ -278,11 +315,75 @@ segment's first payload beat is taken on the payload stream. With
 byte has a latency of at most 18 cycles. The design target is 16 at
 ``HEADER_BYTES = 128``, which leaves two cycles for the storage revision.
 
+The storage revision's latency is the base's plus two cycles. For a segment
+with PDU header bytes removed ahead of its 64th placed byte it is
+``13 + k1``, and the bound of 18 holds when ``s + H + R <= 319``, with ``k1``
+and ``R`` as defined in the Witten-RPA block specification, section 11.9.
+Its throughput figure holds under the conditions of section 11.10 there.
+
 With ``seg_valid``, ``pw_ready`` and ``hw_ready`` always high and segments of
 1,500 bytes or more, one segment beat is taken each cycle, less one cycle
 per page boundary crossed. The throughput figure is
 ``512 * beats taken / time`` between the first and the last beat taken, which
 is about 535 Gb/s or more at 1.0625 GHz.
+
+3.7 PDU records (storage revision only)
+---------------------------------------
+
+A PDU record reports one PDU header or header part, or the end of PDU header
+split for a flow. It takes the next ring slot like a segment record and is a
+status line followed by ``ceil((a + Dp) / 32)`` header lines for status SPLIT
+and CUT, or by none for the other codes. ``Dp`` is the number of delivered
+header bytes in this segment and ``a`` the lane of the first of them in line 1.
+Header line ``t`` (from 1) carries the input lanes of 32-byte half
+``u + t - 1`` of the segment's beats, unrotated, where
+``u = (s + H + max(q, 0)) / 32`` and ``a = (s + H + max(q, 0)) mod 32``. Every
+PDU record line has all 32 byte enables set, and lanes outside the segment
+carry unspecified data.
+
+The status line is laid out as follows.
+
+=========  =====================  ==========================================================
+Bits       Field                  Meaning
+=========  =====================  ==========================================================
+31:0       sequence               TCP sequence of the first byte of this part
+                                  (seg_sequence + max(q, 0))
+63:32      zero
+70:64      part_bytes             Dp, 0 to 96
+71         zero
+76:72      first_lane             a
+79:77      zero
+87:80      removed_bytes          payload bytes of this segment removed for this part
+89:88      zero
+90         pdu_record             1
+91         continued              earlier parts of this header were in earlier records
+95:92      status                 status code, see below
+107:96     flow                   seg_flow
+127:108    zero
+191:128    payload_address        host address of the first byte placed after the removed
+                                  part, or of the header's first byte in this segment when
+                                  nothing was removed
+255:192    common_header          the 8 common header bytes seen so far, byte i in bits
+                                  199+8i..192+8i, zero for bytes not yet seen
+=========  =====================  ==========================================================
+
+The status codes are listed below. Codes 2 to 6 end PDU header split for the
+flow (``pdu_count`` becomes 0), set ``SPLIT_ENDED`` in
+``PDU_INTERRUPT_STATUS`` and leave the header in the payload.
+
+====  ===========  ================================================================
+Code  Name         Meaning
+====  ===========  ================================================================
+0     SPLIT        a whole header, or the last part of a cut header, was removed
+1     CUT          a header part up to the segment end was removed, and the header
+                   continues in the flow's next in-order segment
+2     TOO_LONG     PLEN above 65,535
+3     BAD_FORMAT   HLEN, PDO and PLEN do not fit together
+4     UNSUPPORTED  data digest on a PDU with data, or more delivered bytes than
+                   HEADER_BYTES - 32
+5     TABLE_FULL   a cut header found the cut-header table full
+6     UNSPLIT      a segment with H > HEADER_BYTES on a flow with split on
+====  ===========  ================================================================
 
 4. Registers
 ============
@@ -296,7 +397,7 @@ core reset alone.
 =======  =====================  ====  ============  ============================================
 Offset   Name                   Type  Reset         Fields
 =======  =====================  ====  ============  ============================================
-0x000    IDENTIFICATION         RO    see fields    [31:16] 0x5250, [15:8] revision (1 = base),
+0x000    IDENTIFICATION         RO    see fields    [31:16] 0x5250, [15:8] 1 in both revisions,
                                                     [7:0] HEADER_BYTES
 0x004    CONTROL                RW    0x0000_0001   [0] ENABLE: segments are accepted
 0x008    STATUS                 RO    0x0000_0000   [0] ring full, [1] a segment is in flight
@@ -318,22 +419,49 @@ Offset   Name                   Type  Reset         Fields
 0x060    CONTEXT_DATA_LOW       RW    0             context entry bits 31:0
 0x064    CONTEXT_DATA_HIGH      RW    0             context entry bits 63:32
 0x068    CONTEXT_COMMAND        RW    0             [11:0] flow, [16] 1 = write, 0 = read
+0x080    PDU_IDENTIFICATION     RO    0x5044_0110   [31:16] 0x5044, [15:8] 1, [7:0] cut-header
+                                                    table entries (16)
+0x084    PDU_CONTROL            RW    0             [0] ENABLE: PDU header split is on
+0x088    PDU_STATUS             RO    0             [4:0] cut-header entries in use, [8] a
+                                                    record waits for a free ring slot
+0x08C    PDU_INTERRUPT_STATUS   W1C   0             [0] SPLIT_ENDED, [1] TABLE_FULL
+0x090    PDU_INTERRUPT_ENABLE   RW    0             same bits as PDU_INTERRUPT_STATUS
+0x094    PDU_LAST_ENDED         RO    0             [11:0] flow, [19:16] status code of the
+                                                    last PDU record that ended split
+0x0A0    PDU_HEADER_COUNT       RO    0             PDU records with status SPLIT
+0x0A4    PDU_CUT_COUNT          RO    0             PDU records with status CUT
+0x0A8    PDU_ENDED_COUNT        RO    0             PDU records with status 2 to 6
+0x0AC    PDU_REMOVED_BYTES      RO    0             payload bytes removed as PDU headers
+0x0B0    PDU_HOLD_COUNT         RO    0             cycles in which the S1 hold kept a first
+                                                    beat out
 =======  =====================  ====  ============  ============================================
+
+Offsets 0x080 to 0x0B0 exist in the storage revision only, and the base
+answers them with ERROR. ``IDENTIFICATION`` is the same in both revisions, so
+that the base runs pass on the storage revision, and ``PDU_IDENTIFICATION``
+tells them apart.
 
 The counters are 32 bits and wrap. An interrupt status bit is set by its
 event and cleared by writing 1 to it, and an event in the same cycle as the
 clear wins. The events are: ``RECORD`` when the last line of a record is
 taken, ``OUT_OF_ORDER`` for an out-of-order segment, ``LENGTH_ERROR`` for a
 length error, ``RING_FULL`` when a segment's first beat is offered while the
-ring is full. ``irq`` is high while any bit of
-``INTERRUPT_STATUS & INTERRUPT_ENABLE`` is set, delayed by one ``core_clk``
+ring is full. In the storage revision, PDU records also set ``RECORD``,
+``SPLIT_ENDED`` is set when a record with status 2 to 6 is built,
+``TABLE_FULL`` when a cut header finds the table full, and ``RING_FULL`` also
+when a record waits for a ring slot. ``irq`` is high while any bit of
+``INTERRUPT_STATUS & INTERRUPT_ENABLE`` (or, in the storage revision, of
+``PDU_INTERRUPT_STATUS & PDU_INTERRUPT_ENABLE``) is set, delayed by one ``core_clk``
 register, a two-flop ``ahb_clk`` synchronizer and one ``ahb_clk`` register,
 so it follows the status within one ``core_clk`` and three ``ahb_clk``
 cycles.
 
 ``RING_SIZE`` and the base addresses may be changed only while no segment is
-in flight (``STATUS[1]`` low and ``CONTROL.ENABLE`` 0). ``RING_SIZE`` values
-above 15 read back as written in bits [3:0] only.
+in flight (``STATUS[1]`` low and ``CONTROL.ENABLE`` 0), and so may
+``PDU_CONTROL``. Writing 0 to ``PDU_CONTROL.ENABLE`` empties the cut-header
+table. ``RING_SIZE`` values above 15 read back as written in bits [3:0] only.
+With ``PDU_CONTROL.ENABLE`` at 1, ``PLACED_BYTE_COUNT`` adds each segment's
+``P`` after removal.
 
 4.1 Context access
 ------------------
@@ -349,6 +477,12 @@ segment's update, never a mixture, and a write either precedes the segment
 (which is then checked against the written entry) or follows its update
 (which it then overwrites). A segment accepted after the AHB write to
 ``CONTEXT_COMMAND`` has completed always sees the access.
+
+In the storage revision, a segment with PDU header split active can update
+its entry twice (Witten-RPA block specification, section 11.6). An access to
+its flow waits until both updates are done or goes before the first, so the
+rule above holds for the pair. A context write also frees the flow's
+cut-header entry.
 
 5. AHB bridge
 =============
@@ -381,6 +515,10 @@ transfers nothing on any stream. Every segment, write and record in flight is
 lost, and all registers take their reset values. After release, the context
 table is cleared to zero in 256 cycles. Until the clear ends, ``seg_ready``
 stays low and both write streams are idle.
+
+In the storage revision, core reset also empties the cut-header table and
+the PDU record slots. The clear sets every ``pdu_count`` to 0, so PDU header
+split is off for every flow until the host seeds it again.
 
 An AHB access that arrives while the core is in reset or clearing its table
 gets an ERROR response. An access already waiting for its acknowledge when

@@ -274,51 +274,143 @@ facing pairs, about 77 um by 96 um, between the rows at the east edge.
 ------------------
 
 The top level reserves one third of the M7 tracks over the block for the host
-interface's write bus, as a vertical band over the middle third of the core
-width, full height. No block metal is drawn on M7 in the band, signal or
-power. The block's own flow keeps the band as an M7 routing blockage. The
-delivered LEF leaves the band free of M7 obstructions and obstructs M7 only
-outside it, because the chip router treats an obstruction as occupied metal
-and could not route the bus through an obstructed band.
+interface's write bus. M7 is vertical, with tracks at x = 0.016 + 0.064 i um
+from the die's west edge, 3,493 of them over the 223.56 um die. The
+reservation is six full-height groups of 195 tracks, 1,170 in all, each
+centred on the track nearest an odd multiple of one twelfth of the die width.
+A group's edges lie half a pitch outside its outer tracks, so that block metal
+on the next track keeps the 0.032 um spacing. The table gives the groups.
+
+=======  ===========  ==============  ==============
+Group    Tracks       West edge (um)  East edge (um)
+=======  ===========  ==============  ==============
+1        194 to 388   12.400          24.880
+2        776 to 970   49.648          62.128
+3        1358 to 1552 86.896          99.376
+4        1940 to 2134 124.144         136.624
+5        2523 to 2717 161.456         173.936
+6        3105 to 3299 198.704         211.184
+=======  ===========  ==============  ==============
+
+No block metal is drawn on M7 inside a group, signal or power. The block's own
+flow keeps each group as an M7 routing blockage. The delivered LEF leaves the
+groups free of M7 obstructions and obstructs M7 everywhere else, from die edge
+to die edge, because the chip router treats an obstruction as occupied metal.
+
+The groups replace a single band over the middle third of the core width,
+which the first full pass used. Under that band current reached the cells
+sideways on M6 over up to 36.5 um, which dropped 2.6% of the supply by itself
+against a 1% share (section 8), and the band crowded M6 with power straps
+where the signals had no M7. The chip's bus crosses the block in six bundles
+of 195 tracks, 37.26 um apart, which the top level routes to and from its
+own bundle outside the block.
 
 8. Power grid
 =============
 
-The grid has M1 and M2 followpins, M5 and M6 straps, and M8 and M9 straps,
-joined through M7 only outside the reserved band. The M9 straps are the
-block's supply pins. Sign-off feeds them at points on a 40 um pitch per rail,
-as the chip's bumps over the block, and the static drop must stay within 3%
-per rail, taking 3 mW per ``fakeram_256x64`` and 6 mW per
-``fakeram7_64x256``. Inside the band, current reaches the cells and the
-context banks sideways on M6 over up to a sixth of the core width. The 3% is
-shared as about 1% in M9 and M8 from the feed points, 1% in the M6 across the
-band, and 1% in M5, the followpins and the cells. With the grid's own 5.3% of
-the tracks per rail, the band's banks dropped about 2.8%, and the drop falls
-with the cover, so the M6 straps in the band cover at least 15% of the width
-per rail (one more 0.544 um strap per rail in each 5.4 um period, 15.4%), for
-about 0.96% on that estimate. A quarter per rail would leave only half of M6
-to signals where the staging macros already block M2 and M4. The M7 straps on
-each side end within 1.5 um of the band, so the sideways path is at most half
-the band's width. The estimate takes the banks only, and the sign-off IR
-check with the 40 um feed points is the measure.
+The grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch, M7
+straps (0.544 um, a VDD and VSS pair 1 um beside every group edge and one more
+pair in the middle of each gap between groups), and M8 and M9 straps, 2 um
+wide, one per net every 10 um. M7 joins M6 to M8 only between the groups, and
+no cell is farther than about 7 um of M6 from an M7 strap of each rail. The M9 straps
+are the block's supply pins. The static drop must stay within 3% per rail,
+taking 3 mW per ``fakeram_256x64`` and 6 mW per ``fakeram7_64x256``.
+
+The chip's bumps stand over the block on a 40 um pitch per rail, VDD and VSS
+offset by half a pitch in both directions. Each bump is a 16 um square pad,
+which suits a 40 um pitch per rail, and it feeds every M9 strap of its net
+that lies wholly under its footprint. The block is assumed to be placed with
+the bump array symmetric on its core, a VDD bump over the core centre, which
+chip integration must keep or the drop must be checked again. The M9 straps
+are placed for that array: each VDD strap starts 0.5 um east of a VDD pad's
+west edge, modulo 10 um, and each VSS strap 3 um east of that, so that every
+pad of either rail covers two whole straps. Sign-off takes the feed points
+from ``flow/feed_points.tcl``, which writes each pad as points 1.6 um apart
+along the straps under it.
+
+The drop is judged at the sign-off workload's power at the typical corner and
+0.7 V (177.6 mW in run r09, of which the SRAMs took 141 mW). The sign-off adds
+the 3 mW and 6 mW to each SRAM's own Liberty power, which is about 3 mW per
+macro on the workload, so the SRAM load is counted about twice. The figures
+below keep that load. The storage revision adds about 16% logic, which raises
+the logic's share of the drop by the same fraction.
+
+The 3% is shared as about 1% in M9 and M8 from the pads, 1% in M6 and M7 to
+the cells, and 1% in M5, the followpins and the cells. The table gives the
+shares measured on the first full pass's final database by taking the
+resistance of each group of layers out in turn (run r10 IR), with the pad
+feed and the single band of that pass. The grid adopted below is measured by
+the sign-off check on its own final database.
+
+=========================================  ================  ================
+Share, first full pass                     VDD               VSS
+=========================================  ================  ================
+Pads, M9 and M8, one 1.6 um strap per net  1.21%             1.94%
+in 20 um
+Same, straps widened to 4 um per net in    0.60%             0.96%
+20 um (an estimate on the tree database)
+M6 and M7 (sideways across the band)       2.60%             2.60%
+M5, followpins, bank channels and cells    0.65%             0.73%
+=========================================  ================  ================
+
+The band's sideways path was the largest share, and more M6 could not bring
+it to 1% without taking most of the M6 tracks from signals, so the band was
+replaced by the six track groups of section 7.3. The sideways M6 path is then
+at most about 7 um, against 36.5 um across the band, which scales the share
+to about 0.3% with the grid's own M6 straps (5.3% of the tracks per rail
+against the band's 15.4%). M8 and M9 went to 4 um per net in every 20 um, as two 2 um
+straps, because M8's width is limited to 2 um in the technology LEF and M9's
+in the DRC deck.
 
 9. Clock tree and scan
 ======================
 
-``core_clk`` enters at the north edge and ``ahb_clk`` at the south edge. The
-SRAM clock pins hang on the register tree. Registers on port paths are
-balanced within 30 ps. Clock gates are ICG cells in the ``clock_gate``
-wrapper, with their test enable on ``scan_en``. In layout each gate is copied
-until every copy drives at most 32 registers of one area, and the gate and
-its copies are ICGx4 cells, so that they stand at the level of the tree's
-leaf buffers.
+9.1 Clock tree
+--------------
+
+``core_clk`` enters at the north edge and ``ahb_clk`` at the south edge.
+Clock gates are ICG cells in the ``clock_gate`` wrapper, with their test
+enable on ``scan_en``. In layout each gate is copied until every copy drives
+at most 20 registers within 30 um of half-perimeter, and each copy is an ICGx4
+at the centre of its registers, driving them directly as a leaf buffer would.
+The tree is built over the gates, the free registers and the SRAM buffers
+only, and the gated branches are then balanced against the free registers by
+moving a gate up the tree or giving it delay buffers. Each SRAM clock pin gets
+a buffer of its own, fed from a tree buffer within 40 um whose arrival suits
+the registers' mean.
+
+The tree is built to the targets below, at the slow corner unless stated.
+
+=============================  ==============  ====================================
+Target                         Value           Derivation
+=============================  ==============  ====================================
+Insertion delay, registers     at most 420 ps  5% OCV on the unshared part of two
+                                               branches costs at most 10% of it,
+                                               which is kept under 30 ps
+Global skew, 10th to 90th      at most 40 ps   a shift register at the fast
+percentile of register                         corner absorbs about 35 ps of late
+arrivals                                       capture less the 8 ps hold
+                                               uncertainty, so most neighbouring
+                                               pairs need no hold buffer
+Port-register skew             at most 30 ps   budgets of the specification's
+                                               port delays are counted from the
+                                               mean register arrival
+Slew at every clock pin        at most 60 ps   sign-off's ASAP7 limit at the
+(registers, gates, SRAMs)      at the typical  typical corner
+                               corner
+SRAM clock arrival             within 120 ps   the SRAM's 50 ps hold is met on
+                               ahead of the    the side where it arrives early
+                               registers' mean
+=============================  ==============  ====================================
 
 No port reaches a clock gate enable. A gate enable must settle a gated
 branch's delay ahead of the registers, which the 375 ps and 470 ps input
 budgets leave no room for. The input register loads in every cycle in which
 ``seg_ready`` is high, and its contents are used only with the registered
-valid. The descriptor and the payload output register load through a select
-inside a branch gated by a registered term.
+valid. ``pw_ready`` loads only the output stage's select and valid flags.
+
+9.2 Scan
+--------
 
 Full scan uses 16 chains, 15 on ``core_clk`` and one on ``ahb_clk``, so no
 chain crosses a domain. Chains are ordered by placement and never end on a
@@ -337,33 +429,466 @@ planned at 128 and accepted from 64 to 192. Headers longer than
 11. Storage revision
 ====================
 
-The storage revision adds NVMe/TCP PDU header split. It adds no port and no
-macro, its registers sit in the reserved part of the register map, and PDU
-headers leave on the header stream. The reserved context field counts the
-bytes to the next PDU header. A PDU header that starts inside a segment goes
-to the header stream, and the payload gap closes in one pass: a compaction
-stage ahead of the payload rotator moves the lanes after the PDU header down
-by its length, so that no bubble is added. It is a third 64-lane byte shifter
-under a lane mask, about 3,500 cells.
+11.1 Design
+-----------
 
-The PDU header's length fields arrive in the payload after C4, so the ingress
-raises a second context update, which takes a read slot like an AHB access and
-is ordered through the same bypass. The following rules bind the storage
-revision.
+The storage revision adds NVMe/TCP PDU header split to the frozen RTL. For a
+flow that uses it, the block finds each PDU header in the TCP payload, sends
+the header to the header stream as a record of its own and removes it from
+the payload. The data of consecutive PDUs is then placed back to back, so data
+that starts on a page boundary stays page-aligned. The reserved context field
+(bits 63:48, ``pdu_count``) counts the bytes to the next PDU header. No port
+and no macro is added, and the outline, pin placement, macro placement and M7
+reservation are the base's.
 
-* A segment's context read is held until every PDU update of earlier segments
-  of its flow has reached the bypass. The wait comes before its first beat is
-  taken, so the latency bound still holds.
-* A PDU header cut by a segment end is split across the two segments. Its
-  first part goes to the header stream with the first segment's record, and a
-  small table in flops holds the flow, the header bytes seen and the partial
-  length field until the next in-order segment of that flow completes it. The
-  host does not repair the PDU count in normal operation.
-* The PDU count of the reserved field tracks PDUs of up to 65,535 bytes. The
-  full 32-bit PDU length is checked, and a longer PDU is reported in the record
-  and ends PDU header split for that flow instead of wrapping the count.
+Split is enabled for the block by ``PDU_CONTROL.ENABLE`` and for a flow by a
+non-zero ``pdu_count``. With ``ENABLE`` at 0, its reset value, the storage
+revision behaves as the base at every port and register, except that the
+first payload write leaves two cycles later (section 11.9) and that the
+storage registers answer. Every base bench run therefore passes on it
+unchanged. ``IDENTIFICATION`` reads the same in both revisions
+because every base run starts by polling it. Software recognizes the storage
+revision by ``PDU_IDENTIFICATION``, which the base answers with ERROR.
 
-The base keeps these margins for the storage revision: two cycles of the
-latency bound, at least 100 ps of placed setup slack on the context update
-loop, the boundary prediction (rotate amounts, split points, byte counts) and
-the byte-enable mask, and the 4 points of utilization between 44% and 48%.
+The count field, the record layouts, the status codes and the registers are
+tabulated in the Witten-RPA interface specification (sections 3.1, 3.7 and
+4). This section gives the rules that use them and the implementation.
+
+11.2 PDU common header
+----------------------
+
+Each PDU starts with an 8-byte common header. The block reads the fields
+below and copies all eight bytes into the record.
+
+=======  ==========  =============================================================
+Byte     Field       Use in the block
+=======  ==========  =============================================================
+0        PDU-Type    not interpreted
+1        FLAGS       bit 0 HDGSTF (a 4-byte header digest follows the header),
+                     bit 1 DDGSTF (a 4-byte data digest follows the data), other
+                     bits not interpreted
+2        HLEN        header length, digest not included
+3        PDO         offset from the PDU start to its data, 0 for a PDU without
+                     data
+4 to 7   PLEN        PDU length, little-endian, all 32 bits checked
+=======  ==========  =============================================================
+
+Two lengths are derived from the header, as shown below. ``E`` bytes are
+removed from the payload, and the first ``D`` of them are delivered to the
+host in the record.
+
+=====================  ========================  ===========================
+Length                 PDU with data (PDO > 0)   PDU without data (PDO = 0)
+=====================  ========================  ===========================
+Removed bytes E        PDO                       PLEN
+Delivered bytes D      HLEN + 4 * HDGSTF         PLEN
+=====================  ========================  ===========================
+
+``E`` covers the header, the header digest and any padding ahead of the data.
+Padding is removed but not delivered. The header digest is delivered and not
+checked, because the host checks it from the record.
+
+A header is accepted only if it passes the checks below, taken in order. The
+first check that fails gives the record's status code, and the header is then
+left in the payload (section 11.3).
+
+=============  ===============================================================
+Status         Condition
+=============  ===============================================================
+TOO_LONG       PLEN > 65,535
+BAD_FORMAT     HLEN < 8, or PDO > 0 and PDO < HLEN + 4 * HDGSTF, or PDO > 0
+               and PLEN < PDO, or PDO = 0 and PLEN < HLEN + 4 * HDGSTF
+UNSUPPORTED    PDO > 0 and DDGSTF = 1, or D > HEADER_BYTES - 32
+=============  ===============================================================
+
+HLEN is therefore accepted from 8 to 96 at ``HEADER_BYTES = 128``, or to 92
+with a header digest. This covers the 24-byte headers of data, response, R2T
+and termination PDUs and the 72-byte command capsule header. ICReq and ICResp
+(HLEN 128) pass before the host enables split on the flow. The limit on ``D``
+keeps a record within ``HEADER_BYTES / 32`` lines when the first delivered
+byte sits at the last lane of a line. A data digest is not supported because
+it trails the data, so removing it would take a second removal per PDU and
+one more bit of state per flow than the context holds. Leaving it in place
+would shift every later PDU's data by four bytes.
+
+11.3 PDU count and placement
+----------------------------
+
+``pdu_count`` is 0 when split is off for the flow. A value ``n`` of 1 or more
+means that the next PDU header starts ``n - 1`` payload bytes after
+``expected_sequence``. Zero is the value after core reset and the value that
+base software writes, so a flow that does not use the feature keeps the base
+behaviour.
+
+The host seeds the count through the context access after the connection's
+ICResp, with ``pdu_count = 1 + c``, where ``c`` is the byte count from the
+expected sequence to the next PDU header (0 when the next byte starts a PDU).
+Writing 0 turns split off. A context write also frees the flow's cut-header
+entry (section 11.5). Writes that meet segments of the flow follow the rules
+of the Witten-RPA interface specification, section 4.1.
+
+A segment is split-active when ``ENABLE`` is 1, its flow's ``pdu_count`` is
+not 0, it is in order, and ``H <= HEADER_BYTES``. Any other segment is handled
+as in the base and keeps its ``pdu_count``. The exception is an in-order
+segment with ``H > HEADER_BYTES`` while ``ENABLE`` is 1 and ``pdu_count`` is
+not 0. It is placed unsplit as in the base, ends split (``pdu_count`` becomes
+0) and is reported by a PDU record with status UNSPLIT.
+
+For a split-active segment with payload bytes 0 to ``L - 1``, let ``q`` be
+the payload index of the first PDU header byte in the segment. It is
+``n - 1`` if the flow holds no cut header, and ``-b`` if the flow's cut-header
+entry has ``b`` bytes of a header already seen. The block then takes these
+steps.
+
+1. If ``q >= L``, the segment holds no further header, and ``pdu_count``
+   becomes ``1 + q - L``.
+2. If the header's first 8 bytes have not all been seen, in the entry or in
+   the segment, the header is cut (see below).
+3. If a check of section 11.2 fails, the bytes from ``max(q, 0)`` on are
+   placed, a record with the check's status is written, the entry is freed
+   and ``pdu_count`` becomes 0.
+4. If ``q + E > L``, the header is cut.
+5. Otherwise the bytes from ``max(q, 0)`` to ``q + E - 1`` are removed, a SPLIT
+   record is written and the entry is freed. ``q`` advances by PLEN, and the
+   steps repeat from step 1.
+
+A cut header has the bytes from ``max(q, 0)`` to the end of the segment
+removed and a CUT record written. The entry keeps the count of bytes seen and
+the common header bytes seen, and ``pdu_count`` becomes 1. If no entry is
+free, the header and the rest of the segment are placed instead, a TABLE_FULL
+record is written and ``pdu_count`` becomes 0. A cut, like a failed check,
+ends the walk. Bytes that are not removed are placed.
+
+The placed byte count ``P`` is ``L`` less the removed bytes. The segment
+places its ``P`` bytes at consecutive buffer offsets from the flow's offset,
+cut into writes at every 4 KiB as in the base. Its context is updated as
+follows.
+
+* ``expected_sequence`` advances by ``L``, because every payload byte counts
+  as received.
+* The offset advances by ``P`` (mod 65536), so host addresses advance by the
+  payload bytes less the removed bytes.
+* ``pdu_count`` takes the value given by the steps.
+
+An accepted header leaves at most ``PLEN - 8`` bytes to the next one, so the
+block never writes a ``pdu_count`` above 65,528 and the count cannot wrap. A
+PDU longer than 65,535 bytes fails the TOO_LONG check on its full 32-bit
+length and ends split for the flow, as finding S5 of the Witten-RPA design
+review requires, so no data byte of it is ever read as a header. A
+split-active segment with ``P = 0`` writes records only, and its
+``expected_sequence`` and ``pdu_count`` still advance. After a segment with a
+length error on a split-active flow, the records, the placed data and the
+flow's ``pdu_count`` are not specified, and the host must write the flow's
+context again.
+
+11.4 PDU records
+----------------
+
+Every header or header part of section 11.3 writes one PDU record, and so
+does an UNSPLIT segment. A record is a status line followed by header lines.
+A SPLIT or CUT record carries the ``Dp`` bytes of the header's delivered part
+that lie in this segment (``Dp`` may be 0). Its lines are the aligned 32-byte halves of
+the input beats that hold those bytes, unrotated, so line ``t`` (from 1) holds
+the input lanes of half ``u + t - 1``, where ``u = (s + H + max(q, 0)) / 32``
+and segment byte ``j`` lies in half ``(s + j) / 32``. The status line gives the
+lane of the first delivered byte in line 1. Every line has all 32 byte enables
+set, and lanes that lie outside the segment carry unspecified data. A record
+with another status has no header lines. The status line also carries the
+eight common header bytes as far as they have been seen.
+
+The host joins the parts of a cut header in record order. A CUT record is
+followed, in the same flow, by further CUT records and then by a SPLIT record
+with the ``continued`` flag, or by a record that ends split.
+
+With ``ENABLE`` at 1, the records of a segment leave in this order: its PDU
+records in payload order, then the segment's own record. The segment record
+is written once the segment's last beat has left the compaction stage, so that
+its ``placed_bytes`` field is the final ``P``. It also gives the number of PDU
+records ahead of it and the flow's ``pdu_count`` after the segment. Records of
+different segments still leave in segment order.
+
+PDU records are staged in the header staging macro. With ``ENABLE`` at 1,
+four of its slots and their status entries are set aside for PDU records, and
+segments are admitted against the others (12 at ``HEADER_BYTES = 128``). The
+header stream writes a segment record of up to ``1 + HEADER_BYTES / 32`` lines
+in at most 10 cycles, during which the compaction stage passes 10 beats (640
+bytes). PDU headers at least 256 bytes apart give at most three new PDU
+records in that time, and with the one being written that makes four. When
+all four are taken, the compaction stage waits and ``seg_ready`` can drop
+inside a segment.
+
+PDU records take ring slots from the same ring and index as segment records,
+but no ring slot is reserved for them at admission, because their number is
+not known then. With ``ENABLE`` at 1 the header stream writes a record only
+while the ring has a free slot, so a record can wait for ``RING_CONSUMER``
+after its segment was accepted. Such a wait sets ``RING_FULL`` and can stop
+the compaction stage once the four PDU slots are full.
+
+11.5 Cut headers
+----------------
+
+A PDU header cut by a segment end is split across the segments, as finding
+S2 of the Witten-RPA design review (section 3) requires. Its first part is
+removed and delivered in a CUT record of the first segment, and the rest in
+the flow's next in-order segment, which resumes the header at byte ``b``. The state between the two lives in a cut
+table of 16 entries in flops. Each entry holds the flow (12 bits), a valid bit,
+the bytes seen ``b`` (8 bits) and the common header bytes seen (64 bits), 85
+bits in all. A header whose first part holds fewer than 8 bytes is completed
+from the next segment's first bytes before it is checked.
+
+An entry lives from the cut until the flow's next in-order segment, so the
+number in use depends on how many flows have split on, not on the pipeline.
+A segment end falls inside a header about ``(E - 1) / PLEN`` of the time, which
+is 0.56% for data PDUs of 4,096 data bytes with 24-byte headers. With 256
+flows active, the mean number of entries in use is 1.43, and a cut finds all
+16 taken with a probability of about 4e-12 (Poisson). At 535 Gb/s with
+1,500-byte segments there are about 244,000 cuts a second, so the table is
+full about once in 12 days. Eight entries would be full about 29 times a
+second. More active flows or shorter PDUs raise the rate, and
+``PDU_INTERRUPT_STATUS.TABLE_FULL`` and ``PDU_STATUS`` show it.
+
+The rules below cover the other cases.
+
+* A cut header that finds the table full is left in the payload (TABLE_FULL),
+  and split ends for its flow. This is the only case in which the host has to
+  reseed a flow without an error in the stream.
+* Out-of-order segments of the flow leave the entry as it is. The next
+  in-order segment completes it, whatever comes in between.
+* A header cut again by a short next segment stays in its entry with ``b``
+  increased, and each part gets a CUT record.
+* A check that fails once the header is complete ends split. The earlier
+  parts stay removed and delivered, and the rest is placed.
+* A context write to the flow and a write of 0 to ``PDU_CONTROL.ENABLE``
+  free entries. A flow that is closed with a cut header pending must be
+  written, or its entry stays taken.
+
+11.6 Context updates and ordering
+---------------------------------
+
+The PDU lengths lie in the payload and reach the block after C4, so a
+split-active segment whose payload holds a PDU header, or whose flow holds a
+cut-header entry, is updated twice. Its own update at C4 advances
+``expected_sequence`` only. A PDU update then adds ``P`` to the offset and
+writes the new ``pdu_count``. A segment that holds no header (step 1 at once)
+and whose flow holds no cut-header entry is updated completely at C4. There
+``pdu_count - L`` and the test ``pdu_count > L`` are the new terms in the
+one-cycle update loop. The test
+selects whether the offset adds ``L`` or nothing, and the cut-table hit comes
+from a flow comparison made one stage early, like the bypass.
+
+A PDU update is computed one cycle after the segment's last header has been
+parsed, and one segment has at most one. It waits in a two-entry queue and
+takes the next read slot that no descriptor needs, ahead of AHB accesses.
+Updates of consecutive segments come at least five cycles apart (a segment's
+context is read at least five cycles after its first beat), and each waits at
+most one read slot behind a descriptor, so two entries leave one spare. It
+is ordered through the same bypass as other updates. Its queue also feeds the
+bypass. A later segment of the same flow that reaches C3 while the update
+still waits takes the update into its own result, and the waiting update is
+dropped. The update therefore needs only to be computed, not issued, before
+the later segment's flow comparison at C2.
+
+A segment's context read is held, before its first beat is taken, until the
+PDU update of every earlier segment can reach the bypass in time, as finding
+S1 of the Witten-RPA design review (section 3) requires. The flow of a
+segment is not known before its first beat is taken, because ``seg_ready``
+comes from a register, so the hold applies to every flow. The ingress holds a first beat while an accepted
+segment is late. A segment is late in two cases.
+
+* Its last beat has been taken and its context read has not yet completed.
+* One of its PDU headers waits for the parser at the queue head, because its
+  beat was queued before the header's position was known or the input parser
+  had no room for it.
+
+A later segment's flow comparison at C2 comes at least three cycles after its
+first beat. A header that is parsed at the input from beat ``k`` has its
+update ready in cycle ``k + 3``, and the next first beat cannot come before
+cycle ``k + 1``, so headers found at the input never make a segment late. A
+header in beat ``k`` that waits for the queue head is parsed in cycle
+``7 + k`` and its update is ready in cycle ``9 + k``. The next first beat then
+waits until cycle ``6 + k`` instead of cycle ``B``, where ``B`` is the
+segment's beat count. The count is known by cycle 7, so beats from the
+seventh on are parsed at the input as long as each header's position is
+known before its beat arrives, which PDUs of 512 bytes or more ensure. The
+wait is therefore zero after a segment of 11 beats or more whose PDUs are at
+least 512 bytes long. After a one-beat segment the next first beat comes at
+cycle 6 or 7 instead of 3. ``PDU_HOLD_COUNT`` counts the cycles of the hold.
+
+An AHB context access is not issued while its flow has a segment between its
+C4 update and its PDU update, so that a read or write never sees one update
+without the other. The block keeps the flows of those segments in a list of
+seven entries, because at most four segments wait for their first pass, one
+is at the compaction stage and two updates wait for a read slot.
+
+11.7 Pipeline
+-------------
+
+The storage revision adds four units to the pipeline of section 3.1: a head
+register at the payload queue output, a PDU parser, a header tracker and the
+compaction stage ahead of the payload rotator. The stages below are counted as
+in section 3.1, with beat ``k`` taken in cycle ``k``.
+
+=========  ==============  ====================================================
+Stage      Cycle           Work
+=========  ==============  ====================================================
+I          1 + k           input register; parse of a header whose position is
+                           known, from this beat and the previous beat's top 7
+                           bytes
+C1 to C4   2 or 3 to <= 6  as in the base, with the new terms of section 11.6
+C5         <= 7            prediction: first write address, room to the page
+                           end, first rotate amount, placed bytes before removal
+H          7 + k           head register; parse of a header that the input
+                           missed
+K1, K2     8 + k, 9 + k    compaction: removed lanes out, later lanes moved down
+A1, A2     10 + k, 11 + k  payload rotation
+M          12 + k          merge with the residue, byte enables, page split
+O          13 + k          output register
+PU         after the last  PDU update queued, then C1 to C4 in a free read slot
+           header's parse
+=========  ==============  ====================================================
+
+The parser takes its beat from the input register or the head register and
+reads the 16-byte window that holds the common header (two 8-byte groups,
+then a byte shift of up to 7). One header is parsed per cycle, and the head
+register has priority. A header parsed at the input waits for its beat in a
+two-entry queue with its lane, ``E``, ``D`` and status. When that queue is
+full, the header is left for the head. The header tracker keeps the payload
+index of the next header in the current segment and tells the parser
+and the compaction stage where each header lies.
+
+The compaction stage is a 64-lane byte shifter of six levels under a lane
+mask, registered after the third level, like ``byte_rotator``. In a beat with
+a removed run from lane ``h`` to lane ``h + e - 1``, every level moves only
+lanes at and above ``h`` and takes its amount from ``e``, so lanes below ``h``
+stay and the later lanes move down by ``e``. The top ``e`` lanes are then
+empty. A beat whose lanes are all removed is dropped at K1. A beat that holds
+parts of two removed runs, neither of them at its top, passes twice.
+
+Removal changes the byte count between page boundaries, and the removed
+lengths are known only at the compaction stage. The aligner therefore counts
+placed bytes per pass (valid lanes of the compacted beat) to find the end of
+each write, instead of taking the write lengths from C5. Its rotate amount
+grows by the removed bytes of each beat (mod 64), and a pass that completes no
+output beat loads its merge into the residue. The write descriptor gives the
+address at the write's first pass and its beat count and last lane at its
+last pass, and the staging buffer reads the count only at a beat that cannot
+yet be the last. The head register also feeds the PDU record lines, through
+two 256-bit line registers into the header staging macro, whose write port
+takes them ahead of header assembly writes.
+
+11.8 Registers and interrupts
+-----------------------------
+
+The storage registers sit at offsets 0x080 to 0x0B0, which the base answers
+with ERROR, and are listed in the Witten-RPA interface specification,
+section 4. The AHB bridge decodes address bits 7:2 instead of 6:2 for them,
+and every other offset still gets ERROR. They are ``PDU_IDENTIFICATION``, ``PDU_CONTROL`` (``ENABLE``),
+``PDU_STATUS`` (cut-table entries in use, a record waiting for the ring), a
+second interrupt status and enable pair (``SPLIT_ENDED``, ``TABLE_FULL``), the
+flow and status of the last record that ended split, and counters of SPLIT
+records, CUT records, records that ended split, removed bytes and hold
+cycles. ``irq`` is high while a bit is set in both the status and the enable
+register of either pair.
+``PDU_CONTROL`` may be changed only while no segment is in flight. With
+``ENABLE`` at 1, ``PLACED_BYTE_COUNT`` adds each segment's final ``P`` when its
+record is built. The base registers keep their fields, so the base register
+run passes unchanged.
+
+11.9 Latency
+------------
+
+Every payload stage moves two cycles later than in the base, for K1 and K2.
+The head register adds none, because beat ``k`` reaches it in cycle ``7 + k``,
+while the base read the same beat from the queue in cycle ``8 + k``. A segment with no
+bytes removed ahead of its first write therefore writes two cycles later than
+in the base, at most 16 cycles at ``HEADER_BYTES = 128`` and 17 at 192.
+
+Removed bytes delay the first write by the input beats that they occupy. The
+first write beat leaves the output register in cycle ``13 + k1``, where
+``k1`` is the input beat that holds placed byte 64 (counting from 0), or the
+first write's last byte if the first write has at most 64 bytes. With ``R``
+bytes removed ahead of placed byte 64, ``k1 <= (s + H + R + 64) / 64``, so
+the bound of 18 cycles holds whenever ``s + H + R <= 319``. At
+``HEADER_BYTES = 128`` that is 128 removed bytes at every start lane and header
+length (64 at 192). One data PDU header with digest and padding up to 96
+bytes, or a response header followed by a data PDU header, meets it. A
+segment that starts with more removed bytes, such as a run of response PDUs
+ahead of data, cannot meet 18 cycles, because its data arrives later on the
+input. Its latency is still ``13 + k1``. The S1 hold comes before the first
+beat is taken and adds nothing.
+
+11.10 Throughput
+----------------
+
+One input beat is taken each cycle, less the page bubbles, under the
+conditions below.
+
+* Both write streams are ready and the ring is not full.
+* Every PDU carries at least 64 data bytes, so no beat holds two removed runs
+  and the compaction stage passes each beat once.
+* Segments have 11 beats or more and PDUs 512 bytes or more, so no S1 hold
+  arises and no more than four PDU records wait at a time.
+* The records need at most one header stream line per two input beats.
+
+The last condition holds for the sustained workload. A 1,500-byte segment of
+24 beats allows 12 lines, its segment record takes up to 5 and the one PDU
+record that it can hold takes up to 3.
+
+The beat that holds a page boundary still passes the rotator twice. Removed
+bytes are not placed, so a segment with PDUs crosses no more pages than the
+same segment without them. Each input beat places at most 64 bytes, so a page
+takes at least 64 beats, and the rate is at least 64/65 of 544 Gb/s, which is
+535.6 Gb/s. For the sustained workload of 1,500-byte segments with 54-byte
+headers carrying data PDUs of 4,096 data bytes and 24-byte headers, a
+segment takes 24.4 beats and crosses 0.351 pages, which gives 536.3 Gb/s.
+Read slots are not a limit, because such a segment needs one descriptor slot
+and at most one PDU update slot in 24 cycles.
+
+11.11 Reset
+-----------
+
+Core reset returns ``PDU_CONTROL``, the storage counters and the interrupt
+bits to zero and empties the cut table, the PDU update queue, the parsed
+header queue and the PDU record slots. The context clear leaves every
+``pdu_count`` at 0, so split is off for every flow until the host seeds it
+again. A cut header pending at the reset is lost with the flow's context. AHB
+reset alone changes no storage state.
+
+11.12 Size
+----------
+
+The storage revision is estimated below in cell instances, against the
+base's 71,310 at ``HEADER_BYTES = 128``.
+
+==============================================================  =========
+Part                                                            Instances
+==============================================================  =========
+Compaction stage (shifter, lane mask, internal register)        3,500
+Head register and compaction output register (1,024 flops)      1,050
+PDU parser (beat select, window, fields, checks)                1,800
+Header tracker and parsed header queue                          500
+Cut table (16 entries of 85 bits, flow comparison)              1,800
+Context update terms, PDU update queue, flow list, S1 hold      600
+PDU record path (line registers, status entries, sender)        900
+Aligner write-end counting, write descriptor completion         600
+Storage registers and counters                                  600
+Total                                                           11,350
+==============================================================  =========
+
+The total is about 16% of the base, twice the 8% planned. If the added cells
+are of the base's average size, the storage revision starts near 51%
+utilization in the same outline, against the 48% planned. The compaction stage, the parser and the cut table make up most of it. Their
+sizes follow from the decisions above (one-pass removal, no S1 wait for long
+segments, S2 for 256 flows), so they are the place to look if the area must
+come down.
+
+11.13 Margins kept in the base
+------------------------------
+
+The base keeps two cycles of the latency bound, which K1 and K2 take, and at
+least 100 ps of placed setup slack on three paths. The context update loop
+gets the terms of section 11.6. The boundary prediction keeps its form at C5,
+but the write-length count moves into the aligner's pass loop, which is the
+largest timing risk of the revision and is not yet estimated. The byte-enable
+mask gets the per-beat valid count. The 4 points of utilization between 44%
+and 48% are short of the estimate of section 11.12.

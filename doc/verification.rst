@@ -189,13 +189,146 @@ revision), and each will get a run or a check when its part exists.
 ======  ======================================================================  =============================
 Case    Test                                                                    Part
 ======  ======================================================================  =============================
-S1      segment A of flow F holds a 24-byte PDU header, segment B of F follows  storage revision bench
+S1      segment A of flow F holds a 24-byte PDU header, segment B of F follows  storage run ``pdu_order``
         two cycles later; B's record and payload must use A's PDU update
-S2      a PDU header cut by a segment end, 10 bytes in one segment and 14 in    storage revision bench
+S2      a PDU header cut by a segment end, 10 bytes in one segment and 14 in    storage run ``pdu_cut``
         the next; both parts reach the header stream and the payload closes
 S4      no M7 obstruction inside the reserved band of the delivered LEF, and    hand-off LEF check
         M7 obstructed outside it
-S5      a data PDU of 65,536 bytes with a 24-byte header (length 65,560) is     storage revision bench
+S5      a data PDU of 65,536 bytes with a 24-byte header (length 65,560) is     storage run ``pdu_limits``
         reported and ends split for its flow, no data byte is taken as a
         header
 ======  ======================================================================  =============================
+
+7. Storage revision
+===================
+
+7.1 Bench and model
+-------------------
+
+The storage revision is verified with the same testbench and checks, from
+vectors that the model makes under the rules of the block specification,
+section 11. The model gains those rules behind a revision option, and the
+storage vectors are written with the command below.
+
+.. code-block:: sh
+
+   python3 model/make_vectors.py --out tb/vectors_storage --revision storage
+
+PDU headers cannot be hashed bytes, so the storage vectors add a fifth file of
+header bytes. Each entry names a segment, a byte index and up to 128 bytes
+(header, digest and padding) that replace the hashed bytes there. Every other
+byte is the hash of the base. The segment file also carries, for each
+segment, ``k1`` and ``R`` of the block specification, section 11.9. Each run
+is ``+test=NAME +vectors=tb/vectors_storage``.
+
+Every check of section 2 applies, with the changes below.
+
+* Record lines are compared as in the base, PDU record lines included. Lanes
+  of a PDU record line that lie outside the segment are not compared.
+* The first payload beat of a segment comes at most ``13 + k1`` cycles after
+  its first beat when the write streams have not been held, and at most 18
+  cycles when ``s + H + R <= 319``.
+* ``FIGURE latency_cycles`` is the largest latency over the segments with
+  ``s + H + R <= 319``. Segments beyond that bound start with more PDU header
+  bytes than 18 cycles can carry, and are checked against ``13 + k1`` only.
+* ``seg_ready`` drops inside segments are not counted against the page
+  boundaries in runs that hold two removed runs in one beat or fill the PDU
+  record slots.
+* The context entries read back, the storage counters and
+  ``PDU_INTERRUPT_STATUS`` match the model.
+
+7.2 Runs
+--------
+
+Ten storage runs are defined, of the twelve allowed in one bench list. Each
+passes when its last line is ``BENCH PASS``.
+
+=================  ==============================================================  =========================================
+Run                Stimulus                                                        Pass criterion beyond section 7.1
+=================  ==============================================================  =========================================
+pdu_workload       36 segments of 1,500 to 9,000 bytes on 8 flows, the same flow   ``FIGURE throughput_gbps`` at least 535,
+                   back to back at times, random start lanes and header lengths,   ``FIGURE latency_cycles`` at most 18,
+                   data PDUs of 4,096 data bytes with 24-byte headers, flows       ``PDU_HOLD_COUNT`` 0
+                   seeded at a PDU start, ``seg_valid``, ``pw_ready`` and
+                   ``hw_ready`` always high
+pdu_latency        256 segments over start lanes 0 to 63 and header lengths 0 to   ``FIGURE latency_cycles`` at most 18
+                   HEADER_BYTES, each with a PDU header in its first 64 placed
+                   bytes and ``R`` up to ``319 - s - H``, offsets just below a
+                   page end, then 16 segments beyond the bound (a run of
+                   24-byte responses ahead of data)
+pdu_lanes          a PDU header starting at every lane 0 to 63 of a middle beat,   model match, every PDU record line
+                   for removed lengths 24, 28 (header digest), 32 and 64
+                   (padding), 72 and 128, so that headers end in the same beat,
+                   at its last lane and in the next beats; the common header
+                   split across two beats at every lane from 57 to 63
+pdu_cut            S2 of section 6; a 24-byte header, a 32-byte one with           model match, CUT then SPLIT with
+                   padding and a 72-byte one cut at every split point from 1 to    ``continued``, entries in use in
+                   E - 1, common header cut at 1 to 7 bytes, a header cut over     ``PDU_STATUS``, TABLE_FULL and split
+                   three short segments, the next segment sent out of order        ended on the 17th flow
+                   first, a context write that frees an entry, 17 flows cut at
+                   once
+pdu_limits         S5 of section 6; PLEN of 65,535 (count at its largest),         model match, status codes, no data
+                   65,536, 65,560 and 0xFFFF_FFFF; HLEN 7, PDO below HLEN plus     byte read as a header, bytes after the
+                   digest, PLEN below PDO, data digest with data, 97 delivered     header placed
+                   bytes, an unsplit segment on a flow with split on; each
+                   followed by more segments of the flow
+pdu_order          S1 of section 6; back-to-back segments of one flow with PDU     model match, ``PDU_HOLD_COUNT`` above
+                   headers in their last two beats, in their first six beats and   0 only after segments of fewer than 11
+                   in one-beat segments, at spacings 0 to 6; PDUs of 128 to 512    beats or PDUs under 512 bytes,
+                   bytes so that headers are parsed at the queue head; other       ``FIGURE latency_cycles``
+                   flows in between
+pdu_context        context reads and writes of a flow issued 0 to 23 cycles        both orders accepted, never one of the
+                   before and after a segment of that flow whose PDU update comes  two updates alone, entry freed by the
+                   late, a write of ``pdu_count`` 0 during traffic, reseeding      write
+                   with a pending cut header
+pdu_records        PDU records against segment records in order, ring of 1 and 4   records and counters match, waits
+                   slots with PDU records, ``hw_ready`` low for 200 cycles under   inside segments only while slots or
+                   PDU traffic, 24-byte responses back to back (two removed runs   the ring are full
+                   in one beat), PDUs closer than 256 bytes filling the PDU slots
+pdu_reset          ``core_rst_n`` with cut entries pending and PDU updates         cleared state and ``pdu_count`` 0 after
+                   queued, ``ahb_rst_n`` during a ``PDU_CONTROL`` write, reset     reset, reset values, ERROR at 0x098,
+                   values and access types of the storage registers, unused        0x09C and 0x0B4 to 0x0FC, ``irq`` from
+                   offsets, both interrupt pairs, ``IDENTIFICATION`` unchanged     the second pair
+pdu_random         192 segments on 16 flows carrying random PDU streams (24 to     model match
+                   65,535 bytes, header digest and padding at random, 3% bad
+                   headers), random cuts, 10% out of order, random gaps and
+                   backpressure
+=================  ==============================================================  =========================================
+
+7.3 Base runs on the storage revision
+-------------------------------------
+
+The eleven runs of section 3 run unchanged on the storage RTL, from the base
+vectors with ``PDU_CONTROL.ENABLE`` left at 0. They are a second bench list
+of the same top in the storage revision's sign-off configuration, because one
+list holds twelve runs at most. Their only expected difference is
+``FIGURE latency_cycles``, which is two cycles higher than on the base RTL.
+
+7.4 Bad inputs
+--------------
+
+Two storage vector sets contain one deliberate error each, and both must end
+with ``BENCH FAIL``.
+
+=====================  ======================================================
+Case                   Error
+=====================  ======================================================
+bad_pdu_count          expects ``pdu_count`` one higher after a segment with a
+                       PDU header
+bad_pdu_first_lane     expects ``first_lane`` of a PDU record one lane higher
+=====================  ======================================================
+
+7.5 Not checked
+---------------
+
+The cases below are not checked by the storage runs.
+
+* The exact cycles of the S1 hold. ``PDU_HOLD_COUNT`` is checked as 0 in
+  ``pdu_workload`` and only as above 0 where a hold must occur.
+* The header digest, which the block delivers and does not check.
+* How often the cut-header table fills under real traffic. Its size rests on
+  the estimate of the block specification, section 11.5, and the runs check
+  only the behaviour when it is full.
+* The timing of the aligner's write-end count, which is a matter for the
+  placed slack of the boundary prediction path.

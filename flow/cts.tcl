@@ -4,7 +4,11 @@
 
 set out $::env(FLOW_DIR)
 
+# The tree is built and balanced at the slow corner alone. With one corner loaded a pin's
+# arrival is read incrementally in milliseconds, where a full timing update after every delay
+# buffer took 16 s and a balancing pass over 1,273 gates did not end in an hour (run r10c).
 read_db $out/3_place.odb
+set ::env(CORNERS) "slow SS"
 source flow/platform.tcl
 read_sdc constraints/func.sdc
 
@@ -32,12 +36,19 @@ source flow/gate_split.tcl
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The tree builder picks its dummy loads from the RVT library and then finds no master for
-# them (CTS-0118), so the tree is balanced without dummy loads.
+# The tree is built on the clock ports' nets only. A gated net left off the list keeps its gate
+# as its only driver, so each gate sits among its registers and drives them directly; listed,
+# every gate got a buffer and a subtree below it and its branch arrived 40 to 160 ps off the free
+# registers (run r09). The tree builder picks its dummy loads from the RVT library and then finds
+# no master for them (CTS-0118), so the tree is balanced without dummy loads.
+set root_nets [lmap port {core_clk ahb_clk} { [[$block findBTerm $port] getNet] getName }]
 clock_tree_synthesis \
+    -clk_nets $root_nets \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -macro_clustering_size 16 \
+    -macro_clustering_max_diameter 30 \
     -dont_use_dummy_load \
     -balance_levels \
     -repair_clock_nets
@@ -85,6 +96,67 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+set target [mean_clock_arrival core_clk slow]
+puts [format "mean register clock arrival %.1f ps" $target]
+
+# Each SRAM gets a buffer of its own beside its clock pin. It is fed from the tree buffer within
+# reach whose output arrival, plus the new buffer and the wire to it, comes nearest to the
+# registers' mean. Hung straight on a leaf net across the core, an SRAM clock arrived 300 ps after
+# the registers. Fed from any tree buffer, long wires to upper tree levels slowed whole subtrees
+# and moved the free registers' mean by 82 ps (run r10a), so only buffers within 40 um count, or
+# within 20 um more than the nearest where none is that close. It
+# is done ahead of the gate balancing, which then sees the tree's final loads.
+set dbu          [$block getDbUnitsPerMicron]
+set sram_buffer  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_delay 40.0
+set wire_delay   1.0
+set reach        40.0
+set count 0
+set measured {}
+foreach {pin root} $sram_clocks {
+    if {![dict exists $measured $root]} {
+        dict set measured $root [arrivals [tree_buffers $root]]
+    }
+    set macro [$pin getInst]
+    lassign [$pin getAvgXY] found x y
+    set nearest 1e12
+    dict for {candidate start} [dict get $measured $root] {
+        lassign [$candidate getLocation] cx cy
+        set nearest [expr {min($nearest, (abs($cx - $x) + abs($cy - $y)) / double($dbu))}]
+    }
+    set limit [expr {max($reach, $nearest + 20.0)}]
+    set best ""
+    set best_cost 1e12
+    dict for {candidate start} [dict get $measured $root] {
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        if {$distance > $limit} continue
+        set estimate [expr {$start + $buffer_delay + $wire_delay * $distance}]
+        set cost [expr {abs($estimate - $target)}]
+        if {$cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+            set best_estimate $estimate
+        }
+    }
+    if {$best eq ""} { error "no tree buffer under [$root getName] for [$macro getName]" }
+
+    set feed [[$best getFirstOutput] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$count]
+    set net [odb::dbNet_create $block sram_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$x + round(1.0 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%-48s fed from %s, about %.0f ps" [$macro getName] [$feed getName] $best_estimate]
+    incr count
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Clock gate branches balanced against the free registers
 # ----------------------------------------------------------------------------
@@ -98,13 +170,8 @@ estimate_parasitics -placement
 
 # Clock arrival in ps at a pin, the mean of early and late at the slow corner
 proc pin_arrival {name} {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-        if {[dict exists $corners slow]} {
-            return [sta::time_sta_ui [dict get $corners slow]]
-        }
-    }
-    error "no clock arrival at $name"
+    set pin [get_pins $name]
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
 # Register clock pins below a net, through buffers only, and at most limit of them spread evenly
@@ -202,7 +269,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                     odb::dbNet_destroy $idle
                 }
             }
-            sta::worst_slack_cmd max
         }
 
         # An early branch gets buffers ahead of the gate, one at a time, beside the gate.
@@ -221,7 +287,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             $buffer setPlacementStatus PLACED
             incr added
             incr changed
-            sta::worst_slack_cmd max
         }
         puts [format "%-56s branch %5.1f ps, mean %5.1f -> %5.1f ps" [$gate getName] $branch $before \
                   [mean_arrival $sample]]
@@ -239,53 +304,6 @@ estimate_parasitics -placement
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
-set target [mean_clock_arrival core_clk slow]
-puts [format "mean register clock arrival %.1f ps" $target]
-
-# Each SRAM gets a buffer of its own beside its clock pin. It is fed from the tree buffer whose
-# output arrival, plus the new buffer and the wire to it, comes nearest to the registers' mean.
-# Hung straight on a leaf net across the core, an SRAM clock arrived 300 ps after the registers.
-# The wire to the new buffer is counted at 1 ps/um, which put the SRAMs 0 to 120 ps ahead of
-# the registers' mean, the side on which their 50 ps hold is easier to meet.
-set dbu          [$block getDbUnitsPerMicron]
-set sram_buffer  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffer_delay 40.0
-set wire_delay   1.0
-set count 0
-set measured {}
-foreach {pin root} $sram_clocks {
-    if {![dict exists $measured $root]} {
-        dict set measured $root [arrivals [tree_buffers $root]]
-    }
-    set macro [$pin getInst]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_cost 1e12
-    dict for {candidate start} [dict get $measured $root] {
-        lassign [$candidate getLocation] cx cy
-        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-        set estimate [expr {$start + $buffer_delay + $wire_delay * $distance}]
-        set cost [expr {abs($estimate - $target)}]
-        if {$cost < $best_cost} {
-            set best $candidate
-            set best_cost $cost
-            set best_estimate $estimate
-        }
-    }
-    if {$best eq ""} { error "no tree buffer under [$root getName] for [$macro getName]" }
-
-    set feed [[$best getFirstOutput] getNet]
-    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$count]
-    set net [odb::dbNet_create $block sram_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {$x + round(1.0 * $dbu)}] $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%-48s fed from %s, about %.0f ps" [$macro getName] [$feed getName] $best_estimate]
-    incr count
-}
 global_connect
 detailed_placement
 

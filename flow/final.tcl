@@ -4,7 +4,7 @@
 
 set out $::env(FLOW_DIR)
 
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 source flow/platform.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : outline, macros, pins, taps, power grid, M7 band
+# floorplan.tcl : outline, macros, pins, taps, power grid, M7 groups
 # ============================================================================
 
 set out      $::env(FLOW_DIR)
@@ -43,9 +43,21 @@ source $platform/openRoad/make_tracks.tcl
 remove_buffers
 source flow/scan_swap.tcl
 
-# The top level keeps the middle third of the core width free of block M7, full height.
-set band_x0 [expr {$core_x0 + $core_side / 3.0}]
-set band_x1 [expr {$core_x0 + 2.0 * $core_side / 3.0}]
+# The top level keeps one third of the M7 tracks over the die free of block metal: six full-height
+# groups of 195 tracks, 1,170 of the 3,493, each centred on the track nearest an odd twelfth of
+# the die width. A group's edges lie half a pitch outside its outer tracks.
+set m7_track_pitch  0.064
+set m7_track_offset 0.016
+set group_tracks    195
+set groups {}
+for {set index 0} {$index < 6} {incr index} {
+    set centre [expr {(2 * $index + 1) * $die / 12.0}]
+    set middle [expr {round(($centre - $m7_track_offset) / $m7_track_pitch)}]
+    set first  [expr {$middle - ($group_tracks - 1) / 2}]
+    set last   [expr {$first + $group_tracks - 1}]
+    lappend groups [list [expr {$m7_track_offset + ($first - 0.5) * $m7_track_pitch}] \
+                         [expr {$m7_track_offset + ($last + 0.5) * $m7_track_pitch}]]
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -239,24 +251,38 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps are the block's supply pins, fed from above on a 40 um pitch per rail.
+# M9 straps are the block's supply pins, fed from above on a 40 um pitch per rail. M8 and M9 are
+# thin (0.4 ohm a square) and no wider than 2 um by the deck, so each net takes a 2 um strap every
+# 10 um. With one 1.6 um strap every 20 um the path from the bumps through M9 and M8 took 1.9% of
+# the supply on VSS, against its 1% share; 4 um per net in 20 um took 0.96% (run r10 IR).
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 10.0 -offset 3.5
 
-# M7 straps only outside the band, a left and a right set
-set m7_pitch  10.8
-# The left set is counted so that its last VSS strap ends within 1.5 um of the band, which keeps
-# the sideways M6 path across the band as short as the right set's.
-set m7_sets   [expr {int(($band_x0 - $core_x0 - 1.0 - 5.4 - 0.544) / $m7_pitch) + 1}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch \
-    -offset 1.0 -number_of_straps $m7_sets
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch \
-    -offset [expr {$band_x1 - $core_x0 + 1.0}] -number_of_straps $m7_sets
+# The M9 straps are placed for the bumps: a 16 um pad over the core centre, and every 40 um from
+# it, covers two whole VDD straps, and a VSS pad 20 um off covers two whole VSS straps.
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 10.0 -offset 3.12
+
+# M7 straps beside every group edge, a VDD and VSS pair 1 um from it, and one more pair in the
+# middle of each gap between groups, so that no cell is more than about 7 um of M6 from a via
+# stack of each rail.
+set pair_width 5.944
+set pairs {}
+set previous ""
+foreach group $groups {
+    lassign $group x0 x1
+    lappend pairs [expr {$x0 - 1.0 - $pair_width}]
+    if {$previous ne ""} { lappend pairs [expr {($previous + $x0 - $pair_width) / 2.0}] }
+    lappend pairs [expr {$x1 + 1.0}]
+    set previous $x1
+}
+foreach x $pairs {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 \
+        -offset [expr {$x - $core_x0}] -number_of_straps 1
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -275,73 +301,14 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
-# M6 across the band
+# M7 groups
 # ----------------------------------------------------------------------------
 
-# Without M7 in the band, current reaches its cells and banks sideways on M6. Each 5.4 um period
-# gets one more 0.544 um strap per rail, which brings M6 to 15.4% of the tracks per rail and keeps
-# the sideways drop within its 1% share. Two more per rail (a quarter) left half of M6 to signals,
-# and with the staging macros over M2 and M4 the band's east part overflowed in global routing
-# (run r09). The straps run on to the second M7 strap pair beyond each side of the band, and take
-# the grid's own vias where same-net M5 and M7 straps cross them.
-set m5 [$tech findLayer M5]
-set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
-proc block_via {prefix} {
-    foreach via [[ord::get_db_block] getVias] {
-        if {[string match $prefix* [$via getName]]} { return $via }
-    }
-    error "no grid via $prefix"
+foreach group $groups {
+    lassign $group x0 x1
+    odb::dbObstruction_create $block $m7 \
+        [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($die * $dbu)}]
 }
-set via56 [block_via via5_6_120_288]
-set via67 [block_via via6_7_544_288]
-
-set crossings [dict create]
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} continue
-            set layer [$box getTechLayer]
-            if {$layer eq $m5 || $layer eq $m7} {
-                dict lappend crossings $net [list $layer [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-            }
-        }
-    }
-}
-
-proc band_strap {net y0 x0 x1} {
-    upvar crossings crossings m5 m5 m6 m6 via56 via56 via67 via67
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set swire [lindex [[$block findNet $net] getSWires] 0]
-    set ya [expr {round($y0 * $dbu)}]
-    set yb [expr {round(($y0 + 0.544) * $dbu)}]
-    set xa [expr {round($x0 * $dbu)}]
-    set xb [expr {round($x1 * $dbu)}]
-    odb::dbSBox_create $swire $m6 $xa $ya $xb $yb STRIPE
-    foreach crossing [dict get $crossings $net] {
-        lassign $crossing layer left right bottom top
-        if {$right < $xa || $left > $xb || $top < $yb || $bottom > $ya} continue
-        set via [expr {$layer eq $m5 ? $via56 : $via67}]
-        odb::dbSBox_create $swire $via [expr {($left + $right) / 2}] [expr {($ya + $yb) / 2}] STRIPE
-    }
-}
-
-set extra_x0 [expr {$band_x0 - 2 * $m7_pitch}]
-set extra_x1 [expr {$band_x1 + 2 * $m7_pitch}]
-for {set y [expr {$core_y0 + 0.513}]} {$y < $core_y1} {set y [expr {$y + 5.4}]} {
-    set strap [expr {$y + 0.672 + 0.51}]
-    foreach net {VDD VSS} {
-        if {$strap + 0.544 < $core_y1} { band_strap $net $strap $extra_x0 $extra_x1 }
-        set strap [expr {$strap + 1.054}]
-    }
-}
-
-# ----------------------------------------------------------------------------
-# M7 band
-# ----------------------------------------------------------------------------
-
-odb::dbObstruction_create $block $m7 \
-    [expr {round($band_x0 * $dbu)}] 0 [expr {round($band_x1 * $dbu)}] [expr {round($die * $dbu)}]
 
 write_db $out/2_floorplan.odb

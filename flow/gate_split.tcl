@@ -4,27 +4,31 @@
 
 # A gate with hundreds of registers gets a subtree of its own below it, so its clock pin runs
 # 150 to 200 ps ahead of the free registers and the branches never line up. Each gate is copied
-# until every copy drives at most gate_group registers of one small area. The copies share the
-# enable and test enable, and each sits at the centre of its registers, where it takes the place
-# of a leaf buffer.
-set gate_group 32
+# until every copy drives at most gate_group registers within gate_span of half-perimeter, and
+# each copy sits at the centre of its registers and drives them directly, like a leaf buffer.
+# Split by count alone, a copy of the rotator's gate drove 19 registers spread along the rotator
+# and its clock pins saw 317 ps of slew at the slow corner (run r10a).
+set gate_group 20
+set gate_span  30.0
+if {[info exists ::env(GATE_GROUP)]} { set gate_group $::env(GATE_GROUP) }
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Halves a list of {x y pin} along its longer side until each part holds at most size entries
-proc split_sinks {sinks size} {
-    if {[llength $sinks] <= $size} {
-        return [list $sinks]
-    }
+# within span (in database units) of half-perimeter
+proc split_sinks {sinks size span} {
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
     set half   [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [split_sinks [lrange $sorted $half end] $size]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [split_sinks [lrange $sorted $half end] $size $span]]
 }
 
 proc centre {sinks} {
@@ -54,7 +58,7 @@ foreach gate $gates {
         lassign [[$pin getInst] getLocation] x y
         lappend sinks [list $x $y $pin]
     }
-    set groups [split_sinks $sinks $gate_group]
+    set groups [split_sinks $sinks $gate_group [expr {round($gate_span * $dbu)}]]
 
     # The gate keeps the first group
     lassign [centre [lindex $groups 0]] x y

@@ -30,6 +30,10 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # the whole input net, and pw_ready spent 116 ps on its own net before reaching its 641 load
 # selects (run r09 placement).
 buffer_ports -inputs
+
+# Every output port gets a buffer of its own too, so that no port is driven straight from logic
+# (ahb_hreadyout, ahb_hresp, irq and scan_out were, in the r09 sign-off).
+buffer_ports -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 

@@ -13,10 +13,15 @@ suppress_message STA 1212
 # Liberty by corner
 # ----------------------------------------------------------------------------
 
-# The cell libraries go first because the first library read sets the units to ps and fF.
-define_corners slow fast
+# The cell libraries go first because the first library read sets the units to ps and fF. A
+# report may load other corners by setting CORNERS, e.g. "typical TT" for the clock slew limit.
+set corners {slow SS fast FF}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}[dict keys $corners]
 
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} $corners {
     foreach vt {LVT RVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
@@ -26,12 +31,19 @@ foreach {corner tag} {slow SS fast FF} {
     }
 }
 
-# The SRAMs have a typical view only, used at both corners. The fast corner reads a copy under
+# The SRAMs have a typical view only, used at every corner. The second corner reads a copy under
 # another library name because a library can be read only once.
-read_liberty -corner slow $nldm/fakeram_256x64.lib
-read_liberty -corner slow $nldm/fakeram7_64x256.lib
-read_liberty -corner fast $lib_dir/fakeram_256x64_fast.lib
-read_liberty -corner fast $lib_dir/fakeram7_64x256_fast.lib
+set sram_copy 0
+foreach corner [dict keys $corners] {
+    if {$sram_copy} {
+        read_liberty -corner $corner $lib_dir/fakeram_256x64_fast.lib
+        read_liberty -corner $corner $lib_dir/fakeram7_64x256_fast.lib
+    } else {
+        read_liberty -corner $corner $nldm/fakeram_256x64.lib
+        read_liberty -corner $corner $nldm/fakeram7_64x256.lib
+    }
+    set sram_copy 1
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -45,11 +45,11 @@ report_group "gate enables"   -to   [get_pins -quiet *gate_cell*/ENA]
 # Margins kept for the storage revision
 # ----------------------------------------------------------------------------
 
-# The byte enables are bits 128 to 65 of a beat in the output register and the waiting ring.
+# The byte enables are bits 128 to 65 of a beat in the two output registers and the spare.
 set mask_registers {}
 foreach cell [get_cells -filter "ref_name =~ *DF*" u_staging_buffer.*] {
     set name [get_full_name $cell]
-    if {[regexp {^u_staging_buffer\.(out_q|g_wait_entry\[[01]\]\.entry_q)\[(\d+)\]} $name -> register bit]
+    if {[regexp {^u_staging_buffer\.(g_out_slot\[[01]\]\.entry_q|spare_q)\[(\d+)\]} $name -> register bit]
         && $bit >= 65 && $bit <= 128} {
         lappend mask_registers $cell
     }

@@ -111,37 +111,48 @@ if {$corner eq "slow"} {
 }
 
 # ----------------------------------------------------------------------------
-# Abstract with the M7 band open
+# Abstract with the M7 groups open
 # ----------------------------------------------------------------------------
 
 if {$corner eq "slow"} {
     set m7 [$tech findLayer M7]
-    set bands {}
+    set groups {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[$box getTechLayer] eq $m7} {
-            lappend bands $box
+            lappend groups [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         }
     }
-    if {[llength $bands] != 1} {
-        error "expected the band as the only M7 obstruction, found [llength $bands]"
+    if {[llength $groups] != 6} {
+        error "expected the six track groups as the only M7 obstructions, found [llength $groups]"
     }
-    set band [lindex $bands 0]
-    if {[$band yMin] > [$die yMin] || [$band yMax] < [$die yMax]} {
-        error "M7 band does not span the die height"
-    }
-    puts "M7 band x [um [$band xMin]] to [um [$band xMax]] um"
 
-    write_abstract_lef $out/views_abstract.lef
-
-    # The chip router takes an obstruction for metal, so the band must carry none. Every M7
-    # shape in the abstract, the band's own blockage among them, is replaced by one rectangle
-    # on each side of the band.
+    # The chip router takes an obstruction for metal, so the groups must carry none. Every M7
+    # shape in the abstract, the groups' own blockages among them, is replaced by one full-height
+    # rectangle in each of the seven gaps beside and between the groups.
     set bottom [um [$die yMin]]
     set top    [um [$die yMax]]
-    set cover  [join [list \
-        "      RECT [um [$die xMin]] $bottom [um [$band xMin]] $top ;" \
-        "      RECT [um [$band xMax]] $bottom [um [$die xMax]] $top ;"] \n]
+    set cover  {}
+    set west   [$die xMin]
+    foreach group [lsort -integer -index 0 $groups] {
+        lassign $group x0 x1 y0 y1
+        if {$y0 > [$die yMin] || $y1 < [$die yMax]} {
+            error "M7 group at x [um $x0] does not span the die height"
+        }
+        if {$x0 <= $west} {
+            error "M7 group at x [um $x0] leaves no gap to its west"
+        }
+        puts "M7 group x [um $x0] to [um $x1] um"
+        lappend cover "      RECT [um $west] $bottom [um $x0] $top ;"
+        set west $x1
+    }
+    if {$west >= [$die xMax]} {
+        error "M7 group at x [um $west] leaves no gap to the east die edge"
+    }
+    lappend cover "      RECT [um $west] $bottom [um [$die xMax]] $top ;"
+    set cover [join $cover \n]
+
+    write_abstract_lef $out/views_abstract.lef
 
     set raw [open $out/views_abstract.lef]
     set lef [open $views/witten_rpa.lef w]

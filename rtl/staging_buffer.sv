@@ -210,91 +210,99 @@ module staging_buffer (
   // Output stage
   // ==========================================================================
 
-  // The output register and a ring of two waiting beats behind it. Every
-  // beat that arrives is written into the ring, even when it also goes
-  // straight to the output register, so that no data select and no ring
-  // write depends on pw_ready. pw_ready reaches only the output register's
-  // load select and the ring's read pointer. Upstream counts the beats held
-  // here before the pop, so it never depends on pw_ready either.
-  logic       out_valid_q;
-  logic [1:0] wait_count_q;
-  logic       wait_write_q;
-  logic       wait_read_q;
-  beat_t      out_q;
-  beat_t      wait_q [2];
+  // Two output registers drive the pw_ outputs through a multiplexer, with a
+  // spare register behind them. pw_ready reaches only the output select and
+  // the two valid flags. A register emptied by a transfer is refilled in the
+  // next cycle from its cleared valid flag, so no load, gate enable or data
+  // select waits for pw_ready. Upstream counts the held beats from flops alone.
+  logic [1:0] slot_valid_q;
+  logic       out_select_q;
+  logic       fill_select_q;
+  logic       spare_valid_q;
+  beat_t      slot_q [2];
+  beat_t      spare_q;
 
   logic [1:0] held_count;
+  logic [2:0] offered_count;
   logic       pop;
-  logic [1:0] total_next;
-  logic       beat_waiting;
-  logic       out_load;
+  logic [1:0] slot_load;
+  logic       spare_load;
+  beat_t      out_beat;
+  beat_t      fill_first;
   beat_t      push0;
   beat_t      push1;
 
-  assign held_count   = {1'b0, out_valid_q} + wait_count_q;
-  assign pop          = out_valid_q & pw_ready;
-  assign total_next   = held_count - {1'b0, pop} + push_count;
-  assign beat_waiting = (wait_count_q != 2'd0) | (push_count != 2'd0);
-  assign out_load     = (~out_valid_q | pw_ready) & beat_waiting;
+  assign held_count    = {1'b0, slot_valid_q[0]} + {1'b0, slot_valid_q[1]} + {1'b0, spare_valid_q};
+  assign offered_count = {1'b0, held_count} + {1'b0, push_count};
+  assign staging_valid = slot_valid_q[out_select_q];
+  assign pop           = staging_valid & pw_ready;
+
+  // fill order: spare, then push0, then push1
+  assign fill_first = spare_valid_q ? spare_q : push0;
+
+  // Both registers are free only when the stage is empty, so the second
+  // fill comes from push1 alone.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_out_slot
+    logic  slot_clock;
+    beat_t entry_q;
+
+    assign slot_load[slot] = ~slot_valid_q[slot]
+                           & ((fill_select_q == 1'(slot)) ? spare_valid_q | (push_count != 2'd0)
+                                                          : push_count[1]);
+
+    clock_gate u_slot_gate (
+      .clock       (clock),
+      .enable      (slot_load[slot]),
+      .test_enable (test_enable),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      entry_q <= (fill_select_q == 1'(slot)) ? fill_first : push1;
+    end
+
+    assign slot_q[slot] = entry_q;
+  end
+
+  // The spare takes the beat left over once both registers are full. Upstream
+  // never offers more than three beats, so one spare is enough.
+  assign spare_load = (offered_count == 3'd3) & (push_count != 2'd0);
+
+  logic spare_clock;
+
+  clock_gate u_spare_gate (
+    .clock       (clock),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gated_clock (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_q <= (held_count == 2'd1) ? push1 : push0;
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      out_valid_q  <= 1'b0;
-      wait_count_q <= 2'd0;
-      wait_write_q <= 1'b0;
-      wait_read_q  <= 1'b0;
+      slot_valid_q  <= 2'b00;
+      out_select_q  <= 1'b0;
+      fill_select_q <= 1'b0;
+      spare_valid_q <= 1'b0;
     end else begin
-      out_valid_q  <= total_next != 2'd0;
-      wait_count_q <= wait_count_q + push_count - {1'b0, out_load};
-      wait_write_q <= wait_write_q ^ push_count[0];
-      wait_read_q  <= wait_read_q ^ out_load;
+      slot_valid_q[0] <= slot_load[0] | (slot_valid_q[0] & ~(pop & ~out_select_q));
+      slot_valid_q[1] <= slot_load[1] | (slot_valid_q[1] & ~(pop & out_select_q));
+      out_select_q    <= out_select_q ^ pop;
+      fill_select_q   <= fill_select_q ^ slot_load[0] ^ slot_load[1];
+      spare_valid_q   <= offered_count == 3'd3;
     end
   end
 
-  logic out_clock;
-
-  // The gate opens for any waiting beat, and pw_ready selects the load inside
-  // the gated branch. A clock gate enable would have to settle a whole branch
-  // delay ahead of the output flops, which a port at 470 ps cannot meet.
-  clock_gate u_out_gate (
-    .clock       (clock),
-    .enable      (beat_waiting),
-    .test_enable (test_enable),
-    .gated_clock (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    if (out_load) begin
-      out_q <= (wait_count_q != 2'd0) ? wait_q[wait_read_q] : push0;
-    end
-  end
-
-  // Two beats arrive only into an empty ring, so both entries are free then.
-  for (genvar entry = 0; entry < 2; entry++) begin : g_wait_entry
-    logic  wait_clock;
-    beat_t entry_q;
-
-    clock_gate u_wait_gate (
-      .clock       (clock),
-      .enable      (push_count[1] | (push_count[0] & (wait_write_q == 1'(entry)))),
-      .test_enable (test_enable),
-      .gated_clock (wait_clock)
-    );
-
-    always_ff @(posedge wait_clock) begin
-      entry_q <= (wait_write_q == 1'(entry)) ? push0 : push1;
-    end
-
-    assign wait_q[entry] = entry_q;
-  end
-
-  assign staging_valid  = out_valid_q;
-  assign pw_data        = out_q.data;
-  assign pw_byte_enable = out_q.enable;
-  assign pw_address     = out_q.address;
+  assign out_beat       = slot_q[out_select_q];
+  assign pw_data        = out_beat.data;
+  assign pw_byte_enable = out_beat.enable;
+  assign pw_address     = out_beat.address;
   // The beat flops have no reset, so the last flag is qualified by valid to
   // keep a control output known after reset.
-  assign pw_last        = out_q.last & out_valid_q;
+  assign pw_last        = out_beat.last & staging_valid;
 
   // ==========================================================================
   // Staging macros
@@ -446,7 +454,7 @@ module staging_buffer (
   logic segment_in_flight_q;
   logic staging_busy;
 
-  assign staging_busy = out_valid_q | stored_q | current_valid_q | write_available;
+  assign staging_busy = staging_valid | stored_q | current_valid_q | write_available;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

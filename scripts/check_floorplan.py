@@ -5,8 +5,10 @@
 #
 # Run inside OpenROAD: openroad -no_init -python -exit scripts/check_floorplan.py DATABASE
 
+import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import odb
@@ -19,7 +21,12 @@ import odb
 # start at 48 / 1.08 = 44.4% at most.
 UTILIZATION_MAX = 0.444
 SQUARE_TOLERANCE = 0.01
-BAND_TOLERANCE_UM = 0.1
+M7_TRACK_PITCH_UM = 0.064
+M7_TRACK_OFFSET_UM = 0.016
+GROUPS = 6
+GROUP_TRACKS = 195
+GROUP_TOLERANCE_UM = 0.1
+M7_REACH_UM = 8.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 SCAN_CHAINS = 16
@@ -280,19 +287,30 @@ pw_high = max(pin_box(t).yMax() for t in signal_terms if t.getName().startswith(
 check("hw pins north of the pw pins", hw_low > pw_high)
 
 # ----------------------------------------------------------------------------
-# M7 band and layers
+# M7 groups and layers
 # ----------------------------------------------------------------------------
 
+# Each group is centred on the M7 track nearest an odd twelfth of the die width, and its edges lie
+# half a pitch outside its outer tracks.
 m7 = tech.findLayer("M7")
-band_x0 = core.xMin() + core_width / 3
-band_x1 = core.xMin() + 2 * core_width / 3
-bands = [rect(obs.getBBox()) for obs in block.getObstructions() if obs.getBBox().getTechLayer() == m7]
-band = next((box for box in bands
-             if abs(box[0] - band_x0) <= BAND_TOLERANCE_UM * dbu
-             and abs(box[2] - band_x1) <= BAND_TOLERANCE_UM * dbu
-             and box[1] <= die.yMin() and box[3] >= die.yMax()), None)
-check("M7 blockage over the middle third, full height", band is not None,
-      f"expected x {um(band_x0):.2f} to {um(band_x1):.2f} um")
+pitch = round(M7_TRACK_PITCH_UM * dbu)
+offset = round(M7_TRACK_OFFSET_UM * dbu)
+groups = []
+for index in range(GROUPS):
+    centre = (2 * index + 1) * die.dx() / 12
+    first = math.floor((centre - offset) / pitch + 0.5) - (GROUP_TRACKS - 1) // 2
+    last = first + GROUP_TRACKS - 1
+    west = die.xMin() + offset + first * pitch - pitch // 2
+    east = die.xMin() + offset + last * pitch + pitch // 2
+    groups.append((west, die.yMin(), east, die.yMax()))
+
+blockages = [rect(obs.getBBox()) for obs in block.getObstructions() if obs.getBBox().getTechLayer() == m7]
+for number, group in enumerate(groups, 1):
+    found = any(abs(box[0] - group[0]) <= GROUP_TOLERANCE_UM * dbu
+                and abs(box[2] - group[2]) <= GROUP_TOLERANCE_UM * dbu
+                and box[1] <= die.yMin() and box[3] >= die.yMax() for box in blockages)
+    check(f"M7 blockage over group {number}, full height", found,
+          f"expected x {um(group[0]):.3f} to {um(group[2]):.3f} um")
 
 
 def layers_of(sbox):
@@ -302,59 +320,71 @@ def layers_of(sbox):
     return {via.getTopLayer().getName(), via.getBottomLayer().getName()}
 
 
-in_band = []
-supply_layers = set()
-if band is not None:
-    for net in block.getNets():
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                layers = layers_of(sbox)
-                if net.getSigType() in ("POWER", "GROUND"):
-                    supply_layers |= layers
-                elif layers & set(SUPPLY_LAYERS):
-                    in_band.append(f"{net.getName()} special wire on {layers & set(SUPPLY_LAYERS)}")
-                if "M7" in layers and overlap(rect(sbox), band):
-                    in_band.append(f"{net.getName()} special wire")
-        wire = net.getWire()
-        if wire is None:
-            continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                box = rect(shape.shape.getBox())
-                layer = shape.shape.getTechLayer() if not shape.shape.isVia() else None
-                names = {layer.getName()} if layer else {shape.shape.getTechVia().getTopLayer().getName()}
-                if "M7" in names and overlap(box, band):
-                    in_band.append(f"{net.getName()} wire")
-                if names & set(SUPPLY_LAYERS):
-                    in_band.append(f"{net.getName()} signal wire on {names}")
-    for bterm in signal_terms:
-        box = pin_box(bterm)
-        if box and box.getTechLayer() == m7 and overlap(rect(box), band):
-            in_band.append(f"{bterm.getName()} pin")
-check("no M7 shape in the band and no signal on M8 or M9", not in_band, "; ".join(in_band[:5]))
+def group_of(box):
+    return next((number for number, group in enumerate(groups, 1) if overlap(box, group)), None)
 
-# Across the band the rails are fed sideways on M6, which must cover 15% of the tracks per rail
-# there to keep the sideways drop within its 1% share.
-BAND_M6_COVER = 0.15
+
+in_groups = []
+supply_layers = set()
+for net in block.getNets():
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            layers = layers_of(sbox)
+            if net.getSigType() in ("POWER", "GROUND"):
+                supply_layers |= layers
+            elif layers & set(SUPPLY_LAYERS):
+                in_groups.append(f"{net.getName()} special wire on {sorted(layers & set(SUPPLY_LAYERS))}")
+            if "M7" in layers and group_of(rect(sbox)):
+                in_groups.append(f"{net.getName()} special wire in group {group_of(rect(sbox))}")
+    wire = net.getWire()
+    if wire is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = rect(shape.shape.getBox())
+            layer = shape.shape.getTechLayer() if not shape.shape.isVia() else None
+            names = {layer.getName()} if layer else {shape.shape.getTechVia().getTopLayer().getName()}
+            if "M7" in names and group_of(box):
+                in_groups.append(f"{net.getName()} wire in group {group_of(box)}")
+            if names & set(SUPPLY_LAYERS):
+                in_groups.append(f"{net.getName()} signal wire on {sorted(names)}")
+for bterm in signal_terms:
+    box = pin_box(bterm)
+    if box and box.getTechLayer() == m7 and group_of(rect(box)):
+        in_groups.append(f"{bterm.getName()} pin in group {group_of(rect(box))}")
+kinds = [f"{kind} ({count} shapes)" if count > 1 else kind for kind, count in Counter(in_groups).items()]
+check("no M7 shape in any group and no signal on M8 or M9", not in_groups,
+      "; ".join(kinds[:5]) + (f" and {len(kinds) - 5} more kinds" if len(kinds) > 5 else ""))
+
+# Under and between the groups the rails reach the cells sideways on M6 from the nearest M7 strap
+# of each rail. Short M7 pieces feed nothing far away, so only straps over most of the core height
+# count.
 for name in ("VDD", "VSS"):
-    spans = []
+    straps = []
     for swire in block.findNet(name).getSWires():
         for sbox in swire.getWires():
-            if not sbox.isVia() and sbox.getTechLayer().getName() == "M6" \
-                    and sbox.xMin() <= band_x0 and sbox.xMax() >= band_x1:
-                spans.append((sbox.yMin(), sbox.yMax()))
-    covered, reach = 0, core.yMin()
-    for bottom, top in sorted(spans):
-        bottom = max(bottom, reach)
-        if top > bottom:
-            covered += top - bottom
-            reach = top
-    check(f"{name} M6 across the band", covered >= BAND_M6_COVER * core_height,
-          f"{100 * covered / core_height:.1f}% of the band height (limit {100 * BAND_M6_COVER:.0f}%)")
+            if not sbox.isVia() and sbox.getTechLayer() == m7 and sbox.yMax() - sbox.yMin() >= 0.9 * core_height:
+                straps.append((sbox.xMin(), sbox.xMax()))
+    straps.sort()
+    reach = round(M7_REACH_UM * dbu)
+    open_spans, edge = [], core.xMin()
+    for left, right in straps:
+        if left - reach > edge:
+            open_spans.append((edge, left - reach))
+        edge = max(edge, right + reach)
+    if edge < core.xMax():
+        open_spans.append((edge, core.xMax()))
+    candidates = [core.xMin(), core.xMax()] + [(a[1] + b[0]) // 2 for a, b in zip(straps, straps[1:])]
+    farthest = max(min([max(0, left - x, x - right) for left, right in straps] or [core_width])
+                   for x in candidates)
+    detail = f"{len(straps)} straps, farthest {um(farthest):.2f} um"
+    if open_spans:
+        detail += ", beyond reach at x " + ", ".join(f"{um(a):.2f}-{um(b):.2f}" for a, b in open_spans)
+    check(f"{name} M7 strap within {M7_REACH_UM:.0f} um of every core x", not open_spans, detail)
 
 supply_pins = {box.getTechLayer().getName() for name in ("VDD", "VSS")
                for bterm in [block.findBTerm(name)] if bterm for pin in bterm.getBPins() for box in pin.getBoxes()}

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_lef.py : hand-off LEF against the M7 band and pin plan
+# check_lef.py : hand-off LEF against the M7 groups and pin plan
 # ============================================================================
 #
-# python3 scripts/check_lef.py LEF [--band X0 X1]
+# python3 scripts/check_lef.py LEF [--groups X0 X1 X0 X1 ...]
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -14,10 +15,14 @@ from pathlib import Path
 # Plan
 # ----------------------------------------------------------------------------
 
-# The band is the middle third of the core width. The core is the die less this margin per side.
-MARGIN_UM = 2.16
+# Six full-height groups of M7 tracks, each centred on the track nearest an odd twelfth of the die
+# width, with its edges half a pitch outside its outer tracks
+M7_TRACK_PITCH_UM = 0.064
+M7_TRACK_OFFSET_UM = 0.016
+GROUPS = 6
+GROUP_TRACKS = 195
 TOLERANCE_UM = 0.0005
-BAND_LAYER = "M7"
+GROUP_LAYER = "M7"
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_USES = {"POWER", "GROUND"}
 
@@ -221,9 +226,12 @@ def plural(count, noun):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("lef")
-parser.add_argument("--band", nargs=2, type=float, metavar=("X0", "X1"),
-                    help="band edges in um; by default derived from SIZE as the floorplan does")
+parser.add_argument("--groups", nargs="+", type=float, metavar="X",
+                    help="west and east edge of every group in um, by default derived from SIZE as the "
+                         "floorplan does")
 options = parser.parse_args()
+if options.groups and len(options.groups) % 2:
+    parser.error("--groups takes a west and an east edge per group")
 
 path = Path(options.lef)
 if not path.is_file():
@@ -238,36 +246,54 @@ width, height = macro["size"]
 check("one MACRO with SIZE", True, f"{macro['name']} {um(width)} x {um(height)} um")
 
 # ----------------------------------------------------------------------------
-# M7 band
+# M7 groups
 # ----------------------------------------------------------------------------
 
-if options.band:
-    band_x0, band_x1 = sorted(options.band)
+if options.groups:
+    edges = options.groups
     origin = "from the command line"
 else:
-    core_side = width - 2 * MARGIN_UM
-    band_x0 = MARGIN_UM + core_side / 3
-    band_x1 = MARGIN_UM + 2 * core_side / 3
-    origin = f"from SIZE, core {um(core_side)} um at {MARGIN_UM} um margin"
-band = (band_x0, 0.0, band_x1, height)
-print(f"NOTE  band x {um(band_x0)} to {um(band_x1)} um, full height, {origin}")
+    edges = []
+    for index in range(GROUPS):
+        centre = (2 * index + 1) * width / 12
+        first = math.floor((centre - M7_TRACK_OFFSET_UM) / M7_TRACK_PITCH_UM + 0.5) - (GROUP_TRACKS - 1) // 2
+        last = first + GROUP_TRACKS - 1
+        edges += [M7_TRACK_OFFSET_UM + (first - 0.5) * M7_TRACK_PITCH_UM,
+                  M7_TRACK_OFFSET_UM + (last + 0.5) * M7_TRACK_PITCH_UM]
+    origin = f"from SIZE, {GROUP_TRACKS} tracks each"
+groups = sorted((min(x0, x1), 0.0, max(x0, x1), height) for x0, x1 in zip(edges[0::2], edges[1::2]))
+print(f"NOTE  {plural(len(groups), 'group')} at x " + ", ".join(f"{um(g[0])}-{um(g[2])}" for g in groups)
+      + f" um, full height, {origin}")
 
-m7_obstructions = [(box, line) for layer, box, line in macro["obstructions"] if layer == BAND_LAYER]
-in_band = [f"line {line}" for box, line in m7_obstructions if overlaps(box, band)]
-check("no M7 obstruction in the band", not in_band,
-      f"{plural(len(in_band), 'rectangle')} at {', '.join(in_band[:3])}" if in_band
+
+def group_of(box):
+    return next((number for number, group in enumerate(groups, 1) if overlaps(box, group)), None)
+
+
+m7_obstructions = [(box, line) for layer, box, line in macro["obstructions"] if layer == GROUP_LAYER]
+in_groups = [f"line {line} in group {group_of(box)}" for box, line in m7_obstructions if group_of(box)]
+check("no M7 obstruction in any group", not in_groups,
+      f"{plural(len(in_groups), 'rectangle')} at {', '.join(in_groups[:3])}" if in_groups
       else plural(len(m7_obstructions), "M7 rectangle"))
 
-pin_shapes = [(name, line) for name, pin in macro["pins"].items()
-              for layer, box, line in pin["shapes"] if layer == BAND_LAYER and overlaps(box, band)]
-check("no M7 pin shape in the band", not pin_shapes, ", ".join(f"{n} line {l}" for n, l in pin_shapes[:3]))
+pin_shapes = [(name, line, group_of(box)) for name, pin in macro["pins"].items()
+              for layer, box, line in pin["shapes"] if layer == GROUP_LAYER and group_of(box)]
+check("no M7 pin shape in any group", not pin_shapes,
+      ", ".join(f"{n} line {l} in group {g}" for n, l, g in pin_shapes[:3]))
 
+# Gaps from the west die edge to group 1, between the groups, and from the last group to the east
+# die edge
 rects = [box for box, _ in m7_obstructions]
-for name, region in (("west of", (0.0, 0.0, band_x0, height)), ("east of", (band_x1, 0.0, width, height))):
-    region_area = (region[2] - region[0]) * (region[3] - region[1])
-    covered = covered_area(rects, region)
-    check(f"M7 obstructed {name} the band", covered >= region_area - TOLERANCE_UM * (width + height),
-          f"{100 * covered / region_area:.2f}% of {region_area:.1f} um2")
+bounds = [0.0] + [x for group in groups for x in (group[0], group[2])] + [width]
+gaps = [(x0, 0.0, x1, height) for x0, x1 in zip(bounds[0::2], bounds[1::2]) if x1 > x0]
+open_gaps = []
+for number, gap in enumerate(gaps, 1):
+    gap_area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+    covered = covered_area(rects, gap)
+    if covered < gap_area - TOLERANCE_UM * (width + height):
+        open_gaps.append(f"gap {number} x {um(gap[0])}-{um(gap[2])} {100 * covered / gap_area:.2f}% obstructed")
+check("M7 obstructed everywhere in the gaps", not open_gaps,
+      "; ".join(open_gaps[:3]) if open_gaps else plural(len(gaps), "gap"))
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -78,3 +78,8 @@ min = 535
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles, runs without write-stream backpressure
 max = 18
+
+# Outline set at RTL freeze: 44% starting utilization of the base, 48% with the storage revision
+[[goal]]
+figure = "die_area_um2"            # 223.56 um square die, the same for both revisions
+max = 49980

@@ -14,7 +14,7 @@ END UNITS
 MACRO witten_rpa
   FOREIGN witten_rpa 0 0 ;
   CLASS BLOCK ;
-  SIZE 222.75 BY 222.75 ;
+  SIZE 223.56 BY 223.56 ;
   PIN seg_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -164,7 +164,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 19.988 222.75 20.012 ;
+        RECT 223.16 19.988 223.56 20.012 ;
     END
   END pw_data[0]
   PIN pw_data[1]
@@ -172,7 +172,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 20.176 222.75 20.208 ;
+        RECT 223.16 20.176 223.56 20.208 ;
     END
   END pw_data[1]
   PIN pw_data[2]
@@ -180,7 +180,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 20.372 222.75 20.396 ;
+        RECT 223.16 20.372 223.56 20.396 ;
     END
   END pw_data[2]
   PIN pw_data[3]
@@ -188,7 +188,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 20.56 222.75 20.592 ;
+        RECT 223.16 20.56 223.56 20.592 ;
     END
   END pw_data[3]
   PIN pw_data[4]
@@ -196,7 +196,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 20.756 222.75 20.78 ;
+        RECT 223.16 20.756 223.56 20.78 ;
     END
   END pw_data[4]
   PIN pw_data[5]
@@ -204,7 +204,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 20.944 222.75 20.976 ;
+        RECT 223.16 20.944 223.56 20.976 ;
     END
   END pw_data[5]
   PIN pw_data[6]
@@ -212,7 +212,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 21.14 222.75 21.164 ;
+        RECT 223.16 21.14 223.56 21.164 ;
     END
   END pw_data[6]
   PIN pw_data[7]
@@ -220,7 +220,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 21.328 222.75 21.36 ;
+        RECT 223.16 21.328 223.56 21.36 ;
     END
   END pw_data[7]
   PIN pw_byte_enable[0]
@@ -228,7 +228,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 21.524 222.75 21.548 ;
+        RECT 223.16 21.524 223.56 21.548 ;
     END
   END pw_byte_enable[0]
   PIN hw_data[0]
@@ -236,7 +236,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 149.988 222.75 150.012 ;
+        RECT 223.16 149.988 223.56 150.012 ;
     END
   END hw_data[0]
   PIN hw_data[1]
@@ -244,7 +244,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 150.176 222.75 150.208 ;
+        RECT 223.16 150.176 223.56 150.208 ;
     END
   END hw_data[1]
   PIN hw_data[2]
@@ -252,7 +252,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 150.372 222.75 150.396 ;
+        RECT 223.16 150.372 223.56 150.396 ;
     END
   END hw_data[2]
   PIN hw_data[3]
@@ -260,7 +260,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 150.56 222.75 150.592 ;
+        RECT 223.16 150.56 223.56 150.592 ;
     END
   END hw_data[3]
   PIN hw_data[4]
@@ -268,7 +268,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 150.756 222.75 150.78 ;
+        RECT 223.16 150.756 223.56 150.78 ;
     END
   END hw_data[4]
   PIN hw_data[5]
@@ -276,7 +276,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 150.944 222.75 150.976 ;
+        RECT 223.16 150.944 223.56 150.976 ;
     END
   END hw_data[5]
   PIN hw_data[6]
@@ -284,7 +284,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 151.14 222.75 151.164 ;
+        RECT 223.16 151.14 223.56 151.164 ;
     END
   END hw_data[6]
   PIN hw_data[7]
@@ -292,7 +292,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT 222.35 151.328 222.75 151.36 ;
+        RECT 223.16 151.328 223.56 151.36 ;
     END
   END hw_data[7]
   PIN hw_byte_enable[0]
@@ -300,7 +300,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 222.35 151.524 222.75 151.548 ;
+        RECT 223.16 151.524 223.56 151.548 ;
     END
   END hw_byte_enable[0]
   PIN ahb_clk
@@ -332,7 +332,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 111.36 222.35 111.384 222.75 ;
+        RECT 111.36 223.16 111.384 223.56 ;
     END
   END core_clk
   PIN core_rst_n
@@ -340,7 +340,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 112.32 222.35 112.344 222.75 ;
+        RECT 112.32 223.16 112.344 223.56 ;
     END
   END core_rst_n
   PIN scan_in[0]
@@ -348,7 +348,7 @@ MACRO witten_rpa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 110.4 222.35 110.424 222.75 ;
+        RECT 110.4 223.16 110.424 223.56 ;
     END
   END scan_in[0]
   PIN VDD
@@ -356,7 +356,7 @@ MACRO witten_rpa
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT 6.36 2.16 7.96 220.59 ;
+        RECT 6.36 2.16 7.96 221.4 ;
     END
   END VDD
   PIN VSS
@@ -364,30 +364,35 @@ MACRO witten_rpa
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT 16.36 2.16 17.96 220.59 ;
+        RECT 16.36 2.16 17.96 221.4 ;
     END
   END VSS
   OBS
     LAYER M1 ;
-      RECT 2.16 2.16 220.59 220.59 ;
+      RECT 2.16 2.16 221.4 221.4 ;
     LAYER M2 ;
-      RECT 2.16 2.16 220.59 220.59 ;
+      RECT 2.16 2.16 221.4 221.4 ;
     LAYER M3 ;
-      RECT 2.16 2.16 220.59 220.59 ;
+      RECT 2.16 2.16 221.4 221.4 ;
     LAYER M4 ;
-      RECT 2.16 2.16 220.59 220.59 ;
+      RECT 2.16 2.16 221.4 221.4 ;
     LAYER M5 ;
-      RECT 2.16 2.16 220.59 220.59 ;
+      RECT 2.16 2.16 221.4 221.4 ;
     LAYER M6 ;
-      RECT 2.16 2.16 220.59 220.59 ;
+      RECT 2.16 2.16 221.4 221.4 ;
     LAYER M7 ;
-      RECT 0 0 74.97 222.75 ;
-      RECT 147.78 0 222.75 222.75 ;
+      RECT 0 0 12.4 223.56 ;
+      RECT 24.88 0 49.648 223.56 ;
+      RECT 62.128 0 86.896 223.56 ;
+      RECT 99.376 0 124.144 223.56 ;
+      RECT 136.624 0 161.456 223.56 ;
+      RECT 173.936 0 198.704 223.56 ;
+      RECT 211.184 0 223.56 223.56 ;
     LAYER M8 ;
       RECT 2.888 6.36 217.96 7.96 ;
     LAYER M9 ;
-      RECT 6.36 2.16 7.96 220.59 ;
-      RECT 16.36 2.16 17.96 220.59 ;
+      RECT 6.36 2.16 7.96 221.4 ;
+      RECT 16.36 2.16 17.96 221.4 ;
   END
 END witten_rpa
 END LIBRARY
