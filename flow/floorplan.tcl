@@ -266,21 +266,22 @@ add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 10.0 -off
 # it, covers two whole VDD straps, and a VSS pad 20 um off covers two whole VSS straps.
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 10.0 -offset 3.12
 
-# M7 straps beside every group edge, a VDD and VSS pair 1 um from it, and one more pair in the
-# middle of each gap between groups, so that no cell is more than about 7 um of M6 from a via
-# stack of each rail.
-set pair_width 5.944
-set pairs {}
+# M7 straps in VDD and VSS pairs 0.5 um apart: one 0.5 um beside every group edge, one in the
+# middle of each gap between groups and one at each core edge, so that no cell is more than about
+# 7.3 um of M6 from an M7 strap of each rail. Pairs of the grid's usual 4.9 um spacing left 10 um
+# under each group (r10 floorplan check).
+set pair_width [expr {2 * 0.544 + 0.5}]
+set pairs [list [expr {$core_x0 + 0.5}] [expr {$core_x1 - 0.5 - $pair_width}]]
 set previous ""
 foreach group $groups {
     lassign $group x0 x1
-    lappend pairs [expr {$x0 - 1.0 - $pair_width}]
+    lappend pairs [expr {$x0 - 0.5 - $pair_width}]
     if {$previous ne ""} { lappend pairs [expr {($previous + $x0 - $pair_width) / 2.0}] }
-    lappend pairs [expr {$x1 + 1.0}]
+    lappend pairs [expr {$x1 + 0.5}]
     set previous $x1
 }
 foreach x $pairs {
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 \
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 \
         -offset [expr {$x - $core_x0}] -number_of_straps 1
 }
 
