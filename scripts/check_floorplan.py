@@ -63,11 +63,16 @@ def flow_setting(pattern, text, name):
 # Design and flow settings
 # ----------------------------------------------------------------------------
 
-if len(sys.argv) != 2:
-    sys.exit("usage: check_floorplan.py DATABASE")
+arguments = sys.argv[1:]
+placed_path = None
+if len(arguments) == 3 and arguments[1] == "--placed":
+    placed_path = arguments[2]
+    arguments = arguments[:1]
+if len(arguments) != 1:
+    sys.exit("usage: check_floorplan.py DATABASE [--placed PLACED_DATABASE]")
 
 db = odb.dbDatabase.create()
-odb.read_db(db, sys.argv[1])
+odb.read_db(db, arguments[0])
 block = db.getChip().getBlock()
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -135,13 +140,25 @@ def area(inst):
     return master.getWidth() * master.getHeight()
 
 
-# Cells that repair added carry the source type TIMING.
-netlist_cells = [inst for inst in logic if inst.getSourceType() != "TIMING"]
-starting = sum(area(inst) for inst in netlist_cells) / free_area
+# Cells that repair added carry the source type TIMING. Starting utilization is the netlist's own
+# cells at placement, so on a later database it is measured on the placed database given with
+# --placed, because repair resizes netlist cells after placement.
+def starting_cells(database_block):
+    return [inst for inst in database_block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() not in physical
+            and inst.getSourceType() != "TIMING"]
+
+
+start_block = block
+if placed_path:
+    placed_db = odb.dbDatabase.create()
+    odb.read_db(placed_db, placed_path)
+    start_block = placed_db.getChip().getBlock()
+starting = sum(area(inst) for inst in starting_cells(start_block)) / free_area
 placed = sum(area(inst) for inst in logic) / free_area
 check("starting utilization", starting <= UTILIZATION_MAX,
-      f"{100 * starting:.1f}% of {um(um(free_area)):.0f} um2 (limit {100 * UTILIZATION_MAX:.1f}%),"
-      f" {100 * placed:.1f}% with repair cells")
+      f"{100 * starting:.1f}% of {um(um(free_area)):.0f} um2 (limit {100 * UTILIZATION_MAX:.1f}%)"
+      f"{' on the placed database' if placed_path else ''}, {100 * placed:.1f}% with repair cells here")
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -437,24 +454,48 @@ else:
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
         members = []
         ended = False
+        scan_out_net = block.findBTerm(f"scan_out[{chain}]").getNet()
         for _ in range(len(insts)):
-            sinks = [t for t in net.getITerms() if t.isInputSignal()]
-            if block.findBTerm(f"scan_out[{chain}]").getNet() == net:
+            if net == scan_out_net:
                 ended = True
                 break
-            scan_inputs = [t for t in sinks if t.getMTerm().getName() == "SI"]
-            # Buffers, and the AND with scan_mode that ends each chain
-            through = [t for t in sinks
-                       if len([p for p in t.getInst().getITerms() if p.isInputSignal()]) == 1
-                       or t.getInst().getName() == f"scan_out_gate_{chain}"]
-            if scan_inputs:
-                flop = scan_inputs[0].getInst()
-                members.append(flop)
-                net = (flop.findITerm("QN") or flop.findITerm("Q")).getNet()
-            elif through:
-                net = through[0].getInst().getFirstOutput().getNet()
-            else:
+            # The next link is searched through buffers and delay cells, breadth first, because
+            # hold repair puts delay buffers on a link whose first net also feeds logic.
+            found = None
+            frontier, seen = [net], {net.getName()}
+            for _depth in range(24):
+                following = []
+                for candidate in frontier:
+                    if candidate == scan_out_net:
+                        found = ("end", None)
+                        break
+                    for sink in candidate.getITerms():
+                        if not sink.isInputSignal():
+                            continue
+                        if sink.getMTerm().getName() == "SI":
+                            found = ("flop", sink.getInst())
+                            break
+                        cell = sink.getInst()
+                        single = len([p for p in cell.getITerms() if p.isInputSignal()]) == 1
+                        if single or cell.getName() == f"scan_out_gate_{chain}":
+                            output = cell.getFirstOutput()
+                            if output is not None and output.getNet() is not None \
+                                    and output.getNet().getName() not in seen:
+                                seen.add(output.getNet().getName())
+                                following.append(output.getNet())
+                    if found:
+                        break
+                if found or not following:
+                    break
+                frontier = following
+            if found is None:
                 break
+            if found[0] == "end":
+                ended = True
+                break
+            flop = found[1]
+            members.append(flop)
+            net = (flop.findITerm("QN") or flop.findITerm("Q")).getNet()
         roots = {clock_root(flop.findITerm("CLK")) for flop in members}
         expected = {"ahb_clk"} if chain == AHB_CHAIN else {"core_clk"}
         check(f"scan chain {chain}", ended and roots == expected,

@@ -50,8 +50,8 @@ step "SLVT share" openroad -no_init -python -exit scripts/slvt_share.py "$databa
 step "port-register skew and insertion delay" \
     env SKEW_DATABASE="$database" openroad -no_init -exit scripts/port_skew.tcl
 step "scan shift through every chain" python3 scripts/scan_shift.py "$database"
-step "floorplan, pins and M7 band" \
-    openroad -no_init -python -exit scripts/check_floorplan.py "$database"
+step "floorplan, pins, M7 groups and scan chains" \
+    openroad -no_init -python -exit scripts/check_floorplan.py "$database" --placed "$flow_dir/3_place.odb"
 step "hand-off LEF against the plan" python3 scripts/check_lef.py "$flow_dir/views/witten_rpa.lef"
 
 # Summary
