@@ -208,3 +208,155 @@ signoff: $(FLOW_DIR)/6_final.odb views
 	VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh
 
 include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Storage revision
+# ----------------------------------------------------------------------------
+
+# The storage revision is an ECO of the frozen base. eco/storage.patch is applied to a copy of the
+# sources, and the copy is built in build/storage from the base's floorplan. The base databases
+# are plain inputs here, never prerequisites, so that no storage target can start a base stage.
+STORAGE_SRC     := build/storage_src
+STORAGE_DIR     := build/storage
+STORAGE_OUT     := $(CURDIR)/$(STORAGE_DIR)
+STORAGE_THREADS ?= 4
+STORAGE_COPY    := rtl tb model models tests/cases design.json constraints flow scripts signoff
+BASE_FLOORPLAN  := build/base/2_floorplan.odb
+BASE_PLACED     := build/base/3_place.odb
+
+STORAGE_RTL = $(addprefix $(STORAGE_SRC)/,$(shell $(PYTHON) -c \
+                'import json; print(" ".join(json.load(open("$(STORAGE_SRC)/design.json"))["files"]))'))
+S := $(STORAGE_SRC)/
+
+.PHONY: storage-src storage-synth storage-floorplan storage-place storage-cts storage-groute storage-route \
+        storage-eco storage-final storage-compare compare-placed-cases storage-ci-flow
+
+# Stage commands run in the copy, so that its scripts and constraints are the ones used.
+define storage_stage
+	cd $(STORAGE_SRC) && env FLOW_DIR=$(STORAGE_OUT) LIB_DIR=$(abspath $(LIB_DIR)) THREADS=$(STORAGE_THREADS) $(1) \
+	    openroad -no_init -threads $(STORAGE_THREADS) -exit $(2) > $(STORAGE_OUT)/$(3).log 2>&1 \
+	    || (tail -20 $(STORAGE_OUT)/$(3).log; false)
+endef
+
+define need_base
+	@test -s $(1) || { echo "$(1) is missing: the base must be built that far first"; exit 1; }
+endef
+
+# Patched copy
+$(STORAGE_SRC)/patch.stamp: FORCE
+	$(call stamp,$@,eco/storage.patch eco/root_paths.py \
+	    $(shell find $(STORAGE_COPY) -type f ! -name '*.pyc' | sort))
+
+$(STORAGE_SRC)/design.json: $(STORAGE_SRC)/patch.stamp
+	find $(STORAGE_SRC) -mindepth 1 -maxdepth 1 ! -name patch.stamp -exec rm -rf {} +
+	mkdir -p $(STORAGE_SRC)/tests
+	cp -r $(filter-out tests/cases,$(STORAGE_COPY)) $(STORAGE_SRC)/
+	cp -r tests/cases $(STORAGE_SRC)/tests/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(STORAGE_SRC) -i $(CURDIR)/eco/storage.patch
+	$(PYTHON) eco/root_paths.py $(STORAGE_SRC) $(STORAGE_SRC)/design.root.json
+
+# Stamps
+$(STORAGE_DIR)/1_synth.stamp: $(STORAGE_SRC)/design.json FORCE
+	$(call stamp,$@,$(STORAGE_SRC)/design.json $(STORAGE_RTL) $(S)flow/synth.tcl)
+$(STORAGE_DIR)/2_floorplan.stamp: $(STORAGE_DIR)/1_synth.v FORCE
+	$(call need_base,$(BASE_FLOORPLAN))
+	$(call stamp,$@,$(STORAGE_DIR)/1_synth.v $(BASE_FLOORPLAN) $(S)flow/floorplan_from_base.tcl \
+	    $(S)flow/scan_swap.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/3_place.stamp: $(STORAGE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/2_floorplan.odb $(S)flow/place.tcl $(S)flow/scan_stitch.tcl $(S)flow/report.tcl \
+	    $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/4_1_tree.stamp: $(STORAGE_DIR)/3_place.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/3_place.odb $(S)flow/cts.tcl $(S)flow/gate_split.tcl $(S)flow/scan_reorder.tcl \
+	    $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/4_cts.stamp: $(STORAGE_DIR)/4_1_tree.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/4_1_tree.odb $(S)flow/cts_repair.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) \
+	    $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/5_groute.stamp: $(STORAGE_DIR)/4_cts.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/4_cts.odb $(S)flow/groute.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_route.stamp: $(STORAGE_DIR)/5_groute.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/5_groute.odb $(S)flow/route.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_route.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/6_route.odb $(S)flow/eco.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/6_eco.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/6_eco.odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+
+# Stages
+$(STORAGE_DIR)/1_synth.v: $(STORAGE_DIR)/1_synth.stamp $(LIBS)
+	cd $(STORAGE_SRC) && env FLOW_DIR=$(STORAGE_OUT) LIB_DIR=$(abspath $(LIB_DIR)) \
+	    RTL_FILES="$(patsubst $(S)%,%,$(STORAGE_RTL))" yosys -q -l $(STORAGE_OUT)/1_synth.log -c flow/synth.tcl
+	@cat $(STORAGE_DIR)/1_synth.summary
+
+# The base floorplan is taken whole: outline, rows, tracks, pins, macros, taps, blockages, grid and
+# M7 group blockages. Nothing of it is drawn again.
+$(STORAGE_DIR)/2_floorplan.odb: $(STORAGE_DIR)/2_floorplan.stamp $(LIBS)
+	$(call storage_stage,BASE_FLOORPLAN=$(abspath $(BASE_FLOORPLAN)),flow/floorplan_from_base.tcl,2_floorplan)
+	@grep '^floorplan from' $(STORAGE_DIR)/2_floorplan.log
+
+$(STORAGE_DIR)/3_place.odb: $(STORAGE_DIR)/3_place.stamp
+	$(call storage_stage,STAGE=3_place,flow/place.tcl,3_place)
+	@grep -A20 '^Timing at' $(STORAGE_DIR)/3_place.log
+
+$(STORAGE_DIR)/4_1_tree.odb: $(STORAGE_DIR)/4_1_tree.stamp
+	$(call storage_stage,,flow/cts.tcl,4_1_tree)
+
+$(STORAGE_DIR)/4_cts.odb: $(STORAGE_DIR)/4_cts.stamp
+	$(call storage_stage,STAGE=4_cts,flow/cts_repair.tcl,4_cts)
+	@grep -A20 '^Timing at' $(STORAGE_DIR)/4_cts.log
+
+$(STORAGE_DIR)/5_groute.odb: $(STORAGE_DIR)/5_groute.stamp
+	$(call storage_stage,STAGE=5_groute,flow/groute.tcl,5_groute)
+	@grep -A20 '^Timing at' $(STORAGE_DIR)/5_groute.log
+
+$(STORAGE_DIR)/6_route.odb: $(STORAGE_DIR)/6_route.stamp
+	$(call storage_stage,,flow/route.tcl,6_route)
+
+$(STORAGE_DIR)/6_eco.odb: $(STORAGE_DIR)/6_eco.stamp
+	$(call storage_stage,STAGE=6_eco,flow/eco.tcl,6_eco)
+	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco.log
+
+$(STORAGE_DIR)/6_final.odb: $(STORAGE_DIR)/6_final.stamp
+	$(call storage_stage,,flow/final.tcl,6_final)
+	cd $(STORAGE_SRC) && $(PYTHON_EXE) flow/stream.py $(STORAGE_OUT)/6_final.def $(STORAGE_OUT)/6_final.gds \
+	    > $(STORAGE_OUT)/6_final.stream.log 2>&1
+
+storage-src:       $(STORAGE_SRC)/design.json
+storage-synth:     $(STORAGE_DIR)/1_synth.v
+storage-floorplan: $(STORAGE_DIR)/2_floorplan.odb
+storage-place:     $(STORAGE_DIR)/3_place.odb
+storage-cts:       $(STORAGE_DIR)/4_cts.odb
+storage-groute:    $(STORAGE_DIR)/5_groute.odb
+storage-route:     $(STORAGE_DIR)/6_route.odb
+storage-eco:       $(STORAGE_DIR)/6_eco.odb
+storage-final:     $(STORAGE_DIR)/6_final.odb
+
+# Placed databases of base and revision against each other
+storage-compare: $(STORAGE_DIR)/3_place.odb
+	$(call need_base,$(BASE_PLACED))
+	$(PYTHON) scripts/compare_placed.py $(BASE_PLACED) $(STORAGE_DIR)/3_place.odb > $(STORAGE_DIR)/compare_placed.rpt 2>&1 \
+	    || (grep '^FAIL' $(STORAGE_DIR)/compare_placed.rpt; false)
+	@grep -c '^PASS' $(STORAGE_DIR)/compare_placed.rpt | sed 's/$$/ comparisons agree/'
+
+# The comparison must catch every fault planted in a copy of the base's placed database, and
+# fail on a file that is no database.
+COMPARE_PLANTED := "die area" "pin shapes and layers" "pin order on the east edge" \
+                   "macro locations and orientations" "supply straps and vias" "no M7 shape in any group (revision)"
+
+compare-placed-cases:
+	$(call need_base,$(BASE_PLACED))
+	@mkdir -p $(STORAGE_DIR)
+	env BASE_PLACED=$(BASE_PLACED) BAD_DATABASE=$(STORAGE_DIR)/compare_placed_bad.odb \
+	    openroad -no_init -threads 1 -exit tests/cases/compare_placed_bad.tcl > $(STORAGE_DIR)/compare_placed_bad.log 2>&1
+	! $(PYTHON) scripts/compare_placed.py $(BASE_PLACED) $(STORAGE_DIR)/compare_placed_bad.odb \
+	    > $(STORAGE_DIR)/compare_placed_bad.rpt 2>&1
+	@for fault in $(COMPARE_PLANTED); do \
+	    grep -qF "FAIL  $$fault" $(STORAGE_DIR)/compare_placed_bad.rpt || { echo "missed: $$fault"; exit 1; }; \
+	done
+	! $(PYTHON) scripts/compare_placed.py $(BASE_PLACED) tests/cases/compare_placed_bad.tcl \
+	    > $(STORAGE_DIR)/compare_placed_none.rpt 2>&1
+	@grep -q '^FAIL  revision database read' $(STORAGE_DIR)/compare_placed_none.rpt
+	@echo "comparison caught every planted fault and refused a file that is no database"
+
+storage-ci-flow: storage-compare compare-placed-cases
+
+# make signoff judges the storage revision too.
+signoff: $(STORAGE_DIR)/6_final.odb

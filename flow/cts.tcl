@@ -36,9 +36,7 @@ source flow/gate_split.tcl
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Leaf clusters of the registers' trees are held to 16 sinks within 30 um: with the builder's
-# own clustering the AHB bridge's registers hung on long leaf nets and saw 174 ps of slew at the
-# typical corner (run r10d). The tree is built on the clock ports' nets only. A gated net left off the list keeps its gate
+# The tree is built on the clock ports' nets only. A gated net left off the list keeps its gate
 # as its only driver, so each gate sits among its registers and drives them directly; listed,
 # every gate got a buffer and a subtree below it and its branch arrived 40 to 160 ps off the free
 # registers (run r09). The tree builder picks its dummy loads from the RVT library and then finds
@@ -49,8 +47,6 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 30 \
     -macro_clustering_size 16 \
     -macro_clustering_max_diameter 30 \
     -dont_use_dummy_load \

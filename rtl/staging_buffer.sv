@@ -215,26 +215,33 @@ module staging_buffer (
   // the two valid flags. A register emptied by a transfer is refilled in the
   // next cycle from its cleared valid flag, so no load, gate enable or data
   // select waits for pw_ready. Upstream counts the held beats from flops alone.
-  logic [1:0] slot_valid_q;
-  logic       out_select_q;
-  logic       fill_select_q;
-  logic       spare_valid_q;
-  beat_t      slot_q [2];
-  beat_t      spare_q;
+  //
+  // The select is kept in four identical copies, each driving one part of the
+  // multiplexer, because a single select flop needs a three-level buffer tree
+  // that leaves the pw_ outputs short of their budget after placement.
+  localparam int SELECT_COPIES = 4;
+  localparam int PART_BITS     = ($bits(beat_t) + SELECT_COPIES - 1) / SELECT_COPIES;
 
-  logic [1:0] held_count;
-  logic [2:0] offered_count;
-  logic       pop;
-  logic [1:0] slot_load;
-  logic       spare_load;
-  beat_t      out_beat;
-  beat_t      fill_first;
-  beat_t      push0;
-  beat_t      push1;
+  logic [1:0]               slot_valid_q;
+  logic [SELECT_COPIES-1:0] out_select_q;
+  logic                     fill_select_q;
+  logic                     spare_valid_q;
+  beat_t                    slot_q [2];
+  beat_t                    spare_q;
+
+  logic [1:0]               held_count;
+  logic [2:0]               offered_count;
+  logic                     pop;
+  logic [1:0]               slot_load;
+  logic                     spare_load;
+  beat_t                    out_beat;
+  beat_t                    fill_first;
+  beat_t                    push0;
+  beat_t                    push1;
 
   assign held_count    = {1'b0, slot_valid_q[0]} + {1'b0, slot_valid_q[1]} + {1'b0, spare_valid_q};
   assign offered_count = {1'b0, held_count} + {1'b0, push_count};
-  assign staging_valid = slot_valid_q[out_select_q];
+  assign staging_valid = slot_valid_q[out_select_q[0]];
   assign pop           = staging_valid & pw_ready;
 
   // fill order: spare, then push0, then push1
@@ -284,19 +291,26 @@ module staging_buffer (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       slot_valid_q  <= 2'b00;
-      out_select_q  <= 1'b0;
+      out_select_q  <= '0;
       fill_select_q <= 1'b0;
       spare_valid_q <= 1'b0;
     end else begin
-      slot_valid_q[0] <= slot_load[0] | (slot_valid_q[0] & ~(pop & ~out_select_q));
-      slot_valid_q[1] <= slot_load[1] | (slot_valid_q[1] & ~(pop & out_select_q));
-      out_select_q    <= out_select_q ^ pop;
+      slot_valid_q[0] <= slot_load[0] | (slot_valid_q[0] & ~(pop & ~out_select_q[0]));
+      slot_valid_q[1] <= slot_load[1] | (slot_valid_q[1] & ~(pop & out_select_q[0]));
+      out_select_q    <= out_select_q ^ {SELECT_COPIES{pop}};
       fill_select_q   <= fill_select_q ^ slot_load[0] ^ slot_load[1];
       spare_valid_q   <= offered_count == 3'd3;
     end
   end
 
-  assign out_beat       = slot_q[out_select_q];
+  // output multiplexer
+  for (genvar part = 0; part < SELECT_COPIES; part++) begin : g_out_part
+    localparam int LOW  = part * PART_BITS;
+    localparam int SIZE = LOW + PART_BITS > $bits(beat_t) ? $bits(beat_t) - LOW : PART_BITS;
+
+    assign out_beat[LOW +: SIZE] = out_select_q[part] ? slot_q[1][LOW +: SIZE] : slot_q[0][LOW +: SIZE];
+  end
+
   assign pw_data        = out_beat.data;
   assign pw_byte_enable = out_beat.enable;
   assign pw_address     = out_beat.address;

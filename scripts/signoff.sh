@@ -54,6 +54,21 @@ step "floorplan, pins, M7 groups and scan chains" \
     openroad -no_init -python -exit scripts/check_floorplan.py "$database" --placed "$flow_dir/3_place.odb"
 step "hand-off LEF against the plan" python3 scripts/check_lef.py "$flow_dir/views/witten_rpa.lef"
 
+# Storage revision
+storage_dir=build/storage
+
+signoff_storage() {
+    signoff run signoff/witten_rpa_storage.toml --out build/signoff/storage "${record[@]}" \
+        | tee build/signoff/storage.log
+    [ "${PIPESTATUS[0]}" -eq 0 ] && grep -q '^SIGNOFF PASS' build/signoff/storage.log
+}
+
+step "storage sign-off, every check" signoff_storage
+step "storage outline, pins and macros as placed in the base" \
+    python3 scripts/compare_placed.py "$flow_dir/3_place.odb" "$storage_dir/3_place.odb"
+step "storage outline, pins and macros as in the final base" \
+    python3 scripts/compare_placed.py "$database" "$storage_dir/6_final.odb"
+
 # Summary
 for name in "${failures[@]+"${failures[@]}"}"; do
     echo "failed: $name"
