@@ -82,7 +82,7 @@ the beat is held unchanged.
 Port                   Dir  Width  Meaning
 =====================  ===  =====  ==========================================================
 pw_valid               out  1      a write beat is offered
-pw_ready               in   1      the beat is taken; loads only the output register
+pw_ready               in   1      the beat is taken; loads only the output selects and valid flags
 pw_data                out  512    lane i goes to host address pw_address + i
 pw_byte_enable         out  64     lanes 0 to n-1 on the last beat of a write, all others
 pw_address             out  64     host byte address of lane 0 of this beat

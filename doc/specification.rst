@@ -47,7 +47,7 @@ boundary_predictor     rotate amounts before and after the first page boundary, 
 payload_queue          beats wait in flops until their segment's prediction is ready
 payload_aligner        payload byte rotator, merge with the previous beat's residue, page
                        split, write descriptors
-staging_buffer         output register with a cut-through path, four staging macros
+staging_buffer         output stage with a cut-through path, four staging macros
                        written and read two beats at a time, write descriptor FIFO, pw\_
                        stream
 ahb_bridge             AHB-Lite slave in ahb_clk and its half of the handshake
@@ -407,7 +407,18 @@ No port reaches a clock gate enable. A gate enable must settle a gated
 branch's delay ahead of the registers, which the 375 ps and 470 ps input
 budgets leave no room for. The input register loads in every cycle in which
 ``seg_ready`` is high, and its contents are used only with the registered
-valid. ``pw_ready`` loads only the output stage's select and valid flags.
+valid.
+
+The payload output stage holds up to three beats: two output registers at the
+east edge, which drive the pw\_ ports through a 2:1 multiplexer, and a spare
+register behind them. The multiplexer's select is a register, kept in four
+copies that each drive a quarter of the 641 multiplexer bits, and it toggles
+on each transfer, so ``pw_ready`` reaches only the selects and the two valid
+flags. A register emptied by a transfer is reloaded in the next cycle. Each
+output register's clock gate is open while the register is empty, so an
+empty register takes its input in every cycle and counts only once its valid
+flag is set, and no data load, gate enable or wide select waits for
+``pw_ready``.
 
 9.2 Scan
 --------

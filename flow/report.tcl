@@ -8,6 +8,14 @@ set report_size 1
 # Worst setup path of one group of paths, one line each in the summary
 proc report_group {name args} {
     global report_file
+    # A group whose objects were all renamed or removed is reported as such, so that the stage
+    # goes on and the line shows it.
+    foreach {option objects} $args {
+        if {[llength $objects] == 0} {
+            puts [format "%-22s %10s" $name "no object"]
+            return
+        }
+    }
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$args]
     if {[llength $paths] == 0} {
         set line [format "%-22s %10s" $name "no path"]

@@ -257,9 +257,13 @@ module staging_buffer (
                            & ((fill_select_q == 1'(slot)) ? spare_valid_q | (push_count != 2'd0)
                                                           : push_count[1]);
 
+    // An empty register loads in every cycle and counts only once its valid
+    // flag is set, so its gate opens on the registered empty flag. Gated by
+    // the load itself, the enable came through the whole push logic and
+    // missed by 133 ps after the clock tree.
     clock_gate u_slot_gate (
       .clock       (clock),
-      .enable      (slot_load[slot]),
+      .enable      (~slot_valid_q[slot]),
       .test_enable (test_enable),
       .gated_clock (slot_clock)
     );
