@@ -77,10 +77,22 @@ straps. The M9 straps are the supply pins.
 5. Power
 ========
 
-The M9 straps of ``VDD`` and ``VSS`` are fed from the chip's bumps. Sign-off
-assumes feed points on a 40 um pitch along each rail, and the block's own
-static drop stays within 3% per rail with that feed. The drop across the chip
-grid above the block comes on top and belongs to the chip's budget.
+The M9 straps of ``VDD`` and ``VSS`` are the block's supply pins, 2 um wide,
+one per net every 10 um. The block's drop was planned and is judged with the
+chip's bumps on a 40 um pitch per rail, VDD and VSS offset by half a pitch in
+both directions, each a 16 um square pad over the M9 straps of its net. The
+bump array is assumed symmetric on the block's core: a VDD bump over the core
+centre (111.78 um, 111.78 um in die coordinates), and VSS bumps 20 um off it
+on both axes. The M9 straps are placed so that every pad of that array covers
+two straps of its net, so a chip that shifts the array must check the block's
+drop again.
+
+The load is the workload's power at the typical corner and 0.7 V, with 3 mW
+per ``fakeram_256x64`` and 6 mW per ``fakeram7_64x256`` added to each SRAM's
+own Liberty power, as the sign-off counts them (177.6 mW in run r09, of which
+141 mW in the SRAMs). The SRAMs' Liberty is typical only, so their timing and
+power figures are estimates. The block's own limit is 3% per rail, and the
+drop across the chip's grid to the bumps comes on top of it.
 
 6. Hand-off views
 =================

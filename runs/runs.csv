@@ -32,3 +32,15 @@ r09x-cts-nocopies,6dc8b3c,clock tree,-0.1200,-91.95,-0.0952,,,,,without gate cop
 r09-groute,1717e9f,global route,-0.4016,-423.6,-0.2261,860,,,,five congestion iterations; M2 155 M4 418 M6 262
 r09-route,e7312d3,detailed route,,,,,9514,,,two iterations (44993 then 9514); 22 and 48 minutes at 12 threads; shorts M2 413 M3 410 M4 382 M6 180
 r09-final,e7312d3,final and sign-off,-0.3705,,-0.0448,,9514,13395,,SIGNOFF FAIL (17 passed); gatesim rtl power pass on their merits; IR 15.1% VSS 7.3% VDD; 552 shorts; power 177.6 mW; die 49979 um2
+r10-ir-split,220e908,IR estimate,,,,,,,,flow estimate equals sign-off on r09's final database (VSS 15.13% VDD 7.31%); point feeds: feed+M9/M8 11.80/4.06% band M6 2.60% rest 0.73/0.65%; 16 um pads: sign-off VSS 5.26% VDD 4.47%
+r10a-tree,220e908,clock tree,,,,,,,,experiment on r09 placement: tree on port nets only; copies per 32; arrivals 363/377/398/435/515 ps; 14400 clock pins over 60 ps at SS
+r10b-tree,220e908,clock tree,,,,,,,,experiment: copies per 20; arrivals 342/374/399/450/495 ps; 6988 pins over 60 ps at SS
+r10c-tree,220e908,clock tree,,,,,,,,experiment stopped: a full timing update per delay buffer; first pass unfinished after an hour
+r10d-tree,220e908,clock tree,,,,,,,,experiment: copies per 20 within 30 um; slow corner alone; arrivals 344/367/375/395/430 ps; 91 pins over 60 ps at TT
+r10e-tree,bab75c9,clock tree,,,,,,,,experiment: leaf clusters of 16 within 30 um; 101 pins over 60 ps at TT (242 ps at leaf buffer inputs); dropped
+r10-synth,c37e9f2,synthesis,,,,,,10125.5,72746,skid output stage with four select copies; 17456 flops
+r10-place,c37e9f2,placement,-0.0399,-0.833,0.0025,,,,,M7 track groups; pw in +136.6 ps; pw out -18.2 ps; margins context 257.3 prediction 155.1 byte enables 271.6 ps
+r10-tree,c37e9f2,clock tree,,,,,,,,arrivals 345.7/366.4/375.8/388.1/414.5 ps; 1261 gates none with a buffer below; 3276 delay buffers; 108 pins over 60 ps at TT; port spread seg 54.0 pw 48.2 hw 27.8 ahb 35.4 ps
+r10-cts,c37e9f2,clock tree repair,-0.1328,-16.55,0.0036,,,,,3044 hold buffers; worst at the output registers' gate enables; seg in -34.8 ps
+r10-groute,c37e9f2,global route,-0.1918,-73.06,-0.0489,47,,,,five congestion iterations; M2 13 M4 20 M6 14; wirelength 1241599 um; detailed routing not started (timing and overflow)
+r10-ir-est,c37e9f2,IR estimate,,,,,,,,flow estimate on the tree database with the toggle-rate load (194 mW): VDD 5.26% VSS 5.77% at the west edge; same estimate on r09 tree database with pads: VDD 7.88% VSS 6.93%

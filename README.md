@@ -18,45 +18,64 @@ third.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `98f5b83`
-(RTL freeze), and the outline was set from that RTL's synthesis for 44%
-utilization by the plan's definition: a 219.24 um core and a 223.56 um die
-(49,979 um2). Run r09 took it through every stage to a GDS, with a routing
-pass of two iterations, and the full sign-off run on it
-(`make signoff RECORD=1` in a clean checkout) gave SIGNOFF FAIL with 17
-checks passed. Of the failed checks, gatesim, rtl, power and record failed
-only because their rows from r08 in [signoff/pending](signoff/pending) had
-nothing left under them, and those rows are removed. Routing, ir, drc, lvs,
-slack, clocks and electrical stand open there with their figures. The lock
-check was not applicable in that checkout, which has no lock folder beside
-it, and passed in the function-group run of the RTL freeze commit.
-The open work is in [runs/r09_routing_and_closure.rst](runs/r09_routing_and_closure.rst):
-setup and hold after the clock tree, where gated branches (now copied per 32
-registers) still arrive unevenly, the IR drop, the unfinished routing pass,
-and the ECO stage, which is written and tested but not yet in the sign-off
-path.
+The design is **not signed off**, and no run since r09 has been routed. The
+last full sign-off is run r09's (`make signoff RECORD=1` in a clean checkout,
+SIGNOFF FAIL with 17 checks passed), and every miss it left stands in
+[signoff/pending](signoff/pending) with its figure, its cause and what has
+changed since.
 
-The table gives every target with its measured figure and the run that made it.
+Run r10 ([runs/r10_closure.rst](runs/r10_closure.rst)) changed the design
+class by class and judged each change before routing:
+
+- the output stage got a true skid entry, so `pw_ready` loads six flops
+  instead of 641 load selects;
+- the single M7 band gave way to six full-height track groups of 195
+  tracks, and M8 and M9 to 2 um straps every 10 um per net, after the drop
+  had been split by measurement (the band's sideways M6 path took 2.6%);
+- clock gates are copied per 20 registers within 30 um and drive them
+  directly, and the tree is balanced at the slow corner;
+- output ports are buffered, the shift-mode crossings are bounded to the
+  shift period, and the ECO stage is in the path between routing and fill.
+
+The r10 working run reached global routing with 47 overflow (r09: 860) and
+WNS -132.8 ps after the tree (r09: -218.7 ps). Detailed routing was not
+started, because the flow starts it only from a global route with no
+overflow and a tree-stage WNS within 5% of the period. Its worst path, at
+the output registers' clock gates, is changed in the RTL at commit
+`3d85b1b`.
+
+The storage revision (NVMe/TCP PDU header split) exists as
+`eco/storage.patch`, with its specification, reference model and bench
+runs. It is not signed off either: it synthesizes to 108,784 cells (+49.5%
+where 8% was planned), misses setup by 3.65 ns at placement in the base's
+outline, and four of its ten bench runs fail their latency check. Those
+misses are listed in `signoff/pending` under `witten_rpa-storage`.
+
+The table gives every target with its latest measured figure and the run
+that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -47.1 ps (TNS -1.98 ns), at `pw_ready` to the output register's load select | r09 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -218.7 ps (TNS -363.7 ns), at a wait-entry gate enable; 5,433 hold buffers | r09 clock tree |
+| Core clock at SS, placed setup WNS | 0.941 ns | -39.9 ps (TNS -0.83 ns); `pw_ready` +136.6 ps, pw\_ outputs -18.2 ps | r10 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -132.8 ps (TNS -16.55 ns), at the output registers' gate enables; 3,044 hold buffers | r10 clock tree |
 | Setup at SS, routed and extracted | >= 0 | -370.5 ps (3,797 of 38,065 endpoints) | r09 sign-off |
 | Hold at the fast corner | >= 0 | -44.8 ps (434 of 38,057 endpoints); -40.7 ps at SS | r09 sign-off |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r09 sign-off |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r09 sign-off |
-| Context update loop, placed setup slack | >= 100 ps kept for the storage revision | 218.9 ps | r09 placement |
-| Boundary prediction, placed setup slack | >= 100 ps kept for the storage revision | 200.8 ps | r09 placement |
-| Byte-enable mask, placed setup slack | >= 100 ps kept for the storage revision | 227.8 ps | r09 placement |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `3d85b1b` |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, function group at `3d85b1b` |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | 257.3 ps placed, 227.3 ps after the tree | r10 placement and tree |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 155.1 ps placed, 144.5 ps after the tree | r10 placement and tree |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 271.6 ps placed, 230.8 ps after the tree | r10 placement and tree |
 | SLVT share of instances | <= 28% | 0.0% | r09 final database |
-| Starting utilization (plan's definition) | 44% base | 43.7% | r09 placement (floorplan check) |
-| Instances after scan (estimate) | about 48,000 | 71,310 synthesized (17,453 flops), 49% over | r09 synthesis |
-| Static IR drop per rail | <= 3% | 15.1% VSS, 7.3% VDD (worst at the band's centre line in the bank rows) | r09 sign-off |
-| Global routing overflow | 0 | 860 (M2 155, M4 418, M6 262) | r09 global route |
+| Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on the CI placement of `c37e9f2` |
+| Instances after scan (estimate) | about 48,000 | 72,613 synthesized (17,456 flops), 51% over | synthesis at `3d85b1b` |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
+| Static IR drop per rail | <= 3% | 15.1% VSS, 7.3% VDD (band grid); the r10 grid is not yet judged by sign-off | r09 sign-off |
+| Global routing overflow | 0 | 47 (M2 13, M4 20, M6 14) | r10 global route |
 | Detailed routing violations | 0 | 9,514 after two iterations | r09 route |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass (coverage and mutants in CI from RTL freeze) | commit `98f5b83` |
-| Port-register skew (plan) | <= 30 ps | 150.7 ps (pw), 106.8 ps (hw), 101.9 ps (seg), 44.6 ps (ahb) at SS | r09 final database (own check) |
+| Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 375.8 ps, 21.7 ps | r10 clock tree |
+| Clock-pin slew at TT | <= 60 ps | 111.9 ps, 108 tree and delay buffer inputs over | r10 clock tree |
+| Port-register skew (plan) | <= 30 ps | 54.0 ps (seg), 48.2 ps (pw), 27.8 ps (hw), 35.4 ps (ahb) at SS | r10 clock tree (own check) |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass | commit `3d85b1b` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (17 passed), every open miss in `signoff/pending` | r09 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
@@ -83,7 +102,9 @@ ends with a line of passed and failed steps.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco` | timing and hold ECO on the routed database with incremental routing (not yet in the sign-off path) |
+| `make eco` | timing and hold ECO on the routed database with incremental routing; the final stage reads its database |
+| `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
+| `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
 | `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SDC, pin order |
 | `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks; with `RECORD=1` the run renews `runs/signoff.csv` |
 | `python3 model/make_vectors.py --out tb/vectors` | regenerates the bench vectors |
@@ -105,16 +126,18 @@ the final database. Each was seen to fail once on the bad input listed.
 | Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
+| Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
 On run r09's final database the four-state check, the SLVT share and the
-LEF check passed. The port-register skew check failed (see the table), the
-floorplan check failed on the final database's starting utilization and on
-its chain walk through hold buffers, and the scan shift step failed on a
-chain list whose columns the tree stage wrote differently; these three are
-listed in `signoff/pending` with their figures.
+LEF check passed, and the port-register skew check failed. The floorplan
+check now measures starting utilization on the placed database and follows
+each chain through hold buffers; on r09's final database those items pass.
+No final database has been built since, so the port-register skew, scan
+shift and floorplan rows in `signoff/pending` keep r09's figures with the
+later stage figures beside them.
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
-needed.
+needed; the tree report gives the slews at SS and TT for the sign-off's limit.
 
 ## Contents
 
