@@ -233,7 +233,6 @@ module staging_buffer (
   logic [2:0]               offered_count;
   logic                     pop;
   logic [1:0]               slot_load;
-  logic                     spare_load;
   beat_t                    out_beat;
   beat_t                    fill_first;
   beat_t                    push0;
@@ -277,13 +276,15 @@ module staging_buffer (
 
   // The spare takes the beat left over once both registers are full. Upstream
   // never offers more than three beats, so one spare is enough.
-  assign spare_load = (offered_count == 3'd3) & (push_count != 2'd0);
-
   logic spare_clock;
 
+  // A beat is left over only while the stage holds one or two beats, and the
+  // spare holds a beat that must be kept only when the stage holds three, so
+  // its gate opens on the registered count. A beat loaded while not needed
+  // counts only with the spare's valid flag.
   clock_gate u_spare_gate (
     .clock       (clock),
-    .enable      (spare_load),
+    .enable      ((held_count == 2'd1) | (held_count == 2'd2)),
     .test_enable (test_enable),
     .gated_clock (spare_clock)
   );
