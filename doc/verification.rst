@@ -69,6 +69,8 @@ the block, ERROR exactly two cycles with the first one not ready
 Response (OKAY or ERROR) and read data of every access                  4, 5
 ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq`` low in AHB       6.2
 reset
+``irq`` low until the third ``ahb_clk`` edge after the release of       6, 6.2
+``ahb_rst_n``
 ``scan_out`` low in functional mode                                     2.5
 A watchdog ends a stalled operation after 60,000 cycles                 none
 ======================================================================  =========
@@ -128,7 +130,8 @@ ahb_reset          ``ahb_rst_n`` in each of the first 14 cycles of a register   
 context            context reads and writes of a flow issued 0 to 23 cycles        both orders accepted, each atomic and      4.1
                    before and after a segment of that flow, completed writes       consistent over record, payload,
                    followed at once by segments, accesses to other flows of the    counters and the entry read back
-                   same bank during traffic
+                   same bank during traffic, segments on the flows of one row in
+                   all sixteen banks
 records            out-of-order segments, unsplit headers (129 to 255 bytes),      records and counters match, segment        2.1, 3.2,
                    zero-length payloads, ring of 4 and of 1 slots filled and       waits while the ring is full,              3.4, 3.5, 4
                    advanced by ``RING_CONSUMER``, length errors followed by        ``RING_FULL`` and ``irq`` set, context
@@ -178,6 +181,13 @@ The cases below are not checked by the testbench.
 * ``STATUS[1]`` while a segment waits in front of a full ring.
 * HEADER_BYTES other than 128. The model and the generator take
   ``--header-bytes``, but the vectors in the repository are for 128.
+* Whether the boundary prediction takes a write that ends exactly on a page
+  end as fitting the page or as split there, because both give the same write
+  length and second rotate amount.
+* Whether a beat that holds a page boundary passes the rotator once or twice
+  when both writes rotate by the same amount, because either way stays within
+  the one ``seg_ready`` drop per page boundary that the Witten-RPA interface
+  specification allows.
 
 6. Planned tests
 ================

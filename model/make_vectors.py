@@ -776,7 +776,18 @@ def run_context(run):
         run.read(CONTEXT_DATA_LOW)
         run.read(CONTEXT_DATA_HIGH)
     run.drain()
-    run.finish(flows + [flows[3] + 16])
+
+    # one row in all sixteen banks
+    # All banks see the one write enable, and only the chip enables keep an update in its own bank.
+    row_flows = [16 * 200 + bank for bank in range(16)]
+    for flow in row_flows:
+        run.random_context(flow)
+    for _ in range(2):
+        for flow in row_flows:
+            run.segment(flow, run.random.randint(0, 40), run.random.randint(1, 120),
+                        run.random_lane())
+    run.drain()
+    run.finish(flows + [flows[3] + 16] + row_flows)
 
 
 def run_records(run):

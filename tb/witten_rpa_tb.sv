@@ -949,6 +949,16 @@ module witten_rpa_tb;
     end
   end
 
+  // irq comes from a bridge register, and the bridge leaves reset on the third
+  // ahb_clk edge after the release (two synchronizer stages, then the clear).
+  always @(posedge ahb_rst_n) begin : irq_after_release
+    repeat (2) begin
+      @(posedge ahb_clk);
+      #(PROBE_DELAY);
+      if (irq) fail("irq high before the AHB reset synchronizer released the bridge");
+    end
+  end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
