@@ -203,8 +203,11 @@ ci:
 # ----------------------------------------------------------------------------
 
 # The command judges the final database and the project's own scripts cover the rest. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails, and the target fails if any did. The storage revision is
+# built first; if its build stops, its sign-off steps fail on the missing files and the base's
+# sign-off still runs.
 signoff: $(FLOW_DIR)/6_final.odb views
+	-$(MAKE) storage-final
 	VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh
 
 include flow/views.mk
@@ -358,5 +361,3 @@ compare-placed-cases:
 
 storage-ci-flow: storage-compare compare-placed-cases
 
-# make signoff judges the storage revision too.
-signoff: $(STORAGE_DIR)/6_final.odb

@@ -252,3 +252,18 @@ first column of VDD pads, where this load puts the input registers' toggling.
 On the workload's load the sign-off's worst points lay at the band instead
 (section 3.2), so the figure for the r10 grid is the sign-off's on its own
 final database, which this run did not reach.
+
+7. Output register gates and the r11 run
+========================================
+
+Both output register gates now open on registered conditions: a slot's gate
+while the slot is empty (commit ``3d85b1b``) and the spare's while the stage
+holds one or two beats (commit ``2a3551b``); a beat loaded while not needed
+counts only with its valid flag. The function group passed on each (539 Gb/s,
+14 cycles). With the slot gates changed alone the placement read WNS
+-29.1 ps and TNS -0.14 ns (r11a), and the pw\_ outputs -2.5 ps. Global
+routing of the r10 tree database with thirty congestion iterations cleared
+the overflow after seventeen, for 2.7% more wire, and the estimate then read
+WNS -314.5 ps and TNS -289.8 ns, worst at the spare's gate enable that
+commit ``2a3551b`` changes (section 5 gives the five-iteration figures).
+Run r11 builds commit ``2a3551b`` with the thirty-iteration global route.

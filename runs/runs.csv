@@ -44,3 +44,5 @@ r10-tree,c37e9f2,clock tree,,,,,,,,arrivals 345.7/366.4/375.8/388.1/414.5 ps; 12
 r10-cts,c37e9f2,clock tree repair,-0.1328,-16.55,0.0036,,,,,3044 hold buffers; worst at the output registers' gate enables; seg in -34.8 ps
 r10-groute,c37e9f2,global route,-0.1918,-73.06,-0.0489,47,,,,five congestion iterations; M2 13 M4 20 M6 14; wirelength 1241599 um; detailed routing not started (timing and overflow)
 r10-ir-est,c37e9f2,IR estimate,,,,,,,,flow estimate on the tree database with the toggle-rate load (194 mW): VDD 5.26% VSS 5.77% at the west edge; same estimate on r09 tree database with pads: VDD 7.88% VSS 6.93%
+r10-groute30,a0fe2d0,global route,-0.3145,-289.8,-0.0777,0,,,,experiment on the r10 tree database: thirty congestion iterations (seventeen used); wirelength 1274885 um; worst at the spare output register's gate enable
+r11a-place,3d85b1b,placement,-0.0291,-0.1425,0.0023,,,,,output registers' gates open while empty; pw out -2.5 ps; seg in +12.3 ps; stopped after placement for the spare gate change
