@@ -5,6 +5,7 @@
 # Run with the KLayout Python module: $PYTHON_EXE flow/image.py DEF PNG
 
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -54,6 +55,17 @@ for layer_index in layout.layer_indexes():
         for shape in top.shapes(layer_index).each():
             canvas.shapes(pins).insert(shape.bbox().enlarged(int(0.6 / layout.dbu)))
 
+# The reader maps no layer to the M7 blockages, so the reserved track groups are taken from the
+# DEF's text and scaled from its units to the picture's.
+groups = picture.layer(5, 0)
+with open(def_file) as text:
+    content = text.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", content).group(1))
+scale = 1.0 / units / layout.dbu
+blockage = re.compile(r"- LAYER M7 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)")
+for match in blockage.finditer(content):
+    canvas.shapes(groups).insert(kdb.Box(*(round(int(value) * scale) for value in match.groups())))
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -61,7 +73,7 @@ view.show_layout(picture, False)
 view.max_hier()
 
 colors = {1: (0xffffff, 0x404040, 1), 2: (0xe8b060, 0x905010, 0), 3: (0x7090c0, 0x7090c0, 0),
-          4: (0xc02020, 0xc02020, 0)}
+          4: (0xc02020, 0xc02020, 0), 5: (0x30a050, 0x30a050, 5)}
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current().dup()

@@ -7,14 +7,15 @@ buffer, split at every 4 KiB page, so that application data lands
 page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (0.941 ns) at SS, 0.63 V, 100 C, with 21 SRAM macros. This is the base
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
-built later from the same floorplan.
+built as an ECO of it in the same floorplan.
 
-![Base revision, run r09](doc/layout_final.png)
+![Base revision, run r11 placement](doc/layout.png)
 
-*Base revision, run r09 (final database, cells only): context banks along the north and south
-edges, payload staging macros at the east edge with their 20 um pin channel,
-header staging macro at the north-east corner, the M7 band over the middle
-third.*
+*Base revision, run r11 placement (cells only, made by `make image`): context
+banks along the north and south edges, payload staging macros at the east
+edge with their pin channel, header staging macro at the north-east corner,
+and the six reserved M7 track groups hatched. No final database of this
+floorplan exists yet.*
 
 ## Status
 
