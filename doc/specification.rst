@@ -117,8 +117,11 @@ and every later boundary lies 4,096 bytes further on, so it needs the same
 second amount. The beat that holds a page boundary passes the rotator twice,
 once for the bytes before the boundary and once for those after it. That is
 the one bubble per page crossed: the payload queue is full in that cycle and
-``seg_ready`` drops. A write never needs more beats than the input gave for
-the same bytes, so no other bubble arises.
+``seg_ready`` drops. When both writes rotate by the same amount, as at every
+boundary after a segment's first, one pass serves both writes (its merge
+closes the first write and its rotated beat is the next write's residue), and
+that boundary costs no bubble. A write never needs more beats than the input gave for the same
+bytes, so no other bubble arises.
 
 For segments of 1,500 bytes or more, the rate is at least 64/65 of
 ``64 B * 8 * 1.0625 GHz = 544 Gb/s``, which is 535.6 Gb/s, because a segment

@@ -46,3 +46,4 @@ r10-groute,c37e9f2,global route,-0.1918,-73.06,-0.0489,47,,,,five congestion ite
 r10-ir-est,c37e9f2,IR estimate,,,,,,,,flow estimate on the tree database with the toggle-rate load (194 mW): VDD 5.26% VSS 5.77% at the west edge; same estimate on r09 tree database with pads: VDD 7.88% VSS 6.93%
 r10-groute30,a0fe2d0,global route,-0.3145,-289.8,-0.0777,0,,,,experiment on the r10 tree database: thirty congestion iterations (seventeen used); wirelength 1274885 um; worst at the spare output register's gate enable
 r11a-place,3d85b1b,placement,-0.0291,-0.1425,0.0023,,,,,output registers' gates open while empty; pw out -2.5 ps; seg in +12.3 ps; stopped after placement for the spare gate change
+r11-place,2a3551b,placement,-0.0127,-0.0664,0.0023,,,,,both output register gates on registered conditions; pw out -0.9 ps; margins context 186.0 prediction 144.5 byte enables 254.8 ps
