@@ -163,10 +163,10 @@ G3    "Obstructs M7 only between them" left the die      medium    The LEF obstr
       M7 straps.
 G4    With VDD and VSS straps evenly interleaved, a      medium    M9 straps are placed for the pads: VDD 0.5 um   sign-off ``ir``; the feed-point
       16 um pad covers two straps of one rail and one              inside a VDD pad's west edge, VSS 3 um east of  script stops on a pad without a
-      of the other, which raised the M8 and M9 drop               it, so every pad covers two straps.              strap
+      of the other, which raised the M8 and M9 drop                it, so every pad covers two straps.             strap
       1.5 to 1.8 times.
 G5    The IR shares came from the band's grid and a      medium    The table is labelled as the first pass's, and  sign-off ``ir`` on the final
-      4 um strap that M8 does not allow; no figure                 the adopted grid is judged by the sign-off      database (run r10)
+      4 um strap that M8 does not allow; no figure                 the adopted grid is judged by the sign-off      database (not yet run)
       exists for the adopted grid.                                 check on its own final database.
 G6    With M7 straps only beside the groups, cells in    low       One more strap pair in the middle of each gap.  floorplan check (distance to an
       the middle of a 24 um gap are 12 um from a via                                                               M7 strap of each rail)

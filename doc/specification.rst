@@ -284,16 +284,16 @@ centred on the track nearest an odd multiple of one twelfth of the die width.
 A group's edges lie half a pitch outside its outer tracks, so that block metal
 on the next track keeps the 0.032 um spacing. The table gives the groups.
 
-=======  ===========  ==============  ==============
-Group    Tracks       West edge (um)  East edge (um)
-=======  ===========  ==============  ==============
-1        194 to 388   12.400          24.880
-2        776 to 970   49.648          62.128
-3        1358 to 1552 86.896          99.376
-4        1940 to 2134 124.144         136.624
-5        2523 to 2717 161.456         173.936
-6        3105 to 3299 198.704         211.184
-=======  ===========  ==============  ==============
+=======  ============  ==============  ==============
+Group    Tracks        West edge (um)  East edge (um)
+=======  ============  ==============  ==============
+1        194 to 388    12.400          24.880
+2        776 to 970    49.648          62.128
+3        1358 to 1552  86.896          99.376
+4        1940 to 2134  124.144         136.624
+5        2523 to 2717  161.456         173.936
+6        3105 to 3299  198.704         211.184
+=======  ============  ==============  ==============
 
 No block metal is drawn on M7 inside a group, signal or power. The block's own
 flow keeps each group as an M7 routing blockage. The delivered LEF leaves the
@@ -403,7 +403,7 @@ Slew at every clock pin        at most 60 ps   sign-off's ASAP7 limit at the
                                corner
 SRAM clock arrival             within 120 ps   the SRAM's 50 ps hold is met on
                                ahead of the    the side where it arrives early
-                               registers' mean
+                               register mean
 =============================  ==============  ====================================
 
 No port reaches a clock gate enable. A gate enable must settle a gated

@@ -65,12 +65,12 @@ the M9 strap under it, fixes the supply at 0.7 V, adds the 3 mW and 6 mW to
 each SRAM as sign-off does, and reads the workload's per-instance power when
 it is given one. With the same inputs both read the same worst points.
 
-===========================  ==============================  ===============================
-Run                          VDD                             VSS
-===========================  ==============================  ===============================
-Sign-off, r09 feed points    51.2 mV, 7.31% at (106.1,221.1)  106 mV, 15.13% at (106.1, 2.7)
-Flow estimate, same inputs   51.2 mV, 7.31% at (106.1,221.1)  105.9 mV, 15.13% at (106.1, 2.7)
-===========================  ==============================  ===============================
+===========================  ================================  ================================
+Run                          VDD                               VSS
+===========================  ================================  ================================
+Sign-off, r09 feed points    51.2 mV, 7.31% at (106.1, 221.1)  106 mV, 15.13% at (106.1, 2.7)
+Flow estimate, same inputs   51.2 mV, 7.31% at (106.1, 221.1)  105.9 mV, 15.13% at (106.1, 2.7)
+===========================  ================================  ================================
 
 3.2 Split of the drop
 ---------------------
@@ -136,19 +136,20 @@ estimated clock wires on M5 (``set_wire_rc -clock -layer M5``).
 4.2 Experiments on r09's placement
 ----------------------------------
 
-==========  =========================================  ===========================  ==================
-Run         Change                                     Arrivals min/p10/med/p90/max  Clock pins > 60 ps
-==========  =========================================  ===========================  ==================
-r10a        tree on the ports' nets only, gates copied  363/377/398/435/515          14,400 at SS
-            per 32, so gates drive their registers
-r10b        as r10a, copies per 20                      342/374/399/450/495          6,988 at SS
-r10d        copies per 20 within 30 um, gate tree       344/367/375/395/430          3,690 at SS,
-            clustered by 16 within 30 um, SRAM buffers                               91 at TT
-            fed within 40 um and added before the
-            balancing, balancing at the slow corner
-r10e        as r10d, register leaf clusters of 16       at TT 226/265/274/291/358    101 at TT
-            within 30 um
-==========  =========================================  ===========================  ==================
+=====  ============================================  ===============================  ===============
+Run    Change                                        Register arrivals (ps), min,     Clock pins
+                                                     p10, median, p90, max            over 60 ps
+=====  ============================================  ===============================  ===============
+r10a   tree on the ports' nets only, gates copied    363, 377, 398, 435, 515 at SS    14,400 at SS
+       per 32, so gates drive their registers
+r10b   as r10a, copies per 20                        342, 374, 399, 450, 495 at SS    6,988 at SS
+r10d   copies per 20 within 30 um, gate tree         344, 367, 375, 395, 430 at SS    3,690 at SS,
+       clustered by 16 within 30 um, SRAM buffers                                     91 at TT
+       fed within 40 um and added before the
+       balancing, balancing at the slow corner
+r10e   as r10d, register leaf clusters of 16         226, 265, 274, 291, 358 at TT    101 at TT
+       within 30 um
+=====  ============================================  ===============================  ===============
 
 In r10a a copy of the rotator's gate drove 19 registers spread along the
 rotator, and its clock pins saw 317 ps of slew, so copies are now split by
