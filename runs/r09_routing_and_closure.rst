@@ -90,14 +90,14 @@ the band, half of M6 there is power, and the west staging macros take M2
 and M4 over the same strip. One extra strap per rail instead of two
 (15.4% of the width) cut the overflow tenfold on the same netlist:
 
-=============  ===========  =============  =============
+=============  ===========  ==============  =============
 Overflow       r08 placed   quarter (r09b)  15.4% (r09b)
-=============  ===========  =============  =============
-M2             1,823        1,471          89
-M4             5,827        4,373          281
-M6             3,075        2,176          434
-Total          10,823       8,115          812
-=============  ===========  =============  =============
+=============  ===========  ==============  =============
+M2             1,823        1,471           89
+M4             5,827        4,373           281
+M6             3,075        2,176           434
+Total          10,823       8,115           812
+=============  ===========  ==============  =============
 
 The design review's third pass (T1) found the left M7 set ending 12.1 um and
 17.5 um short of the band, so it now has a seventh pair that ends 1.3 um from
