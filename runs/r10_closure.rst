@@ -268,3 +268,14 @@ the overflow after seventeen, for 2.7% more wire, and the estimate then read
 WNS -314.5 ps and TNS -289.8 ns, worst at the spare's gate enable that
 commit ``2a3551b`` changes (section 5 gives the five-iteration figures).
 Run r11 builds commit ``2a3551b`` with the thirty-iteration global route.
+
+The r11 tree came out worse than r10's at its tail: register arrivals 354.6,
+369.6, 379.6, 404.4 and 471.8 ps (min, p10, median, p90, max at SS), 112
+pins over 60 ps at TT, and the pw\_ port registers spread 114.7 ps, because
+the output registers' gates ended 40 to 60 ps late. The balancing log shows
+why: the late gates were moved up the tree in each pass (slot gate 0 from
+452.7 ps to 378.8 ps in the first), and every gate moved up loads the upper
+tree nets, which slows all their branches, so the next pass found them late
+again (447.3 ps). Moving gates up does not converge where many gates share
+the upper nets; the next step is to balance towards the gated branches'
+mean and delay the free registers' leaves, which are 1,686 of 17,371.

@@ -41,9 +41,14 @@ class by class and judged each change before routing:
 The r10 working run reached global routing with 47 overflow (r09: 860) and
 WNS -132.8 ps after the tree (r09: -218.7 ps). Detailed routing was not
 started, because the flow starts it only from a global route with no
-overflow and a tree-stage WNS within 5% of the period. Its worst path, at
-the output registers' clock gates, is changed in the RTL at commit
-`3d85b1b`.
+overflow and a tree-stage WNS within 5% of the period. Its worst paths, at
+the output registers' clock gates, are changed in the RTL at commits
+`3d85b1b` and `2a3551b`, and global routing now takes thirty congestion
+iterations, which cleared the overflow on the r10 tree database. Run r11
+built that RTL: its placement read WNS -12.7 ps, and its tree stage found
+the next gate enables of the staging buffer (the pairing register's) and a
+balancing that moves gates up the tree and so reloads its upper nets; see
+the record for the figures.
 
 The storage revision (NVMe/TCP PDU header split) exists as
 `eco/storage.patch`, with its specification, reference model and bench
