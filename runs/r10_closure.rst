@@ -279,3 +279,12 @@ tree nets, which slows all their branches, so the next pass found them late
 again (447.3 ps). Moving gates up does not converge where many gates share
 the upper nets; the next step is to balance towards the gated branches'
 mean and delay the free registers' leaves, which are 1,686 of 17,371.
+
+After repair r11's tree stage read WNS -96.2 ps, TNS -17.43 ns and hold
++3.7 ps with 4,330 hold buffers (r10: -132.8 ps, -16.55 ns, 3,044). The
+output register gates are no longer among the worst: the gate-enable group
+reads -41.6 ps (a payload aligner plan entry), the seg input -30.4 ps and
+the pw\_ outputs -52.5 ps, the last from the late output registers above.
+The margins kept for the storage revision held (context loop 170.4 ps,
+prediction 140.7 ps, byte enables 213.3 ps). WNS is still outside 5% of the
+period, so r11 too stops before detailed routing.
