@@ -288,3 +288,25 @@ the pw\_ outputs -52.5 ps, the last from the late output registers above.
 The margins kept for the storage revision held (context loop 170.4 ps,
 prediction 140.7 ps, byte enables 213.3 ps). WNS is still outside 5% of the
 period, so r11 too stops before detailed routing.
+
+r11's global route cleared the overflow with thirty congestion iterations
+(seventeen used), with 1,289,015 um of wire and M7 at 14.0% of its
+capacity; the estimate on its parasitics read WNS -262.6 ps, TNS
+-138.7 ns and hold -53.4 ps. That is the first global route of this design
+with no overflow.
+
+8. Open, in order
+=================
+
+1. Clock balancing that converges: balance towards the gated branches'
+   mean and delay the free registers' leaves instead of moving gates up the
+   tree, then hold the port registers within 30 ps.
+2. The remaining gate enables with deep logic in the staging buffer (the
+   pairing register's, the write descriptor entries') and the payload
+   aligner's plan entries, each opened on a registered condition where the
+   register's contents count only with a valid flag.
+3. Slew at TT on tree buffer inputs (108 to 112 pins): the root buffer's
+   input net from the clock pin and long nets above the leaves.
+4. The tree stage within 5% of the period, then detailed routing from the
+   zero-overflow global route, the ECO stage and the sign-off of the track
+   groups' grid.

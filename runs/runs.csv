@@ -49,3 +49,4 @@ r11a-place,3d85b1b,placement,-0.0291,-0.1425,0.0023,,,,,output registers' gates 
 r11-place,2a3551b,placement,-0.0127,-0.0664,0.0023,,,,,both output register gates on registered conditions; pw out -0.9 ps; margins context 186.0 prediction 144.5 byte enables 254.8 ps
 r11-tree,2a3551b,clock tree,,,,,,,,arrivals 354.6/369.6/379.6/404.4/471.8 ps; 112 pins over 60 ps at TT; port spread seg 45.2 pw 114.7 hw 27.5 ahb 37.9 ps; gates moved up the tree reloaded upper nets
 r11-cts,2a3551b,clock tree repair,-0.0962,-17.43,0.0037,,,,,4330 hold buffers; gate enables -41.6 ps (plan entry); seg in -30.4; pw out -52.5 (pw port registers late); margins context 170.4 prediction 140.7 byte enables 213.3 ps
+r11-groute,2a3551b,global route,-0.2626,-138.7,-0.0534,0,,,,thirty congestion iterations (seventeen used); M7 14.0% used; wirelength 1289015 um; detailed routing not started (tree-stage WNS outside 5% of the period)

@@ -62,8 +62,8 @@ that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -39.9 ps (TNS -0.83 ns); `pw_ready` +136.6 ps, pw\_ outputs -18.2 ps | r10 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -132.8 ps (TNS -16.55 ns), at the output registers' gate enables; 3,044 hold buffers | r10 clock tree |
+| Core clock at SS, placed setup WNS | 0.941 ns | -12.7 ps (TNS -0.07 ns); `pw_ready` +102.9 ps, pw\_ outputs -0.9 ps | r11 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -96.2 ps (TNS -17.43 ns), hold +3.7 ps, 4,330 hold buffers; r10: -132.8 ps | r11 clock tree |
 | Setup at SS, routed and extracted | >= 0 | -370.5 ps (3,797 of 38,065 endpoints) | r09 sign-off |
 | Hold at the fast corner | >= 0 | -44.8 ps (434 of 38,057 endpoints); -40.7 ps at SS | r09 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `3d85b1b` |
@@ -76,7 +76,7 @@ that made it.
 | Instances after scan (estimate) | about 48,000 | 72,613 synthesized (17,456 flops), 51% over | synthesis at `3d85b1b` |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
 | Static IR drop per rail | <= 3% | 15.1% VSS, 7.3% VDD (band grid); the r10 grid is not yet judged by sign-off | r09 sign-off |
-| Global routing overflow | 0 | 47 (M2 13, M4 20, M6 14) | r10 global route |
+| Global routing overflow | 0 | 0 with thirty congestion iterations (1,289,015 um of wire); 47 with five in r10 | r11 global route |
 | Detailed routing violations | 0 | 9,514 after two iterations | r09 route |
 | Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 375.8 ps, 21.7 ps | r10 clock tree |
 | Clock-pin slew at TT | <= 60 ps | 111.9 ps, 108 tree and delay buffer inputs over | r10 clock tree |
