@@ -376,11 +376,17 @@ Clock gates are ICG cells in the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. In layout each gate is copied until every copy drives
 at most 20 registers within 30 um of half-perimeter, and each copy is an ICGx4
 at the centre of its registers, driving them directly as a leaf buffer would.
-The tree is built over the gates, the free registers and the SRAM buffers
-only, and the gated branches are then balanced against the free registers by
-moving a gate up the tree or giving it delay buffers. Each SRAM clock pin gets
-a buffer of its own, fed from a tree buffer within 40 um whose arrival suits
-the registers' mean.
+Each clock port drives one BUFx12 beside its pin, which feeds the tree. The
+tree is built over the gates, the free registers and the SRAM buffers only,
+and every AHB register then gets a BUFx4 leaf shared with the AHB registers
+within 20 um. Each SRAM clock pin gets a buffer of its own, fed from a tree
+buffer within 40 um whose arrival suits the registers' mean. Where the gates
+below a single-load tree buffer arrive 30 ps or more after the free
+registers on average, that buffer is bypassed. The gated branches are then
+balanced against the free registers' mean by BUFx2 delay buffers ahead of
+each early gate, which a branch gives back once it is more than 15 ps late. A
+gate moves up the tree only when it is 40 ps late in the first pass, because
+gates moved up load the upper tree nets and make their other branches late.
 
 The tree is built to the targets below, at the slow corner unless stated.
 

@@ -50,8 +50,65 @@ clock_tree_synthesis \
     -macro_clustering_size 16 \
     -macro_clustering_max_diameter 30 \
     -dont_use_dummy_load \
-    -balance_levels \
     -repair_clock_nets
+
+# Each clock port drives one buffer beside its pin. The port's driver (BUFx4 in the constraints)
+# gave the root buffer's input 112 ps of slew at the typical corner through 25 fF of wire (r10).
+foreach port {core_clk ahb_clk} {
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx12_ASAP7_75t_L \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+                        [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_root
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    [[$buffer getFirstOutput] getNet] setSigType CLOCK
+    puts "[$bterm getName] drives [$buffer getName] alone"
+}
+
+detailed_placement
+
+# The AHB tree got no leaf level, and its BUFx12 nets reached up to 12 registers spread over
+# 160 um with 154 ps of slew at the typical corner (r11). Every AHB register gets a BUFx4 leaf
+# shared with the registers within 20 um of it, so the branches stay level with one another.
+set ahb_leaf [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaves   0
+set pending  [list [[$block findBTerm ahb_clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell   [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pending [[$cell getFirstOutput] getNet]
+        } elseif {[string match *DF* $master]} {
+            lassign [$cell getLocation] x y
+            lappend sinks [list $x $y $load]
+        }
+    }
+    if {![llength $sinks]} continue
+    foreach group [split_sinks $sinks 6 [expr {round(20.0 * $dbu)}]] {
+        set buffer [odb::dbInst_create $block $ahb_leaf ahb_leaf_buffer_$leaves]
+        set leaf   [odb::dbNet_create $block ahb_leaf_$leaves]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach sink $group {
+            set pin [lindex $sink 2]
+            $pin disconnect
+            $pin connect $leaf
+        }
+        lassign [centre $group] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr leaves
+    }
+}
+puts "ahb_clk: $leaves leaf buffers"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -207,24 +264,85 @@ proc mean_arrival {pins} {
 
 set core_net     [[$block findBTerm core_clk] getNet]
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set half_buffer  10.0
+# A BUFx2 delay buffer adds 24 to 27 ps, so a branch is left alone within 15 ps of the free
+# registers' mean. With 10 ps, 300 buffers were removed and 174 added again in the second pass (r12d).
+set half_buffer  15.0
 set sample_size  64
 set added        0
+set removed      0
 set gates        [lmap inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue
 }]
+
+# Free registers: every register reached from the clock port through buffers alone
+proc free_registers {core_net} {
+    set pins {}
+    foreach load [$core_net getITerms] {
+        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+            lappend pins {*}[registers_below [[[$load getInst] getFirstOutput] getNet] 1000000]
+        }
+    }
+    return $pins
+}
+
+# The tree builder can end a branch in a buffer whose only load is the next buffer, ahead of a
+# long wire. At the east edge such a chain put 176 gates, the output stage's among them, 55 to
+# 80 ps after the free registers (r12e), and moving their gates one by one only loaded the upper
+# nets. Where the gates below such a buffer arrive 30 ps late or more on average, the buffer is
+# bypassed, once and nearest the gates, before the gates are balanced.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set free_mean [mean_arrival [free_registers $core_net]]
+set lateness [dict create]
+set chains {}
+foreach gate $gates {
+    set sample [registers_below [[$gate findITerm GCLK] getNet] $sample_size]
+    if {![llength $sample]} continue
+    set late [expr {[mean_arrival $sample] - $free_mean}]
+    set net [[$gate findITerm CLK] getNet]
+    set chain {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} break
+        lappend chain $cell
+        dict lappend lateness $cell $late
+        set net [[$cell findITerm A] getNet]
+    }
+    lappend chains $chain
+}
+set bypassed {}
+foreach chain [lsort -unique $chains] {
+    foreach cell $chain {
+        set values [dict get $lateness $cell]
+        if {[tcl::mathop::+ {*}$values] / double([llength $values]) < 2 * $half_buffer} continue
+        set loads [lsearch -all -inline -not [[[$cell getFirstOutput] getNet] getITerms] [$cell getFirstOutput]]
+        if {[llength $loads] != 1} continue
+        if {[lsearch -exact $bypassed $cell] < 0} { lappend bypassed $cell }
+        break
+    }
+}
+foreach cell $bypassed {
+    set below [[$cell getFirstOutput] getNet]
+    set above [[$cell findITerm A] getNet]
+    set load  [lindex [lsearch -all -inline -not [$below getITerms] [$cell getFirstOutput]] 0]
+    puts [format "late subtree: %s bypassed ahead of %s" [$cell getName] [[$load getInst] getName]]
+    $load disconnect
+    foreach pin [$cell getITerms] {
+        if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    }
+    $load connect $above
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $below
+}
 
 for {set pass 1} {$pass <= 3} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
 
-    set free_pins {}
-    foreach load [$core_net getITerms] {
-        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-            lappend free_pins {*}[registers_below [[[$load getInst] getFirstOutput] getNet] 1000000]
-        }
-    }
+    set free_pins [free_registers $core_net]
     set free_mean [mean_arrival $free_pins]
     puts [format "pass %d: free registers %d, mean clock arrival %.1f ps" $pass [llength $free_pins] \
               $free_mean]
@@ -238,9 +356,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set branch [expr {$before - [pin_arrival [$gate getName]/CLK]}]
         set wanted [expr {$free_mean - $branch}]
 
-        # A late branch first gives back its own delay buffers, then moves up the tree to the
-        # latest ancestor net that arrives in time.
-        if {$before > $free_mean + $half_buffer} {
+        # A late branch moves up the tree only in the first pass and only when it is 40 ps late
+        # or more, which in r11 was one gate of 1,361. Moving every gate that was a buffer late,
+        # pass after pass, loaded the upper tree nets so that their other branches came late in
+        # turn and the balancing never settled (r11); with 20 ps, 167 gates moved and the branch
+        # means spread to 651.6 ps (r12a). Adding delay leaves the upper nets' loads alone.
+        if {$pass == 1 && $before > $free_mean + 40.0} {
             set net [$clock_pin getNet]
             while {1} {
                 set driver [$net getFirstOutput]
@@ -250,25 +371,34 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 set net [[$cell findITerm A] getNet]
                 set start [expr {[$net getFirstOutput] eq "NULL" ? 0.0 :
                                  [pin_arrival [[[$net getFirstOutput] getInst] getName]/Y]}]
-                if {$start <= $wanted || [string match gate_delay_buffer_* [$cell getName]]} {
+                if {$start <= $wanted} {
                     $clock_pin disconnect
                     $clock_pin connect $net
                     incr changed
                     break
                 }
             }
-            # Delay buffers left without a load are removed.
-            foreach cell [$block getInsts] {
-                if {![string match gate_delay_buffer_* [$cell getName]]} continue
-                set idle [[$cell getFirstOutput] getNet]
-                if {[llength [$idle getITerms]] == 1} {
-                    foreach pin [$cell getITerms] {
-                        if {[$pin getNet] ne "NULL"} { $pin disconnect }
-                    }
-                    odb::dbInst_destroy $cell
-                    odb::dbNet_destroy $idle
-                }
+        }
+
+        # A late branch gives back its own delay buffers, one at a time. Buffers added in an early
+        # pass can overshoot once the tree is legalized and loaded again: in r12c a header gate
+        # kept two buffers and its registers ended 44 ps after the free ones.
+        while {[mean_arrival $sample] > $free_mean + $half_buffer} {
+            set feed [$clock_pin getNet]
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![string match gate_delay_buffer_* [$cell getName]]} break
+            set upstream [[$cell findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $upstream
+            foreach pin [$cell getITerms] {
+                if {[$pin getNet] ne "NULL"} { $pin disconnect }
             }
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $feed
+            incr removed
+            incr changed
         }
 
         # An early branch gets buffers ahead of the gate, one at a time, beside the gate.
@@ -291,7 +421,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         puts [format "%-56s branch %5.1f ps, mean %5.1f -> %5.1f ps" [$gate getName] $branch $before \
                   [mean_arrival $sample]]
     }
-    puts "pass $pass: $changed changes, $added delay buffers made so far"
+    puts "pass $pass: $changed changes, $added delay buffers made and $removed removed so far"
     if {$changed == 0} break
 }
 detailed_placement

@@ -23,8 +23,36 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # Detailed routing starts only from a global route with no overflow. With the M7 track groups
 # five congestion iterations left 47 (r10) and thirty cleared it after seventeen (r10 global route
 # experiment), where r08's band floorplan had not ended thirty in 50 minutes.
+# A report left by an earlier run would be read by the routing stage as this one's.
+file delete -force $out/5_groute.congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $out/5_groute.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global routing parasitics
+# ----------------------------------------------------------------------------
+
+# The placement estimate misses long detoured nets: r11 read -96.2 ps after the tree stage and
+# -262.6 ps here, worst through a BUFx12f whose 63 loads took 243 ps on the routed wire. Repair
+# runs on the global routing parasitics, and only the legalization that follows each repair is
+# routed incrementally. With incremental routing open during repair_timing, its first iteration
+# had not ended after 15 minutes (r12).
+proc reroute_moved {out} {
+    global_route -start_incremental
+    detailed_placement
+    file delete -force $out/5_groute.congestion.rpt
+    global_route -end_incremental -congestion_report_file $out/5_groute.congestion.rpt
+}
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+reroute_moved $out
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 30 -max_passes 10
+repair_timing -hold -hold_margin 5
+reroute_moved $out
+check_placement -verbose
 write_db $out/5_groute.odb
 
 # ----------------------------------------------------------------------------
