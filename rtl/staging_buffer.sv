@@ -376,11 +376,17 @@ module staging_buffer (
     end
   end
 
-  assign push0.data    = cut_through ? beat0_data : read_data[511:0];
+  // The data select is the registered stored flag rather than cut_through.
+  // A beat is pushed only by a cut-through, which needs the macros empty, or
+  // by a capture, which follows a read of a stored entry, so the two agree
+  // whenever a beat is pushed. Selected by cut_through, the 1,024 data muxes
+  // waited for the held count and the ready flags and missed by 296 ps at
+  // global routing.
+  assign push0.data    = stored_q ? read_data[511:0] : beat0_data;
   assign push0.enable  = sideband0_enable;
   assign push0.address = current_address_q;
   assign push0.last    = sideband0_last;
-  assign push1.data    = cut_through ? beat1_data : read_data[1023:512];
+  assign push1.data    = stored_q ? read_data[1023:512] : beat1_data;
   assign push1.enable  = sideband1_enable;
   assign push1.address = sideband1_address;
   assign push1.last    = sideband1_last;
