@@ -50,3 +50,6 @@ r11-place,2a3551b,placement,-0.0127,-0.0664,0.0023,,,,,both output register gate
 r11-tree,2a3551b,clock tree,,,,,,,,arrivals 354.6/369.6/379.6/404.4/471.8 ps; 112 pins over 60 ps at TT; port spread seg 45.2 pw 114.7 hw 27.5 ahb 37.9 ps; gates moved up the tree reloaded upper nets
 r11-cts,2a3551b,clock tree repair,-0.0962,-17.43,0.0037,,,,,4330 hold buffers; gate enables -41.6 ps (plan entry); seg in -30.4; pw out -52.5 (pw port registers late); margins context 170.4 prediction 140.7 byte enables 213.3 ps
 r11-groute,2a3551b,global route,-0.2626,-138.7,-0.0534,0,,,,thirty congestion iterations (seventeen used); M7 14.0% used; wirelength 1289015 um; detailed routing not started (tree-stage WNS outside 5% of the period)
+r12b-tree,e6da81a,clock tree,,,,,,,,cts.tcl between e6da81a and ae01576 (uncommitted); r11 placement; port buffers; gates moved up only from 40 ps in the first pass; arrivals 346.5/358.9/371.7/407.1/445.0 ps; 138 pins over 60 ps at TT; port spread seg 38.6 pw 105.0 hw 36.2 ahb 37.9 ps (build/r12)
+r12g-tree,ae01576,clock tree,,,,,,,,r11 placement; AHB leaf buffers; delay buffers given back beyond 15 ps; single-load buffer above the late east subtree bypassed; arrivals 346.5/356.2/368.9/388.0/431.4 ps; 89 pins over 60 ps at TT; port spread seg 39.2 pw 82.5 hw 30.2 ahb 23.7 ps (build/r12f)
+r12-groute,ae01576,global route,-0.2959,-91.54,-0.0217,0,,,,r11 tree database (e6da81a); repair on global routing parasitics (setup -237.4 to -197.7 ps before the incremental route); worst at the output registers behind the push data multiplexers

@@ -1,0 +1,126 @@
+.. ============================================================================
+.. r12_tree_and_routing.rst : tree balancing, routed repair, first routing
+.. ============================================================================
+
+==============================================================
+Run r12: a tree balancing that settles, and detailed routing
+==============================================================
+
+1. What was run
+===============
+
+Run r12 takes up the open items of run r10's record (section 8). The clock
+tree was changed and judged at the tree stage on copies of r11's placed
+database (``build/r12a_tree`` to ``build/r12f``, commit ``ae01576`` for the
+last). Global routing now repairs on its own parasitics; that stage was run
+on r11's tree database in ``build/base``, and the result was routed in
+detail, because no routed database of the track groups' grid existed and
+every class but timing can only be judged on one. Its timing was known to
+miss when routing started (section 3). The output stage's data select was
+changed in the RTL at commit ``04fa3c1`` (section 4), and run r13 builds
+that commit with the new tree.
+
+2. Clock tree
+=============
+
+r11's balancing moved late gates up the tree in every pass, and each gate
+moved up loaded the upper nets, so the next pass found other branches late.
+The tree was read before each change: the tree builder puts the 1,361 gate
+copies on a tree of their own (``core_clk``, clustered 16 within 30 um) and
+the 1,686 free registers on another (``core_clk_regs``), and before any
+balancing the gated registers arrived at a median of 323.5 ps against the
+free registers' 374.0 ps. A late gate's branch delay (ICG and its net) was
+20 to 75 ps, so the lateness came from the tree above the gates.
+
+Each step below was judged on the tree report (``make tree-report``
+figures, SS unless stated).
+
+=====  ==========================================  ==================================  =========================
+Run    Change                                      Register arrivals (ps):             Result
+                                                   min/p10/median/p90/max
+=====  ==========================================  ==================================  =========================
+r11    moves in every pass                         354.6/369.6/379.6/404.4/471.8       does not settle
+r12a   port buffers, 60 um clock net repair,       branch means to 651.6               25 repair buffers slowed
+       moves in the first pass from 20 ps                                              whole subtrees; 167 moves
+r12b   no net repair, moves only from 40 ps        346.5/358.9/371.7/407.1/445.0       138 pins over 60 ps at TT
+r12c   late gates fed in 17 groups from above      branch means to 558.1               feed inputs 376.8 ps slew
+r12d   AHB leaf buffers                            as r12b; AHB spread 23.7            88 pins over 60 ps at TT
+r12e   delay buffers given back, band 10 ps        as r12b                             300 removed, 174 re-added
+r12f   band 15 ps                                  346.5/356.1/368.8/385.1/445.0       61 changes in pass 3
+r12g   single-load buffer above late subtree       346.5/356.2/368.9/388.0/431.4       89 pins over 60 ps at TT
+       bypassed once
+=====  ==========================================  ==================================  =========================
+
+The folders are ``build/r12a_tree`` (r12a), ``build/r12`` (r12b),
+``build/r12b`` (r12c), ``build/r12c`` (r12d), ``build/r12d`` (r12e),
+``build/r12e`` (r12f) and ``build/r12f`` (r12g). Against the
+specification's targets the r12g tree meets the insertion delay (368.9 ps
+median, 431.4 ps at most against 420 ps, so the maximum misses) and the
+global skew (31.8 ps from the 10th to the 90th percentile against 40 ps).
+The port-register spread is 39.2 ps (seg), 82.5 ps (pw), 30.2 ps (hw) and
+23.7 ps (ahb) at SS, against r11's 45.2, 114.7, 27.5 and 37.9 ps.
+
+The east edge held the cause of the late output registers. Its 176 gates
+hang on one level-3 buffer whose only load is a BUFx24 that the tree
+builder's own net repair placed 92 um east of it, and that BUFx24 drives 11
+leaves spread over 90 um of the edge::
+
+    clkbuf_3_5_0_core_clk  BUFx12  at (115.9, 115.3)  out 210.1 ps  fanout 1
+    wire18817              BUFx24  at (207.5, 105.0)  out 266.8 ps  fanout 11
+    clkbuf_leaf_85_core_clk BUFx8  at (208.7,  15.9)  out 373.6 ps  fanout 16
+
+Bypassing that single-load buffer (r12g) brought the gated branch means from
+444.3 ps to at most 416.6 ps, and the pw\_ port registers' spread from
+105.0 ps to 82.5 ps. The pw\_ registers are still the latest, because the
+leaves behind the BUFx24 see the long wire. Of the 89 clock pins over 60 ps
+at TT, the worst are ``u_staging_buffer.out_select_q[3]`` (152.8 ps, a
+register hung on a level-5 net), regs-tree leaf inputs (148 ps) and the east
+leaves' inputs (135 ps).
+
+3. Global routing with repair
+=============================
+
+r11's global route read WNS -262.6 ps against -96.2 ps after the tree stage.
+Its worst path ran through a BUFx12f whose 63 loads took 243 ps on the
+routed wire, a net that the placement estimate had not shown. The global
+routing stage now repairs slew, setup and hold on its own parasitics and
+routes the moved cells again incrementally (commit ``ae01576``). With
+incremental routing left open during ``repair_timing``, the first iteration
+had not ended after 15 minutes, so only the legalization after each repair
+is routed incrementally.
+
+On r11's tree database the repair went as follows::
+
+    repair_design    Inserted 195 buffers in 128 nets.
+    repair_timing    -237.371 ps, TNS -112,907.5 ps, 2,227 endpoints
+          final      -197.665 ps, TNS  -59,122.9 ps, 1,805 endpoints
+    repair_timing -hold   -53.434 ps -> -21.261 ps
+    after the incremental route: WNS -295.9 ps, TNS -91.54 ns, hold -21.7 ps
+
+The route kept no overflow. Of the 1,519 failing endpoints, 653 are output
+registers (worst -295.9 ps) and 207 the spare (-249.3 ps), all of them
+behind the push data multiplexers; the write descriptor head follows
+(-195.6 ps), then the seg\_ descriptor registers (-127.6 ps) and the write
+tracker's address (-94.5 ps).
+
+4. Output stage data select
+===========================
+
+The worst path of section 3 runs from ``slot_valid_q[0]`` through the held
+count, ``cut_through`` and a five-level buffer tree to the 1,024 push data
+multiplexers, and from there through the slot and spare selects::
+
+     460.0  clock at u_staging_buffer.slot_valid_q[0]/CLK (regs tree, late)
+     662.8  _065885_ MAJx3 (held count)
+    1160.9  wire16317 BUFx16f, 170.8 ps on the routed wire
+    1577.0  _075543_ AO21x1, 322.7 ps behind an AND2x2 driving 46 fF
+    1628.5  arrival at g_out_slot[0].entry_q[389]/D
+    -295.9  slack
+
+A beat is pushed only by a cut-through, which needs the staging macros empty,
+or by a capture of a stored entry, so the registered ``stored_q`` selects the
+same data as ``cut_through`` whenever a beat is pushed. The data multiplexers
+now take ``stored_q`` (commit ``04fa3c1``). The function group passed on it:
+bench 15 of 15 (539 Gb/s, 14 cycles, ``build/bench_stored``), coverage 3 of
+3 and mutants with the same two survivors (``build/mutants_stored``).
+Synthesis gives 72,663 cells, 17,456 flops and 10,119.3 um2.
