@@ -230,7 +230,10 @@ module staging_buffer (
   beat_t                    spare_q;
 
   logic [1:0]               held_count;
+  logic [1:0]               held_count_q;
   logic [2:0]               offered_count;
+  logic [1:0]               slot_valid_next;
+  logic                     spare_valid_next;
   logic                     pop;
   logic [1:0]               slot_load;
   beat_t                    out_beat;
@@ -238,7 +241,10 @@ module staging_buffer (
   beat_t                    push0;
   beat_t                    push1;
 
-  assign held_count    = {1'b0, slot_valid_q[0]} + {1'b0, slot_valid_q[1]} + {1'b0, spare_valid_q};
+  // The held count is kept in a register of its own. Summed from the three
+  // valid flags, it added an adder ahead of cut_through and the push count,
+  // whose decision reaches the write descriptor head and the output registers.
+  assign held_count    = held_count_q;
   assign offered_count = {1'b0, held_count} + {1'b0, push_count};
   assign staging_valid = slot_valid_q[out_select_q[0]];
   assign pop           = staging_valid & pw_ready;
@@ -299,14 +305,19 @@ module staging_buffer (
       out_select_q  <= '0;
       fill_select_q <= 1'b0;
       spare_valid_q <= 1'b0;
+      held_count_q  <= 2'd0;
     end else begin
-      slot_valid_q[0] <= slot_load[0] | (slot_valid_q[0] & ~(pop & ~out_select_q[0]));
-      slot_valid_q[1] <= slot_load[1] | (slot_valid_q[1] & ~(pop & out_select_q[0]));
-      out_select_q    <= out_select_q ^ {SELECT_COPIES{pop}};
-      fill_select_q   <= fill_select_q ^ slot_load[0] ^ slot_load[1];
-      spare_valid_q   <= offered_count == 3'd3;
+      slot_valid_q  <= slot_valid_next;
+      out_select_q  <= out_select_q ^ {SELECT_COPIES{pop}};
+      fill_select_q <= fill_select_q ^ slot_load[0] ^ slot_load[1];
+      spare_valid_q <= spare_valid_next;
+      held_count_q  <= {1'b0, slot_valid_next[0]} + {1'b0, slot_valid_next[1]} + {1'b0, spare_valid_next};
     end
   end
+
+  assign slot_valid_next[0] = slot_load[0] | (slot_valid_q[0] & ~(pop & ~out_select_q[0]));
+  assign slot_valid_next[1] = slot_load[1] | (slot_valid_q[1] & ~(pop & out_select_q[0]));
+  assign spare_valid_next   = offered_count == 3'd3;
 
   // output multiplexer
   for (genvar part = 0; part < SELECT_COPIES; part++) begin : g_out_part
