@@ -4,7 +4,11 @@
 
 set out $::env(FLOW_DIR)
 
-read_db $out/6_eco.odb
+# The final database comes from the ECO stage. FINAL_SOURCE names another checkpoint (6_route)
+# when the ECO is left out, as in run r12, whose ECO routing lost the existing wires.
+set source 6_eco
+if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
+read_db $out/$source.odb
 source flow/platform.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

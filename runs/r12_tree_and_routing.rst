@@ -124,3 +124,46 @@ now take ``stored_q`` (commit ``04fa3c1``). The function group passed on it:
 bench 15 of 15 (539 Gb/s, 14 cycles, ``build/bench_stored``), coverage 3 of
 3 and mutants with the same two survivors (``build/mutants_stored``).
 Synthesis gives 72,663 cells, 17,456 flops and 10,119.3 um2.
+
+5. Detailed routing
+===================
+
+The r12 global route (section 3) was routed in detail at 10 threads from
+commit ``ae01576``'s ``flow/route.tcl``. It is the design's first detailed
+route that converged: the violations fell from 36,394 after the first
+iteration to none after the ninth, in 88 minutes and at 33 GB at most::
+
+    [INFO DRT-0199]   Number of violations = 36394.     (iteration 0, 21 minutes)
+    [INFO DRT-0199]   Number of violations = 6084.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 4251.      (iteration 2)
+    [INFO DRT-0199]   Number of violations = 9.         (iteration 4)
+    [INFO DRT-0199]   Number of violations = 0.         (iteration 8)
+    [INFO DRT-0198] Complete detail routing.
+
+The routed database holds 1,107,671 um of wire and 1,087,255 vias. The r09
+pass, from 860 overflow, had ended two iterations at 9,514 violations. With
+extracted parasitics it reads WNS -281.5 ps, TNS -98.37 ns and hold
+-17.4 ps at SS (the ECO stage's first report); the groups are gate enables
+-85.9 ps, pw\_ outputs -115.9 ps, seg\_ input -49.3 ps, rotators -39.9 ps
+and hw\_ outputs -17.4 ps.
+
+6. ECO
+======
+
+The ECO stage repaired on the extracted parasitics and then lost the
+database's wiring. Its repair went as planned::
+
+    repair_design   Inserted 69 buffers in 96 nets.
+    repair_timing   2,130 endpoints; final -150.8 ps estimated, 195 endpoints
+    repair_timing -hold   -54.9 ps -> +10.0 ps, 1,752 hold buffers
+    eco: 4674 nets to route again
+
+but the detailed router then saw none of the existing signal wires (its
+region query held 148,100 M2 shapes, where the routed database has 596,384
+M2 vias alone) and routed from the new guides over them, with 1,668,126
+violations at 30% of its first iteration and 44 GB of memory. The run was
+stopped there. The final database was then made from the routed database
+directly (``FINAL_SOURCE=6_route``), so it carries neither the ECO's setup
+repair nor its hold buffers. An ECO that keeps the existing wires (read the
+routed DEF into a scratch session, or route only the changed nets' guides)
+is open.

@@ -53,3 +53,6 @@ r11-groute,2a3551b,global route,-0.2626,-138.7,-0.0534,0,,,,thirty congestion it
 r12b-tree,e6da81a,clock tree,,,,,,,,cts.tcl between e6da81a and ae01576 (uncommitted); r11 placement; port buffers; gates moved up only from 40 ps in the first pass; arrivals 346.5/358.9/371.7/407.1/445.0 ps; 138 pins over 60 ps at TT; port spread seg 38.6 pw 105.0 hw 36.2 ahb 37.9 ps (build/r12)
 r12g-tree,ae01576,clock tree,,,,,,,,r11 placement; AHB leaf buffers; delay buffers given back beyond 15 ps; single-load buffer above the late east subtree bypassed; arrivals 346.5/356.2/368.9/388.0/431.4 ps; 89 pins over 60 ps at TT; port spread seg 39.2 pw 82.5 hw 30.2 ahb 23.7 ps (build/r12f)
 r12-groute,ae01576,global route,-0.2959,-91.54,-0.0217,0,,,,r11 tree database (e6da81a); repair on global routing parasitics (setup -237.4 to -197.7 ps before the incremental route); worst at the output registers behind the push data multiplexers
+r13-place,04fa3c1,placement,-0.0026,-0.1032,0.0023,,,,,push data selected by the stored flag; pw out -1.4 ps; seg in +65.2 ps; margins context 248.0 prediction 178.3 byte enables 209.4 ps
+r13-tree,04fa3c1,clock tree,,,,,,,,tree of ae01576; arrivals 331.3/349.6/366.5/379.4/409.9 ps; 114 pins over 60 ps at TT; port spread seg 53.2 pw 69.4 hw 41.7 ahb 26.6 ps; 314 delay buffers made and 195 given back
+r13-cts,04fa3c1,clock tree repair,-0.0947,-6.151,0.0049,,,,,4623 hold buffers; 351 endpoints over after repair (r11 816); worst at the write descriptor head (write_pop); gate enables -13.7; seg in -2.3; pw out -23.2; margins context 224.3 prediction 160.4 byte enables 145.3 ps; global route stopped for r14
