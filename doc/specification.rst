@@ -629,20 +629,35 @@ different segments still leave in segment order.
 
 PDU records are staged in the header staging macro. With ``ENABLE`` at 1,
 four of its slots and their status entries are set aside for PDU records, and
-segments are admitted against the others (12 at ``HEADER_BYTES = 128``). The
-header stream writes a segment record of up to ``1 + HEADER_BYTES / 32`` lines
-in at most 10 cycles, during which the compaction stage passes 10 beats (640
-bytes). PDU headers at least 256 bytes apart give at most three new PDU
-records in that time, and with the one being written that makes four. When
-all four are taken, the compaction stage waits and ``seg_ready`` can drop
-inside a segment.
+segments are admitted against the others (12 at ``HEADER_BYTES = 128``).
+
+The header stream sends at most one line every other cycle, and every header
+line passes the macro's single port twice, once written and once read. A PDU
+record of ``1 + t`` lines therefore takes ``2 + 2t`` cycles, and a segment
+record up to 10 cycles at ``HEADER_BYTES = 128``. Short segments, or PDU
+headers less than about 256 bytes apart, make records faster than that, and
+the backlog would otherwise stop the compaction stage inside later segments.
+The backlog is kept outside the block instead: a first beat is not taken
+while two or more of the four PDU record slots are in use. The two others
+take the records of the beats already inside the block and the first
+records of the new segment. When all four are taken, the compaction stage
+waits and ``seg_ready`` can drop inside a segment. This can happen for a
+segment with three or more PDU headers ahead of its first write, such as a
+run of response PDUs, or while the segments ahead of it still make records.
+
+PDU record lines are taken from the head register as 32-byte halves, up to
+two in a cycle, into a line queue of four entries that writes the macro ahead
+of every other access. The compaction stage waits only when the halves of the
+current beat exceed the entries free in that cycle, counting the entry that
+leaves in it.
 
 PDU records take ring slots from the same ring and index as segment records,
 but no ring slot is reserved for them at admission, because their number is
 not known then. With ``ENABLE`` at 1 the header stream writes a record only
 while the ring has a free slot, so a record can wait for ``RING_CONSUMER``
-after its segment was accepted. Such a wait sets ``RING_FULL`` and can stop
-the compaction stage once the four PDU slots are full.
+after its segment was accepted. Such a wait sets ``RING_FULL``, holds first
+beats once two PDU slots are taken and can stop the compaction stage once all
+four are full.
 
 11.5 Cut headers
 ----------------
@@ -707,6 +722,15 @@ bypass. A later segment of the same flow that reaches C3 while the update
 still waits takes the update into its own result, and the waiting update is
 dropped. The update therefore needs only to be computed, not issued, before
 the later segment's flow comparison at C2.
+
+The queue entry holds the flow, ``P``, the new ``pdu_count`` and the
+segment's offset before it. A descriptor whose flow matches the queue head
+when it is issued at C1 takes the head out of the queue, and at C3 the offset
+plus ``P`` and the new ``pdu_count`` replace bits 63:32 of the context that
+the bypass or the read gives. The update loop thus gains one select input
+and no adder. A descriptor whose flow matches only the second entry waits one
+read slot, because the head must be applied first. This can add two cycles
+to that segment's latency.
 
 A segment's context read is held, before its first beat is taken, until the
 PDU update of every earlier segment can reach the bypass in time, as finding
@@ -808,7 +832,9 @@ second interrupt status and enable pair (``SPLIT_ENDED``, ``TABLE_FULL``), the
 flow and status of the last record that ended split, and counters of SPLIT
 records, CUT records, records that ended split, removed bytes and hold
 cycles. ``irq`` is high while a bit is set in both the status and the enable
-register of either pair.
+register of either pair. The storage counters, the second interrupt status
+and ``PLACED_BYTE_COUNT`` with ``ENABLE`` at 1 take a record one cycle after
+it is built, because the record comes from the end of the header walk.
 ``PDU_CONTROL`` may be changed only while no segment is in flight. With
 ``ENABLE`` at 1, ``PLACED_BYTE_COUNT`` adds each segment's final ``P`` when its
 record is built. The base registers keep their fields, so the base register
@@ -837,6 +863,15 @@ ahead of data, cannot meet 18 cycles, because its data arrives later on the
 input. Its latency is still ``13 + k1``. The S1 hold comes before the first
 beat is taken and adds nothing.
 
+Two cases add to ``13 + k1``. The head parses one header per cycle (section
+11.7), so a beat up to beat ``k1`` that holds ``n`` header starts keeps the
+head ``n - 1`` cycles longer. Three 24-byte headers in one beat at
+``s + H + R = 259`` and ``k1 = 5`` give 19 cycles. A header that starts at
+the end of a pass adds one cycle, because the aligner cannot yet tell whether
+a placed byte follows and holds the beat back. The bound of 18 cycles
+therefore needs, besides ``s + H + R <= 319``, one header start per beat up
+to beat ``k1``, or the slack of a smaller ``k1``.
+
 11.10 Throughput
 ----------------
 
@@ -847,7 +882,7 @@ conditions below.
 * Every PDU carries at least 64 data bytes, so no beat holds two removed runs
   and the compaction stage passes each beat once.
 * Segments have 11 beats or more and PDUs 512 bytes or more, so no S1 hold
-  arises and no more than four PDU records wait at a time.
+  arises and fewer than two PDU records wait when a first beat arrives.
 * The records need at most one header stream line per two input beats.
 
 The last condition holds for the sustained workload. A 1,500-byte segment of
@@ -902,13 +937,51 @@ sizes follow from the decisions above (one-pass removal, no S1 wait for long
 segments, S2 for 256 flows), so they are the place to look if the area must
 come down.
 
+Synthesis at SS gives the figures below, with the flow's own synthesis script.
+The table that follows gives the added cells by unit, from a synthesis that
+keeps the hierarchy.
+
+===========================  ==========  ==========  ==========
+Netlist                      Cells       Flops       Area (um2)
+===========================  ==========  ==========  ==========
+Base                         72,663      17,456      10,119.3
+Storage revision             110,096     24,181      15,074.0
+Increase                     +51.5%      +38.5%      +49.0%
+===========================  ==========  ==========  ==========
+
+=====================================================  ===========
+Unit                                                   Added cells
+=====================================================  ===========
+PDU tracker (head walk, input parser, segment queue)   13,700
+Header splitter (PDU record slots, line queue)         8,800
+Compaction stage                                       8,800
+Cut table                                              3,900
+Flow context, register file and others                 2,500
+Total                                                  37,700
+=====================================================  ===========
+
+The estimate above is short by a factor of about three. The tracker holds two
+header parsers, one at the input register and one at the head, where section
+11.7 plans one parser shared between them. The PDU record path keeps its line
+queue (four lines of 256 bits), status entries and completions in flops.
+Scaled by standard-cell area from the base's 44%, the revision would start
+near 65% utilization in the base's outline, against the 48% planned.
+
 11.13 Margins kept in the base
 ------------------------------
 
 The base keeps two cycles of the latency bound, which K1 and K2 take, and at
 least 100 ps of placed setup slack on three paths. The context update loop
 gets the terms of section 11.6. The boundary prediction keeps its form at C5,
-but the write-length count moves into the aligner's pass loop, which is the
-largest timing risk of the revision and is not yet estimated. The byte-enable
-mask gets the per-beat valid count. The 4 points of utilization between 44%
+but the write-length count moves into the aligner's pass loop. The byte-enable
+mask gets the per-beat valid count.
+
+The largest timing risk is the PDU tracker's head walk. Static timing of the
+synthesized netlist at SS, with ideal clocks and no wires, leaves -3.13 ns of
+setup slack on paths of about 100 cells that run from the head segment's
+register through the cut table read, the header window, the checks, the
+removal end and the pass shape into the walk state, the PDU record entries
+and the segment completions. The walk decides one header per cycle from the
+result of the previous one, so it closes only once the parse and the
+decision are in separate stages. The 4 points of utilization between 44%
 and 48% are short of the estimate of section 11.12.

@@ -167,3 +167,48 @@ directly (``FINAL_SOURCE=6_route``), so it carries neither the ECO's setup
 repair nor its hold buffers. An ECO that keeps the existing wires (read the
 routed DEF into a scratch session, or route only the changed nets' guides)
 is open.
+
+7. Storage revision
+===================
+
+The storage revision's four latency misses were traced in a copy of the
+sources (commit ``04fa3c1`` with the patch applied) and fixed there, and
+``eco/storage.patch`` was generated again from that copy. It applies to
+commit ``82074a6`` with no fuzz. The changes are in the specification,
+sections 11.4 to 11.13.
+
+* The header stream drains PDU records at one line every other cycle, so
+  more record slots only delayed the stall (8, 10 and 12 slots each still
+  failed a run). A first beat is now held while two or more of the four PDU
+  record slots are in use, and the compaction stage waits only when a beat's
+  record halves exceed the free entries of the line queue.
+* The queued PDU update of section 11.6 now lets a descriptor of the same
+  flow take it at C3 (one more select input in the update loop, no adder).
+* When a head record and an input-parser cut fell in one cycle, the cut
+  table entry was written with the head record's fields; two vector seeds
+  other than the committed one corrupted payload through it.
+* The register file registers the PDU record events before its counters,
+  so the storage counters take a record one cycle later.
+
+The bench on the patched copy of ``82074a6`` (run s12,
+``signoff run signoff/witten_rpa.toml -D variant=storage --only design,bench``)
+passes all ten storage runs at 539.1 Gb/s, with first-write latencies of
+14 to 18 cycles; its only failed items are the four pending rows that no
+longer fail, now removed. In the working copy, coverage passed (lines
+99.35%, branches 98.57%) and mutants left three survivors of 30 (``~scout_hit``
+in ``pdu_tracker.needs_next``, ``bank_enable_q[10]`` stuck at 1 on an SRAM
+chip enable, and ``u_ahb_reset_sync.stage1_q`` without reset), which have no
+better test yet. On eight further vector seeds (2 to 9, generated outside
+the repository) 76 of 80 runs pass; the four misses were already failing on
+the earlier patch: ``PDU_HOLD_COUNT`` reads 5 where seeds 4 and 7 expect 0
+(the S1 hold fires where section 11.6 says it should not), seed 9's
+``pdu_latency`` takes 19 cycles for three headers in one beat, and seed 7's
+``pdu_cut`` takes 15 cycles where 14 are allowed (a header at a pass end).
+Section 11.9 now describes the two latency cases.
+
+Size and setup are not closed: 110,096 cells (+51.5% over the base) and
+-3.13 ns of setup on the synthesized netlist with ideal clocks (the earlier
+patch: 108,615 cells, -3.49 ns). The head walk decides one header per cycle
+from the previous one's result in about 100 cells, and the tracker holds two
+header parsers where section 11.7 plans one. The revision was not placed in
+this run.
