@@ -12,10 +12,15 @@ VIEWS_DIR := $(FLOW_DIR)/views
 
 # One corner per session. A timing model written with both corners loaded takes the slow
 # clock-to-output at the fast corner too.
+# The final report extracts the SPEF that the timing views are written from. One set of RC rules
+# serves both corners, so the one SPEF is handed off for each.
 views: $(FLOW_DIR)/6_final.odb
+	test -f $(FLOW_DIR)/6_final.spef || $(MAKE) final-report
+	@mkdir -p $(VIEWS_DIR)
 	CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1 || (tail -20 $(FLOW_DIR)/views_slow.log; false)
 	CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/views_fast.log; false)
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/witten_rpa.gds
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/witten_rpa.spef
 	$(PYTHON) scripts/check_lef.py $(VIEWS_DIR)/witten_rpa.lef
 
 # ----------------------------------------------------------------------------

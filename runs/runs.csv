@@ -56,3 +56,8 @@ r12-groute,ae01576,global route,-0.2959,-91.54,-0.0217,0,,,,r11 tree database (e
 r13-place,04fa3c1,placement,-0.0026,-0.1032,0.0023,,,,,push data selected by the stored flag; pw out -1.4 ps; seg in +65.2 ps; margins context 248.0 prediction 178.3 byte enables 209.4 ps
 r13-tree,04fa3c1,clock tree,,,,,,,,tree of ae01576; arrivals 331.3/349.6/366.5/379.4/409.9 ps; 114 pins over 60 ps at TT; port spread seg 53.2 pw 69.4 hw 41.7 ahb 26.6 ps; 314 delay buffers made and 195 given back
 r13-cts,04fa3c1,clock tree repair,-0.0947,-6.151,0.0049,,,,,4623 hold buffers; 351 endpoints over after repair (r11 816); worst at the write descriptor head (write_pop); gate enables -13.7; seg in -2.3; pw out -23.2; margins context 224.3 prediction 160.4 byte enables 145.3 ps; global route stopped for r14
+r12-route,ae01576,detailed route,-0.2815,-98.37,-0.0174,0,0,,,r11 RTL and tree (e6da81a) from the r12 global route; 36394 violations after iteration 0 and none after iteration 8 in 88 minutes at 10 threads; 1107671 um of wire; 1087255 vias; figures from the extracted report at the start of the ECO stage
+r12-eco,ae01576,ECO,-0.1508,,0.0100,,,,,estimated after repair (69 buffers, 707 resized, 1752 hold buffers); the router then saw none of the existing wires (1668126 violations at 30% of its first iteration, 44 GB) and the run was stopped; not used
+r12-signoff,a769fce,sign-off,-0.2815,-89.43,-0.0174,,,13278,,working run on the final database made from the routed one (FINAL_SOURCE=6_route) in a worktree of e6da81a; SIGNOFF FAIL with 20 passed; routing DRC LVS IR pass (IR 1.51% VDD 1.02% VSS); open slack clocks (port skew 129.9 ps; TT clock slew 264.4 ps) electrical (123 slew pins; 16 scan_out ports); power 180.2 mW
+r14-place,82074a6,placement,-0.0081,-0.0146,0.0025,,,,,held count registered
+r14-cts,82074a6,clock tree repair,-0.0815,-1.937,0.0040,,,,,3695 hold buffers; 193 endpoints over after repair; worst u_ingress.count_lanes_q; gate enables +9.2; seg in -19.0; pw out -30.4; margins context 236.6 prediction 168.5 byte enables 217.6 ps

@@ -9,80 +9,69 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r11 placement](doc/layout.png)
+![Base revision, run r12 final database](doc/layout.png)
 
-*Base revision, run r11 placement (cells only, made by `make image`): context
-banks along the north and south edges, payload staging macros at the east
-edge with their pin channel, header staging macro at the north-east corner,
-and the six reserved M7 track groups hatched. No final database of this
-floorplan exists yet.*
+*Base revision, run r12 final database (cells only, drawn by `flow/image.py`
+from the final DEF): context banks along the north and south edges, payload
+staging macros at the east edge with their pin channel, header staging macro
+at the north-east corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The design is **not signed off**, and no run since r09 has been routed. The
-last full sign-off is run r09's (`make signoff RECORD=1` in a clean checkout,
-SIGNOFF FAIL with 17 checks passed), and every miss it left stands in
-[signoff/pending](signoff/pending) with its figure, its cause and what has
-changed since.
+The design is **not signed off**. Run r12 routed the base for the first time
+since the M7 track groups replaced the band: detailed routing converged to no
+violations after nine iterations, and its sign-off (a working run on the
+routed database of r11's RTL and clock tree, not the recorded clean-checkout
+run) passed routing, DRC, LVS and the static IR drop (1.51% on VDD, 1.02% on
+VSS) with 20 checks in all. It leaves timing open: setup -281.5 ps at SS in
+the output registers' push path, hold -17.4 ps at FF, port-register skew
+129.9 ps, clock slew 264.4 ps at TT on the AHB tree, and slew and unbuffered
+scan outputs in the electrical check. The ECO stage repaired setup and hold
+but lost the existing wiring in its router and was left out. Every open item
+stands in [signoff/pending](signoff/pending) with its figure and cause; see
+[runs/r12_tree_and_routing.rst](runs/r12_tree_and_routing.rst).
 
-Run r10 ([runs/r10_closure.rst](runs/r10_closure.rst)) changed the design
-class by class and judged each change before routing:
-
-- the output stage got a true skid entry, so `pw_ready` loads six flops
-  instead of 641 load selects;
-- the single M7 band gave way to six full-height track groups of 195
-  tracks, and M8 and M9 to 2 um straps every 10 um per net, after the drop
-  had been split by measurement (the band's sideways M6 path took 2.6%);
-- clock gates are copied per 20 registers within 30 um and drive them
-  directly, and the tree is balanced at the slow corner;
-- output ports are buffered, the shift-mode crossings are bounded to the
-  shift period, and the ECO stage is in the path between routing and fill.
-
-The r10 working run reached global routing with 47 overflow (r09: 860) and
-WNS -132.8 ps after the tree (r09: -218.7 ps). Detailed routing was not
-started, because the flow starts it only from a global route with no
-overflow and a tree-stage WNS within 5% of the period. Its worst paths, at
-the output registers' clock gates, are changed in the RTL at commits
-`3d85b1b` and `2a3551b`, and global routing now takes thirty congestion
-iterations, which cleared the overflow on the r10 tree database. Run r11
-built that RTL: its placement read WNS -12.7 ps, and its tree stage found
-the next gate enables of the staging buffer (the pairing register's) and a
-balancing that moves gates up the tree and so reloads its upper nets; see
-the record for the figures.
+The clock tree is now balanced by delay buffers that a branch gives back when
+late, every AHB register has a leaf buffer, and the late east subtree's
+single-load buffer is bypassed (commit `ae01576`). The output registers' push
+data select and the held count are registered (commits `04fa3c1` and
+`82074a6`); run r13 built the first of these to the tree stage (WNS -94.7 ps,
+351 endpoints over, against r11's -96.2 ps and 816). Neither is routed yet.
 
 The storage revision (NVMe/TCP PDU header split) exists as
-`eco/storage.patch`, with its specification, reference model and bench
-runs. It is not signed off either: it synthesizes to 108,784 cells (+49.5%
-where 8% was planned), misses setup by 3.65 ns at placement in the base's
-outline, and four of its ten bench runs fail their latency check. Those
-misses are listed in `signoff/pending` under `witten_rpa-storage`.
+`eco/storage.patch`, with its specification, reference model and bench runs,
+all ten of which pass on the current RTL (539.1 Gb/s, first writes within 14
+to 18 cycles). It is not signed off: it synthesizes to 110,096 cells (+51.5%
+where 8% was planned) and its PDU header walk misses setup by 3.13 ns on the
+synthesized netlist. Those misses are listed in `signoff/pending` under
+`witten_rpa-storage`. No release has been declared.
 
 The table gives every target with its latest measured figure and the run
 that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -12.7 ps (TNS -0.07 ns); `pw_ready` +102.9 ps, pw\_ outputs -0.9 ps | r11 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -96.2 ps (TNS -17.43 ns), hold +3.7 ps, 4,330 hold buffers; r10: -132.8 ps | r11 clock tree |
-| Setup at SS, routed and extracted | >= 0 | -370.5 ps (3,797 of 38,065 endpoints) | r09 sign-off |
-| Hold at the fast corner | >= 0 | -44.8 ps (434 of 38,057 endpoints); -40.7 ps at SS | r09 sign-off |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `3d85b1b` |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, function group at `3d85b1b` |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | 257.3 ps placed, 227.3 ps after the tree | r10 placement and tree |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 155.1 ps placed, 144.5 ps after the tree | r10 placement and tree |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 271.6 ps placed, 230.8 ps after the tree | r10 placement and tree |
-| SLVT share of instances | <= 28% | 0.0% | r09 final database |
+| Core clock at SS, placed setup WNS | 0.941 ns | -2.6 ps (TNS -0.10 ns); pw\_ outputs -1.4 ps, seg\_ input +65.2 ps | r13 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -94.7 ps (TNS -6.15 ns, 351 endpoints), hold +4.9 ps, 4,623 hold buffers | r13 clock tree |
+| Setup at SS, routed and extracted | >= 0 | -281.5 ps (1,764 of 38,772 endpoints); pw\_ outputs -102.1 ps; -45.6 ps at TT | r12 sign-off |
+| Hold at the fast corner | >= 0 | -17.4 ps (85 of 38,765 endpoints), ECO hold buffers not in the database | r12 sign-off |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `82074a6` |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, function group at `82074a6` |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | 248.0 ps placed, 224.3 ps after the tree; 92.0 ps routed (r11's RTL) | r13 placement and tree; r12 route |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 178.3 ps placed, 160.4 ps after the tree; 138.8 ps routed | r13 placement and tree; r12 route |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 209.4 ps placed, 145.3 ps after the tree; 233.8 ps routed | r13 placement and tree; r12 route |
+| SLVT share of instances | <= 28% | 0.0% | r12 final database (own check) |
 | Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on the CI placement of `c37e9f2` |
-| Instances after scan (estimate) | about 48,000 | 72,613 synthesized (17,456 flops), 51% over | synthesis at `3d85b1b` |
+| Instances after scan (estimate) | about 48,000 | 72,663 synthesized (17,456 flops), 51% over | synthesis at `04fa3c1` |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
-| Static IR drop per rail | <= 3% | 15.1% VSS, 7.3% VDD (band grid); the r10 grid is not yet judged by sign-off | r09 sign-off |
-| Global routing overflow | 0 | 0 with thirty congestion iterations (1,289,015 um of wire); 47 with five in r10 | r11 global route |
-| Detailed routing violations | 0 | 9,514 after two iterations | r09 route |
-| Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 375.8 ps, 21.7 ps | r10 clock tree |
-| Clock-pin slew at TT | <= 60 ps | 111.9 ps, 108 tree and delay buffer inputs over | r10 clock tree |
-| Port-register skew (plan) | <= 30 ps | 54.0 ps (seg), 48.2 ps (pw), 27.8 ps (hw), 35.4 ps (ahb) at SS | r10 clock tree (own check) |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass | commit `3d85b1b` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (17 passed), every open miss in `signoff/pending` | r09 sign-off |
+| Static IR drop per rail | <= 3% | 1.51% VDD (10.6 mV), 1.02% VSS | r12 sign-off |
+| Global routing overflow | 0 | 0 (thirty congestion iterations and repair) | r12 global route |
+| Detailed routing violations | 0 | 0 after nine iterations (88 minutes); sign-off routing, DRC and LVS pass | r12 route and sign-off |
+| Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 366.5 ps, max 409.9 ps, 29.8 ps | r13 clock tree |
+| Clock-pin slew at TT | <= 60 ps | 264.4 ps at an AHB register, 78 pins over (r11's tree); 114 pins over in the r13 tree | r12 sign-off; r13 clock tree |
+| Port-register skew (plan) | <= 30 ps | 51.1 ps (seg), 114.7 ps (pw), 27.9 ps (hw), 37.9 ps (ahb) at SS; sign-off's 5% bound: 129.9 ps | r12 final database (own check) and sign-off |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass | commit `82074a6` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 passed; open slack, clocks, electrical), every open miss in `signoff/pending` | r12 sign-off (working run) |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -128,19 +117,17 @@ the final database. Each was seen to fail once on the bad input listed.
 |---|---|---|
 | No control output unknown after reset, four-state (Icarus) | `scripts/xprop_check.py` | `tests/cases/xprop_unreset_top.v` |
 | Utilization, macros, pin sides and order, M7 groups and strap reach, chains | `scripts/check_floorplan.py` | `tests/cases/check_floorplan_bad.tcl` |
-| SLVT share of instances | `scripts/slvt_share.py` | `tests/cases/slvt_share_bad.def` |
+| SLVT share of instances | <= 28% | 0.0% | r12 final database (own check) |
 | Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
-On run r09's final database the four-state check, the SLVT share and the
-LEF check passed, and the port-register skew check failed. The floorplan
-check now measures starting utilization on the placed database and follows
-each chain through hold buffers; on r09's final database those items pass.
-No final database has been built since, so the port-register skew, scan
-shift and floorplan rows in `signoff/pending` keep r09's figures with the
-later stage figures beside them.
+On run r12's final database the scan shift passed through all 16 chains
+(17,452 flops), the floorplan check and the SLVT share (0.0%) passed, and the
+port-register skew check failed (114.7 ps on the pw\_ registers). The
+four-state check and the LEF check were last run on r09's final database and
+the CI placement.
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
