@@ -37,6 +37,28 @@ which are balanced within 30 ps. Every data port is registered inside the
 block except ``seg_ready``, ``pw_valid``, ``hw_valid`` (each gated by the core
 reset), and the AHB outputs (gated by ``ahb_rst_n``).
 
+The slack of each interface on the routed database of run r12 is listed
+below, at SS in functional mode with extracted parasitics (the flow's own
+report at the start of its ECO stage). The base is not yet signed off, and
+the pw\_ and seg\_ budgets are still missed.
+
+============================  ==========  ==========
+Interface                     In (ps)     Out (ps)
+============================  ==========  ==========
+Segment input                 -49.3       +59.4
+Payload write stream          +84.9       -115.9
+Header write stream           +147.6      -17.4
+AHB-Lite slave, interrupt     +820.1      +1,132.4
+============================  ==========  ==========
+
+The sign-off of the same database gave -102.1 ps on the worst output
+(``pw_data[503]``) and +94.6 ps of output hold.
+
+A segment's first payload write leaves 14 core cycles after its first input
+beat in the base and 14 to 18 in the storage revision, and segments of
+1,500 bytes or more sustain 539 Gb/s, as the testbench measures them without
+backpressure on the write streams.
+
 3. Clocks and resets
 ====================
 
@@ -89,10 +111,12 @@ drop again.
 
 The load is the workload's power at the typical corner and 0.7 V, with 3 mW
 per ``fakeram_256x64`` and 6 mW per ``fakeram7_64x256`` added to each SRAM's
-own Liberty power, as the sign-off counts them (177.6 mW in run r09, of which
-141 mW in the SRAMs). The SRAMs' Liberty is typical only, so their timing and
-power figures are estimates. The block's own limit is 3% per rail, and the
-drop across the chip's grid to the bumps comes on top of it.
+own Liberty power, as the sign-off counts them (180.2 mW in run r12). Under
+that load and feed the sign-off's static drop on r12's final database was
+1.51% on VDD (10.6 mV) and 1.02% on VSS. The SRAMs' Liberty is typical only,
+so their timing and power figures, and the drop, are estimates. The block's
+own limit is 3% per rail, and the drop across the chip's grid to the bumps
+comes on top of it.
 
 6. Hand-off views
 =================
@@ -113,6 +137,8 @@ File                     Contents
 ``witten_rpa.sdc``       functional constraints as resolved on the final database
 ``witten_rpa.pins.csv``  pin, direction, side, layer and pin centre in um
 ``witten_rpa.gds``       layout
+``witten_rpa.spef``      extracted parasitics; one set of RC rules serves both
+                         corners, so the same file is used at SS and FF
 =======================  ========================================================
 
 6.1 Abstract and the M7 groups
