@@ -212,3 +212,66 @@ patch: 108,615 cells, -3.49 ns). The head walk decides one header per cycle
 from the previous one's result in about 100 cells, and the tracker holds two
 header parsers where section 11.7 plans one. The revision was not placed in
 this run.
+
+8. Sign-off of the routed database
+==================================
+
+The final database (fill added to the routed one) was signed off as a
+working run, in a worktree of commit ``e6da81a`` so that the RTL, netlist
+and constraints are those the database was built from; it is not the
+recorded clean-checkout run, and the lock was not beside it. It gave
+SIGNOFF FAIL with 20 checks passed. Routing, DRC, LVS and IR failed only on
+their pending rows, which no longer fail and are removed::
+
+    FAIL  ir     fail pending/*: nothing fails under the pending row witten_rpa:ir: remove the row
+                 Percentage drop  : 1.51 %   (VDD)     Percentage drop  : 1.02 %   (VSS)
+    FAIL  drc    fail pending/*: nothing fails under the pending row witten_rpa:drc: remove the row
+    OPEN  slack  setup/func/SS: -0.28146 ns ... 1764 of 38772 endpoints miss
+                 hold/func/FF: -0.017368 ns ... 85 of 38765 endpoints miss
+    OPEN  clocks port_skew/func/SS/core_clk: 0.1299 ns (at most 0.04705)
+                 slew/func/TT: 264.38 ps (at most 60), bridge_write_data[1]$_DFFE_PP_/CLK
+
+The DRC deck ran on 106 of the die's 529 windows, as the tool draws them,
+and LVS traced metal and vias to the cells' pins (the kit has no LVS deck).
+The clock slew is r11's AHB tree, which had no leaf level; the tree of
+section 2 gives every AHB register a leaf buffer. The electrical check
+found 123 pins over 0.32 ns at SS, on the output registers' push path among
+others, and 16 ``scan_out`` ports with no buffer, because scan stitching
+connects them after placement has buffered the ports. The record check
+failed against r09's recorded figures, as a working run does.
+
+On the same database the project's own checks gave: scan shift through all
+16 chains (17,452 flops) passed, the floorplan check passed (starting
+utilization 44.0% on the placed database), the SLVT share was 0.0%, and the
+port-register skew failed (51.1, 114.7, 27.9 and 37.9 ps on seg, pw, hw and
+ahb at SS). ``make views`` wrote the base's views from it, and the LEF check
+passed on them.
+
+===========================  ========================  ========================
+Class                        r09 sign-off              r12 sign-off
+===========================  ========================  ========================
+Setup at SS                  -370.5 ps, 3,797 ends     -281.5 ps, 1,764 ends
+Hold at FF                   -44.8 ps, 434 ends        -17.4 ps, 85 ends
+Static drop VSS / VDD        15.1% / 7.3%              1.02% / 1.51%
+Detailed route violations    9,514                     0
+DRC, LVS                     13 of 16 rules, 552       pass, pass
+                             shorts
+Clock slew at TT             283.7 ps, 272 pins        264.4 ps, 78 pins
+Port-register skew           133.7 ps                  129.9 ps
+Checks passed                17                        20
+===========================  ========================  ========================
+
+9. Open, in order
+=================
+
+1. Route r14 (commit ``82074a6``, tree of ``ae01576``): its tree stage reads
+   -81.5 ps, TNS -1.94 ns, 193 endpoints, against r13's -94.7 ps and r11's
+   -96.2 ps, worst now at ``u_ingress.count_lanes_q``.
+2. An ECO stage that keeps the routed wires, so that the hold buffers and
+   the setup repair reach the final database.
+3. Buffers at the ``scan_out`` ports after stitching.
+4. The pw\_ port registers, still 70 to 115 ps after the mean, and TT slew
+   on the regs-tree leaves.
+5. The context update loop read 92.0 ps on the routed r11 database, under
+   the 100 ps kept for the storage revision (248.0 ps placed in r13).
+6. The storage revision's size and its PDU header walk (section 7).
