@@ -11,11 +11,16 @@ PYTHON       ?= python3
 PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
+
+# The final stage reads the routed database. The ECO stage (make eco) repairs setup and hold, but
+# its router lost the existing wires in run r12, so it stays out of the path until it keeps them;
+# FINAL_SOURCE=6_eco puts it back.
+FINAL_SOURCE ?= 6_route
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-export FLOW_DIR LIB_DIR THREADS PLATFORM_DIR RTL_FILES
+export FLOW_DIR LIB_DIR THREADS PLATFORM_DIR RTL_FILES FINAL_SOURCE
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
@@ -58,8 +63,8 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_groute.odb flow/route.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_eco.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_eco.odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -280,8 +285,8 @@ $(STORAGE_DIR)/6_route.stamp: $(STORAGE_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/5_groute.odb $(S)flow/route.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_route.odb $(S)flow/eco.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
-$(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/6_eco.odb FORCE
-	$(call stamp,$@,$(STORAGE_DIR)/6_eco.odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
 # Stages
 $(STORAGE_DIR)/1_synth.v: $(STORAGE_DIR)/1_synth.stamp $(LIBS)

@@ -4,9 +4,9 @@
 
 set out $::env(FLOW_DIR)
 
-# The final database comes from the ECO stage. FINAL_SOURCE names another checkpoint (6_route)
-# when the ECO is left out, as in run r12, whose ECO routing lost the existing wires.
-set source 6_eco
+# The final database comes from the routed one. The ECO stage's router lost the existing wires in
+# run r12, so its database is taken only when FINAL_SOURCE names it (6_eco).
+set source 6_route
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $out/$source.odb
 source flow/platform.tcl

@@ -243,6 +243,7 @@ foreach net $tie_nets {
 # scan_out is low outside scan mode, so each chain leaves through an AND with scan_mode, placed
 # at its last register.
 set and_master    [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set port_buffer   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 if {$scan_mode_net eq "NULL"} {
     error "scan_stitch: scan_mode has no net"
@@ -282,12 +283,24 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_mode_net
-    set out_net [odb::dbNet_create $block "scan_out_$chain"]
-    [$gate findITerm Y] connect $out_net
-    $port_out connect $out_net
+    set gate_net [odb::dbNet_create $block "scan_out_link_$chain"]
+    [$gate findITerm Y] connect $gate_net
     $gate setLocation $previous_x $previous_y
     $gate setPlacementStatus PLACED
-    set box  [$port_out getBBox]
+
+    # The gate sits beside the chain's last register, so a buffer beside the pin drives the port.
+    # buffer_ports leaves these ports alone because case analysis holds them at 0 in func mode,
+    # and the r12 sign-off found all 16 driven by logic.
+    set box     [$port_out getBBox]
+    set buffer  [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $out_net
+    $port_out connect $out_net
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - 2 * $dbu))}] \
+                        [expr {max([$core yMin], min([$box yMin], [$core yMax] - 2 * $dbu))}]
+    $buffer setPlacementStatus PLACED
     set wire [expr {($wire + abs([$box xMin] - $previous_x) + abs([$box yMin] - $previous_y)) / double($dbu)}]
 
     set clock [lindex $chain_clocks $chain]
