@@ -261,15 +261,50 @@ Port-register skew           133.7 ps                  129.9 ps
 Checks passed                17                        20
 ===========================  ========================  ========================
 
-9. Open, in order
-=================
+9. Runs r13 and r14
+===================
 
-1. Route r14 (commit ``82074a6``, tree of ``ae01576``): its tree stage reads
-   -81.5 ps, TNS -1.94 ns, 193 endpoints, against r13's -94.7 ps and r11's
-   -96.2 ps, worst now at ``u_ingress.count_lanes_q``.
+Run r13 built commit ``04fa3c1`` (push data select registered) and run r14
+commit ``82074a6`` (held count registered as well), both with the tree of
+``ae01576``, in ``build/r13`` and ``build/r14``. r13's global route was
+stopped for r14.
+
+============================  ==============  ==============  ==============
+Stage (SS)                    r11             r13             r14
+============================  ==============  ==============  ==============
+Placement WNS / TNS           -12.7 / -0.07   -2.6 / -0.10    -8.1 / -0.015
+After the tree and repair     -96.2 / -17.43  -94.7 / -6.15   -81.5 / -1.94
+Endpoints over after repair   816             351             193
+Hold buffers                  4,330           4,623           3,695
+Global route, after repair    -197.7 (r12)    not run         -244.0, 1,643
+============================  ==============  ==============  ==============
+
+r13's tree met the insertion and skew targets (331.3/349.6/366.5/379.4/
+409.9 ps), with 114 pins over 60 ps at TT and port spreads of 53.2 (seg),
+69.4 (pw), 41.7 (hw) and 26.6 ps (ahb). Both RTL changes took the tree stage
+from -96.2 ps and 816 endpoints to -81.5 ps and 193 endpoints, worst at
+``u_ingress.count_lanes_q``.
+
+On global routing parasitics r14 fell back to -244.0 ps after repair,
+worst at ``pw_data[170]``, with 1,643 endpoints over. As in r12, the
+placement estimate misses most of the routed wire on the east side. The
+floorplan puts the payload staging macros' east pair at x = 172.2 to about
+212 um, 9 um from the core's east edge, along y = 61.4 to about 158 um,
+which is half of the pw\_ pins' span. The output registers of those lanes
+sit outside the macros' span or west of them: ``g_out_slot[0].entry_q[170]``
+is placed at (186.5, 31.9) um, 56 um of Manhattan distance from its pin at
+(223.4, 50.5) um. A register column between the staging macros and the east
+edge is the next floorplan change.
+
+10. Open, in order
+==================
+
+1. A column for the pw\_ output registers between the payload staging
+   macros and the east edge (section 9), then route r14's RTL: its tree
+   stage reads -81.5 ps, but its global route -244.0 ps at the pw\_ outputs.
 2. An ECO stage that keeps the routed wires, so that the hold buffers and
    the setup repair reach the final database.
-3. Buffers at the ``scan_out`` ports after stitching.
+3. The ``scan_out`` buffers at the pins (commit ``bac3076``), not yet routed.
 4. The pw\_ port registers, still 70 to 115 ps after the mean, and TT slew
    on the regs-tree leaves.
 5. The context update loop read 92.0 ps on the routed r11 database, under
