@@ -236,8 +236,10 @@ and LVS traced metal and vias to the cells' pins (the kit has no LVS deck).
 The clock slew is r11's AHB tree, which had no leaf level; the tree of
 section 2 gives every AHB register a leaf buffer. The electrical check
 found 123 pins over 0.32 ns at SS, on the output registers' push path among
-others, and 16 ``scan_out`` ports with no buffer, because scan stitching
-connects them after placement has buffered the ports. The record check
+others, and 16 ``scan_out`` ports driven straight by the AND gate beside
+each chain's last register, which ``buffer_ports`` leaves alone because case
+analysis holds those ports at 0. The stitch now puts a buffer beside each
+pin (commit ``bac3076``). The record check
 failed against r09's recorded figures, as a working run does.
 
 On the same database the project's own checks gave: scan shift through all
