@@ -279,6 +279,7 @@ After the tree and repair     -96.2 / -17.43  -94.7 / -6.15   -81.5 / -1.94
 Endpoints over after repair   816             351             193
 Hold buffers                  4,330           4,623           3,695
 Global route, after repair    -197.7 (r12)    not run         -244.0, 1,643
+Global route, rerouted        -295.9 / -91.5  not run         -303.1 / -106.4
 ============================  ==============  ==============  ==============
 
 r13's tree met the insertion and skew targets (331.3/349.6/366.5/379.4/
@@ -288,7 +289,17 @@ from -96.2 ps and 816 endpoints to -81.5 ps and 193 endpoints, worst at
 ``u_ingress.count_lanes_q``.
 
 On global routing parasitics r14 fell back to -244.0 ps after repair,
-worst at ``pw_data[170]``, with 1,643 endpoints over. As in r12, the
+worst at ``pw_data[170]``, with 1,643 endpoints over, and to -303.1 ps
+(TNS -106.4 ns, hold -85.4 ps) once the repaired cells were routed again.
+The worst path shows both causes::
+
+     564.8  clock at u_staging_buffer.out_select_q[3]/CLK (mean reference 398.7)
+     840.7  place13836 BUFx12f, 164.8 ps on its routed wire
+    1108.2  place5245 BUFx6f, 171.1 ps on its routed wire
+    1144.9  arrival at pw_data[496], required 841.7, slack -303.1
+
+The select register hangs on a long upper tree net, 166 ps after the mean,
+and the data crosses two long wires on its way to the pin. As in r12, the
 placement estimate misses most of the routed wire on the east side. The
 floorplan puts the payload staging macros' east pair at x = 172.2 to about
 212 um, 9 um from the core's east edge, along y = 61.4 to about 158 um,

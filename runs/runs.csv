@@ -61,3 +61,4 @@ r12-eco,ae01576,ECO,-0.1508,,0.0100,,,,,estimated after repair (69 buffers, 707 
 r12-signoff,a769fce,sign-off,-0.2815,-89.43,-0.0174,,,13278,,working run on the final database made from the routed one (FINAL_SOURCE=6_route) in a worktree of e6da81a; SIGNOFF FAIL with 20 passed; routing DRC LVS IR pass (IR 1.51% VDD 1.02% VSS); open slack clocks (port skew 129.9 ps; TT clock slew 264.4 ps) electrical (123 slew pins; 16 scan_out ports); power 180.2 mW
 r14-place,82074a6,placement,-0.0081,-0.0146,0.0025,,,,,held count registered
 r14-cts,82074a6,clock tree repair,-0.0815,-1.937,0.0040,,,,,3695 hold buffers; 193 endpoints over after repair; worst u_ingress.count_lanes_q; gate enables +9.2; seg in -19.0; pw out -30.4; margins context 236.6 prediction 168.5 byte enables 217.6 ps
+r14-groute,82074a6,global route,-0.3031,-106.4,-0.0854,0,,,,repair on routed parasitics ended at -244.0 ps (1643 endpoints) before the incremental route; worst pw_data[496] from out_select_q[3] clocked 166 ps after the mean and two long east-side wires (164.8 and 171.1 ps); gate enables -85.5; pw in -16.4; seg in -29.0
