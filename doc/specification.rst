@@ -944,9 +944,9 @@ keeps the hierarchy.
 ===========================  ==========  ==========  ==========
 Netlist                      Cells       Flops       Area (um2)
 ===========================  ==========  ==========  ==========
-Base                         72,663      17,456      10,119.3
-Storage revision             110,096     24,181      15,074.0
-Increase                     +51.5%      +38.5%      +49.0%
+Base                         72,611      17,458      10,119.5
+Storage revision             110,121     24,183      15,109.7
+Increase                     +51.7%      +38.5%      +49.3%
 ===========================  ==========  ==========  ==========
 
 =====================================================  ===========

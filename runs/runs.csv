@@ -62,3 +62,5 @@ r12-signoff,a769fce,sign-off,-0.2815,-89.43,-0.0174,,,13278,,working run on the 
 r14-place,82074a6,placement,-0.0081,-0.0146,0.0025,,,,,held count registered
 r14-cts,82074a6,clock tree repair,-0.0815,-1.937,0.0040,,,,,3695 hold buffers; 193 endpoints over after repair; worst u_ingress.count_lanes_q; gate enables +9.2; seg in -19.0; pw out -30.4; margins context 236.6 prediction 168.5 byte enables 217.6 ps
 r14-groute,82074a6,global route,-0.3031,-106.4,-0.0854,0,,,,repair on routed parasitics ended at -244.0 ps (1643 endpoints) before the incremental route; worst pw_data[496] from out_select_q[3] clocked 166 ps after the mean and two long east-side wires (164.8 and 171.1 ps); gate enables -85.5; pw in -16.4; seg in -29.0
+r14-tree,82074a6,clock tree,,,,,,,,arrivals 343.4/359.1/368.6/378.8/415.6 ps; 144 pins over 60 ps at TT (worst 142.1 ps); port spread seg 45.2 pw 64.5 hw 37.0 ahb 37.7 ps (make tree-report figures in build/r14)
+s12-synth,82074a6,synthesis,,,,,,15109.7,110121,storage revision by make storage-synth with the regenerated patch; 24183 flops; base at the same commit 72611 cells 10119.5 um2
