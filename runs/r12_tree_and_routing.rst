@@ -206,7 +206,8 @@ the earlier patch: ``PDU_HOLD_COUNT`` reads 5 where seeds 4 and 7 expect 0
 ``pdu_cut`` takes 15 cycles where 14 are allowed (a header at a pass end).
 Section 11.9 now describes the two latency cases.
 
-Size and setup are not closed: 110,096 cells (+51.5% over the base) and
+Size and setup are not closed: 110,096 cells in the working copy and
+110,121 by ``make storage-synth`` at ``82074a6`` (+51.7% over the base), and
 -3.13 ns of setup on the synthesized netlist with ideal clocks (the earlier
 patch: 108,615 cells, -3.49 ns). The head walk decides one header per cycle
 from the previous one's result in about 100 cells, and the tracker holds two

@@ -41,7 +41,7 @@ data select and the held count are registered (commits `04fa3c1` and
 The storage revision (NVMe/TCP PDU header split) exists as
 `eco/storage.patch`, with its specification, reference model and bench runs,
 all ten of which pass on the current RTL (539.1 Gb/s, first writes within 14
-to 18 cycles). It is not signed off: it synthesizes to 110,096 cells (+51.5%
+to 18 cycles). It is not signed off: it synthesizes to 110,121 cells (+51.7%
 where 8% was planned) and its PDU header walk misses setup by 3.13 ns on the
 synthesized netlist. Those misses are listed in `signoff/pending` under
 `witten_rpa-storage`. No release has been declared.
