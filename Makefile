@@ -207,13 +207,17 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The command judges the final database and the project's own scripts cover the rest. Every step
-# runs even when an earlier one fails, and the target fails if any did. The storage revision is
-# built first; if its build stops, its sign-off steps fail on the missing files and the base's
-# sign-off still runs.
+# The command judges the final database and the project's own scripts cover the rest. The base is
+# judged first, and then the storage revision is built and judged, so that the base's figures do
+# not wait hours for the storage flow. Every step runs even when an earlier one fails, and the
+# target fails if any did. If the storage build stops, its steps fail on the missing files.
 signoff: $(FLOW_DIR)/6_final.odb views
+	@mkdir -p build/signoff
+	-PART=base VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh; \
+	    echo $$? > build/signoff/base.status
 	-$(MAKE) storage-final
-	VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh
+	PART=storage VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh; \
+	    status=$$?; test "$$(cat build/signoff/base.status)" = 0 && test $$status = 0
 
 include flow/views.mk
 

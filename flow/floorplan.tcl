@@ -123,13 +123,17 @@ set header_y0 [expr {$core_y1 - $staging_height - $snap}]
 place_macro -macro_name [[lindex $header 0] getName] \
     -location [list [expr {$core_x1 - $staging_width}] $header_y0] -orientation R0
 
-# Payload staging macros, two facing pairs at the east edge. A strip is left toward the edge for
-# the output register, and read data pins face the gap between the pairs. All four macros' 2,080
-# signal pins open into that one channel. At 10.5 um its mouths overflowed in global routing
-# (run r06), so it is 20 um wide, and the output strip is 16 um.
+# Payload staging macros, two facing pairs near the east edge. Read data pins face the gap
+# between the pairs, and all four macros' 2,080 signal pins open into that one channel. At 10.5 um
+# its mouths overflowed in global routing (run r06), so it is 20 um wide. The strip toward the
+# edge holds the output stage: two output registers, the spare and the multiplexer of each pw_
+# bit, about 1,900 flops. At 16 um it held less than half of them beside the macros, and the rest
+# were placed up to 130 um from their pins, west of the macros (run r14). At 22.5 um the strip
+# beside the macros takes about four times the output stage of the pins along it, and the pairs
+# stay in the east half of the core.
 set payload_channel 20.0
 set payload_gap     2.4
-set output_strip    16.0
+set output_strip    22.5
 set payload_width   [expr {2 * $staging_width + $payload_channel}]
 set payload_height  [expr {2 * $staging_height + $payload_gap}]
 set payload_x0 [expr {$core_x1 - $output_strip - $payload_width}]

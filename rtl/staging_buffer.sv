@@ -216,11 +216,13 @@ module staging_buffer (
   // next cycle from its cleared valid flag, so no load, gate enable or data
   // select waits for pw_ready. Upstream counts the held beats from flops alone.
   //
-  // The select is kept in four identical copies, each driving one part of the
-  // multiplexer, because a single select flop needs a three-level buffer tree
-  // that leaves the pw_ outputs short of their budget after placement.
-  localparam int SELECT_COPIES = 4;
-  localparam int PART_BITS     = ($bits(beat_t) + SELECT_COPIES - 1) / SELECT_COPIES;
+  // The select is kept in nine identical copies. Copy g drives lanes 8g to
+  // 8g+7, whose pins stand together on the east edge, and the last copy drives
+  // the address and last flag. A copy that reached the enables of every lane
+  // spanned the whole edge and missed the output budget after global routing.
+  localparam int LANE_GROUPS   = 8;
+  localparam int GROUP_LANES   = 64 / LANE_GROUPS;
+  localparam int SELECT_COPIES = LANE_GROUPS + 1;
 
   logic [1:0]               slot_valid_q;
   logic [SELECT_COPIES-1:0] out_select_q;
@@ -320,12 +322,20 @@ module staging_buffer (
   assign spare_valid_next   = offered_count == 3'd3;
 
   // output multiplexer
-  for (genvar part = 0; part < SELECT_COPIES; part++) begin : g_out_part
-    localparam int LOW  = part * PART_BITS;
-    localparam int SIZE = LOW + PART_BITS > $bits(beat_t) ? $bits(beat_t) - LOW : PART_BITS;
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_out_group
+    localparam int BYTE_LOW = group * GROUP_LANES;
+    localparam int BIT_LOW  = 8 * BYTE_LOW;
 
-    assign out_beat[LOW +: SIZE] = out_select_q[part] ? slot_q[1][LOW +: SIZE] : slot_q[0][LOW +: SIZE];
+    assign out_beat.data[BIT_LOW +: 8 * GROUP_LANES] = out_select_q[group]
+                                                     ? slot_q[1].data[BIT_LOW +: 8 * GROUP_LANES]
+                                                     : slot_q[0].data[BIT_LOW +: 8 * GROUP_LANES];
+    assign out_beat.enable[BYTE_LOW +: GROUP_LANES]  = out_select_q[group]
+                                                     ? slot_q[1].enable[BYTE_LOW +: GROUP_LANES]
+                                                     : slot_q[0].enable[BYTE_LOW +: GROUP_LANES];
   end
+
+  assign out_beat.address = out_select_q[LANE_GROUPS] ? slot_q[1].address : slot_q[0].address;
+  assign out_beat.last    = out_select_q[LANE_GROUPS] ? slot_q[1].last : slot_q[0].last;
 
   assign pw_data        = out_beat.data;
   assign pw_byte_enable = out_beat.enable;

@@ -40,6 +40,10 @@ signoff_full() {
 
 mkdir -p build/signoff build/checks
 
+part=${PART:-all}
+
+if [ "$part" != storage ]; then
+
 # Sign-off command
 step "sign-off, every check" signoff_full
 
@@ -54,6 +58,8 @@ step "floorplan, pins, M7 groups and scan chains" \
     openroad -no_init -python -exit scripts/check_floorplan.py "$database" --placed "$flow_dir/3_place.odb"
 step "hand-off LEF against the plan" python3 scripts/check_lef.py "$flow_dir/views/witten_rpa.lef"
 
+fi
+
 # Storage revision
 storage_dir=build/storage
 
@@ -63,11 +69,15 @@ signoff_storage() {
     [ "${PIPESTATUS[0]}" -eq 0 ] && grep -q '^SIGNOFF PASS' build/signoff/storage.log
 }
 
+if [ "$part" != base ]; then
+
 step "storage sign-off, every check" signoff_storage
 step "storage outline, pins and macros as placed in the base" \
     python3 scripts/compare_placed.py "$flow_dir/3_place.odb" "$storage_dir/3_place.odb"
 step "storage outline, pins and macros as in the final base" \
     python3 scripts/compare_placed.py "$database" "$storage_dir/6_final.odb"
+
+fi
 
 # Summary
 for name in "${failures[@]+"${failures[@]}"}"; do
