@@ -271,7 +271,13 @@ The sixteen context banks stand in two rows of eight along the north and
 south edges, in pairs that face each other across a shared pin channel, so
 each row is about 167 um long. The header staging macro stands at the east end
 of the north row, near the hw\_ pins. The payload staging macros form two
-facing pairs, about 77 um by 96 um, between the rows at the east edge.
+facing pairs, about 87 um by 96 um with their 20 um pin channel, between the
+rows near the east edge. A strip of 22.5 um is left between them and the core
+edge for the output stage, whose two output registers, spare register and
+multiplexer come to about 1,900 flops and 650 multiplexer bits. The strip
+beside the macros takes about four times the output stage of the pins along
+it. At 16 um it was full, and a tenth of the output registers were placed up
+to 130 um from their pins, west of the macros (run r14).
 
 7.3 M7 reservation
 ------------------
@@ -420,9 +426,12 @@ valid.
 
 The payload output stage holds up to three beats: two output registers at the
 east edge, which drive the pw\_ ports through a 2:1 multiplexer, and a spare
-register behind them. The multiplexer's select is a register, kept in four
-copies that each drive a quarter of the 641 multiplexer bits, and it toggles
-on each transfer, so ``pw_ready`` reaches only the selects and the two valid
+register behind them. The multiplexer's select is a register, kept in nine
+copies. Copy ``g`` of the first eight drives the data and enable bits of
+lanes ``8g`` to ``8g + 7``, whose pins stand together on the east edge, and
+the ninth drives the address and last flag, so each copy reaches about 72
+multiplexer bits over a short span of the edge. The select toggles on each
+transfer, so ``pw_ready`` reaches only the selects and the two valid
 flags. A register emptied by a transfer is reloaded in the next cycle. Each
 output register's clock gate is open while the register is empty, so an
 empty register takes its input in every cycle and counts only once its valid

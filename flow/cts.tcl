@@ -40,16 +40,20 @@ source flow/gate_split.tcl
 # as its only driver, so each gate sits among its registers and drives them directly; listed,
 # every gate got a buffer and a subtree below it and its branch arrived 40 to 160 ps off the free
 # registers (run r09). The tree builder picks its dummy loads from the RVT library and then finds
-# no master for them (CTS-0118), so the tree is balanced without dummy loads.
+# no master for them (CTS-0118), so the tree is balanced without dummy loads. Clock gates are
+# clustered by twelve within 20 um, and tree wires get a buffer every 50 um. With sixteen within
+# 30 um and no wire buffers, 144 clock pins exceeded 60 ps at the typical corner on r14's
+# placement, and 25 with these settings (tree experiment t2).
 set root_nets [lmap port {core_clk ahb_clk} { [[$block findBTerm $port] getNet] getName }]
 clock_tree_synthesis \
     -clk_nets $root_nets \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -macro_clustering_size 16 \
-    -macro_clustering_max_diameter 30 \
+    -macro_clustering_size 12 \
+    -macro_clustering_max_diameter 20 \
     -dont_use_dummy_load \
+    -distance_between_buffers 50 \
     -repair_clock_nets
 
 # Each clock port drives one buffer beside its pin. The port's driver (BUFx4 in the constraints)
@@ -108,6 +112,7 @@ while {[llength $pending]} {
     }
 }
 puts "ahb_clk: $leaves leaf buffers"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -426,6 +431,65 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repeaters on long tree nets
+# ----------------------------------------------------------------------------
+
+# The tree builder wires its last H-tree level straight to the leaf buffers. On r14's placement a
+# level-5 net reached leaf buffers 150 um away across the staging macros, with 129 ps of slew at
+# the typical corner. Loads more than 60 um from their buffer get BUFx12 repeaters, one per 60 um,
+# evenly spaced on the line to the loads' centre. This comes after the gate balancing: ahead of it
+# the repeaters made the free registers 21 ps earlier, the balancing moved gates onto upper nets,
+# and 71 pins exceeded 60 ps (tree experiment t3 on r14's placement, against 2 in t4).
+set repeater_span 60.0
+set repeaters     0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] x0 y0
+    set far {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) > $repeater_span} { lappend far [list $x $y $pin] }
+    }
+    if {![llength $far]} continue
+
+    # Far loads on opposite sides of the buffer get a chain each.
+    set sides [dict create]
+    foreach sink $far {
+        dict lappend sides [list [expr {[lindex $sink 0] >= $x0}] [expr {[lindex $sink 1] >= $y0}]] $sink
+    }
+    foreach group [dict values $sides] {
+        lassign [centre $group] cx cy
+        set count [expr {int(ceil((abs($cx - $x0) + abs($cy - $y0)) / double($dbu) / $repeater_span)) - 1}]
+        if {$count < 1} continue
+        set loads [lmap sink $group { set pin [lindex $sink 2]; list [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+        set first [lindex $group 0 2]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            insert_buffer -load_pins [get_pins [join $loads]] -buffer_cell BUFx12_ASAP7_75t_L \
+                -location [list [expr {($x0 + ($cx - $x0) * $fraction) / double($dbu)}] \
+                                [expr {($y0 + ($cy - $y0) * $fraction) / double($dbu)}]] \
+                -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+            set below [$first getNet]
+            $below setSigType CLOCK
+            foreach pin [$below getITerms] {
+                if {[$pin isOutputSignal]} { set repeater [$pin getInst] }
+            }
+            set first [$repeater findITerm A]
+            set loads [list [$repeater getName]/A]
+            incr repeaters
+        }
+    }
+}
+puts "clock tree: $repeaters repeaters on long nets"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf

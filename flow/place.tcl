@@ -11,12 +11,54 @@ read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
+# Output stage beside the pw_ pins
+# ----------------------------------------------------------------------------
+
+# Global placement left a tenth of the output registers and multiplexers west of the staging
+# macros, up to 130 um from their pins, and pw_data[3] missed by 83 ps at placement (runs r14 and
+# r15). Each pw_ output's cone, back to its registers through nets of at most four loads, is set
+# in a row beside its pin, one column per logic level, and held there during global placement.
+# Legalization and repair then treat these cells as any other. The pw_ outputs then passed by
+# 23.1 ps at placement (r16).
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core_east   [[$block getCoreArea] xMax]
+set column_step [expr {round(2.5 * $dbu)}]
+set held        {}
+foreach port [$block getBTerms] {
+    if {![string match pw_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set nets [list [$port getNet]]
+    for {set level 1} {$level <= 4 && [llength $nets]} {incr level} {
+        set inputs {}
+        foreach net $nets {
+            if {[llength [$net getITerms]] > 5} continue
+            foreach pin [$net getITerms] {
+                if {![$pin isOutputSignal]} continue
+                set cell [$pin getInst]
+                if {[$cell getPlacementStatus] eq "FIRM"} continue
+                $cell setLocation [expr {$core_east - $level * $column_step}] $pin_y
+                $cell setPlacementStatus FIRM
+                lappend held $cell
+                if {[[$cell getMaster] isSequential]} continue
+                foreach input [$cell getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+                }
+            }
+        }
+        set nets $inputs
+    }
+}
+puts "output stage: [llength $held] cells held beside the pw_ pins"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # Routability-driven, because the staging macros' pin channel and the rotators overflowed in global
 # routing at plain timing-driven placement (run r06).
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach cell $held { $cell setPlacementStatus PLACED }
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
