@@ -394,6 +394,14 @@ each early gate, which a branch gives back once it is more than 15 ps late. A
 gate moves up the tree only when it is 40 ps late in the first pass, because
 gates moved up load the upper tree nets and make their other branches late.
 
+The tree builder clusters the gates by twelve within 20 um and puts a buffer
+every 50 um on its own wires. It wires its last level straight to the leaf
+buffers, so after the balancing every tree net whose loads lie more than
+60 um from its buffer gets BUFx12 repeaters, one per 60 um, on the line to the
+loads. They come after the balancing because ahead of it they made the free
+registers earlier than the gated ones, and the gates that then moved up the
+tree overloaded its upper nets.
+
 The tree is built to the targets below, at the slow corner unless stated.
 
 =============================  ==============  ====================================

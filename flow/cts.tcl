@@ -492,6 +492,103 @@ puts "clock tree: $repeaters repeaters on long nets"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Late free registers
+# ----------------------------------------------------------------------------
+
+# The tree builder gives a few free registers far from its branches a leaf of their own at the
+# end of a long wire. The pw_ output selects stand beside pw_ready at the east edge, and their
+# two leaves arrived 80 ps after the free registers' mean at the slow corner (r16 tree). A free
+# register more than two delay buffers late moves to the nearest free tree net within 40 um whose
+# loads arrive within half a buffer of the mean. Within 25 um, no net was found for the selects.
+estimate_parasitics -placement
+set free_pins [free_registers $core_net]
+set free_mean [mean_arrival $free_pins]
+set free_nets    {}
+set free_buffers {}
+set pending      [list $core_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+        set below [[[$load getInst] getFirstOutput] getNet]
+        lappend pending $below
+        lappend free_buffers [$load getInst]
+        set sample {}
+        foreach sink [$below getITerms] {
+            if {[$sink isInputSignal]} { lappend sample "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
+        }
+        if {![llength $sample] || abs([mean_arrival $sample] - $free_mean) > $half_buffer} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend free_nets [list $x $y $below]
+    }
+}
+set moved 0
+set stranded [dict create]
+foreach pin $free_pins {
+    if {[pin_arrival $pin] < $free_mean + 2 * $half_buffer} continue
+    set cell [$block findInst [file dirname $pin]]
+    if {$cell eq "NULL"} continue
+    lassign [$cell getLocation] x y
+    set best ""
+    set nearest [expr {40.0 * $dbu}]
+    foreach candidate $free_nets {
+        lassign $candidate cx cy net
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        dict lappend stranded [[[$cell findITerm CLK] getNet] getName] [list $x $y $cell]
+        continue
+    }
+    set clock_pin [$cell findITerm CLK]
+    set before    [pin_arrival $pin]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "late free register %s: %.1f -> %.1f ps on %s" [$cell getName] $before [pin_arrival $pin] \
+              [$best getName]]
+    incr moved
+}
+
+# Late registers with no such net near them share a BUFx4 leaf per former leaf, fed from the
+# free tree buffer whose output arrival, with the leaf and the wire to it, best suits the mean.
+dict for {leaf group} $stranded {
+    lassign [centre $group] x y
+    set best ""
+    set best_cost 1e12
+    foreach candidate $free_buffers {
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        if {$distance > 2 * $reach} continue
+        set estimate [expr {[pin_arrival [$candidate getName]/Y] + $buffer_delay + $wire_delay * $distance}]
+        if {abs($estimate - $free_mean) < $best_cost} {
+            set best $candidate
+            set best_cost [expr {abs($estimate - $free_mean)}]
+        }
+    }
+    if {$best eq ""} continue
+    set buffer [odb::dbInst_create $block $sram_buffer late_leaf_buffer_$moved]
+    set net    [odb::dbNet_create $block late_leaf_$moved]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best getFirstOutput] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach sink $group {
+        set clock_pin [[lindex $sink 2] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr moved
+    }
+    puts [format "late leaf %s: %d registers fed from %s, %.1f ps" $leaf [llength $group] [$best getName] \
+              [pin_arrival [[lindex $group 0 2] getName]/CLK]]
+}
+puts [format "late free registers: %d moved, mean %.1f ps" $moved $free_mean]
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

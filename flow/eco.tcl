@@ -29,10 +29,24 @@ source flow/report.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
+set block [ord::get_db_block]
+
 # Every cell that exists now keeps its place: only new and resized cells are legalized.
 set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Pins of every net
+proc net_pins {net} {
+    set pins {}
+    foreach pin [$net getITerms] { lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }
+    foreach pin [$net getBTerms] { lappend pins [$pin getName] }
+    return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
 }
 
 # Hold repair stops with RSZ-0060 once its buffer budget is spent (r08: 18,882 buffers). What it
@@ -45,7 +59,7 @@ if {[catch {repair_timing -hold -hold_margin 10} message]} {
 }
 
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -55,9 +69,10 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Nets on a new, moved or resized cell lose their wires, so that the router draws them again
-# from the new guides.
+# from the new guides. So do nets whose pins changed on cells that stayed, because after pin
+# swaps, gate cloning or buffer removal their wires still end on pins of other nets.
 set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
@@ -66,18 +81,32 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets to route again"
 
-global_route -end_incremental
+# The incremental global route can end with overflow here (GRT-0116 after 101 hold buffers),
+# which would stop the stage. Only the nets routed again follow its guides, so the overflow is
+# left to the detailed router.
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+# The router reads the kept wires and leaves them alone in its first three iterations, which
+# route only the nets without wires. The first of them lays the new routes across the kept
+# wires, and the next two clear the shorts it leaves. The first iteration visits every tile
+# and held more than 14 GB before a tenth of them were done, however few nets were routed.
 detailed_route \
     -output_drc $out/6_eco.drc.rpt \
     -droute_end_iter 10 \
