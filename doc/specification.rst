@@ -811,14 +811,20 @@ PU         after the last  PDU update queued, then C1 to C4 in a free read slot
 The parser takes its beat from the input register or the head register and
 reads the 16-byte window that holds the common header (two 8-byte groups,
 then a byte shift of up to 7). One header is parsed per cycle, and the head
-register has priority. A header parsed at the input waits for its beat in a
+register has priority. The head side runs one header ahead of the walk: it
+reads the head beat, the queue's first beat and the first 7 bytes of its
+second, and registers the fields and checks, so that the walk decides from
+flops. The flow's cut entry is read at C3 and carried with the plan,
+together with the first header's index, bytes left and position. A header parsed at the input waits for its beat in a
 two-entry queue with its lane, ``E``, ``D`` and status. When that queue is
 full, the header is left for the head. The header tracker keeps the payload
 index of the next header in the current segment and tells the parser
 and the compaction stage where each header lies.
 
 The compaction stage is a 64-lane byte shifter of six levels under a lane
-mask, registered after the third level, like ``byte_rotator``. In a beat with
+mask. K1 registers the unshifted beat with its mask and shift amount, because
+they are decided late in the head register's cycle, and all six levels run in
+K2. In a beat with
 a removed run from lane ``h`` to lane ``h + e - 1``, every level moves only
 lanes at and above ``h`` and takes its amount from ``e``, so lanes below ``h``
 stay and the later lanes move down by ``e``. The top ``e`` lanes are then
@@ -961,9 +967,9 @@ keeps the hierarchy.
 ===========================  ==========  ==========  ==========
 Netlist                      Cells       Flops       Area (um2)
 ===========================  ==========  ==========  ==========
-Base                         72,611      17,458      10,119.5
-Storage revision             110,121     24,183      15,109.7
-Increase                     +51.7%      +38.5%      +49.3%
+Base                         72,667      17,463      10,116.3
+Storage revision             110,702     25,276      15,470.5
+Increase                     +52.3%      +44.7%      +52.9%
 ===========================  ==========  ==========  ==========
 
 =====================================================  ===========
@@ -994,11 +1000,14 @@ but the write-length count moves into the aligner's pass loop. The byte-enable
 mask gets the per-beat valid count.
 
 The largest timing risk is the PDU tracker's head walk. Static timing of the
-synthesized netlist at SS, with ideal clocks and no wires, leaves -3.13 ns of
-setup slack on paths of about 100 cells that run from the head segment's
-register through the cut table read, the header window, the checks, the
-removal end and the pass shape into the walk state, the PDU record entries
-and the segment completions. The walk decides one header per cycle from the
-result of the previous one, so it closes only once the parse and the
-decision are in separate stages. The 4 points of utilization between 44%
+synthesized netlist at SS, with ideal clocks and no wires, left -3.05 ns of
+setup slack on paths of about 100 cells from the cut table read through the
+header window, the checks and the walk decision into the segment
+completions. With the head-side parse registered one header ahead of the
+walk and the cut entry read at C3 (section 11.7), it leaves -428.1 ps on
+paths of about 36 cells, from the payload queue's read pointer through the
+head-side window and checks into the parse register and its clock gate
+enable (run s16-synth). The remaining paths are the head-side parser, the
+walk's advance into the queue pop and the header splitter, and the input
+parser's update into the context queue. The 4 points of utilization between 44%
 and 48% are short of the estimate of section 11.12.

@@ -1,0 +1,142 @@
+.. ============================================================================
+.. r16_output_stage_and_tree.rst : output stage placement, tree slew, record
+.. ============================================================================
+
+==================================================================
+Run r16: the output stage beside its pins, and a tree within slew
+==================================================================
+
+1. What was run
+===============
+
+Run r16 takes up the open items of run r12's record: the pw\_ outputs, which
+r14's global route missed by 303.1 ps, the clock pins over 60 ps at the
+typical corner, and hold at the fast corner. Each change was judged at the
+stage that first shows it. The output stage was judged at placement (runs
+r15 and r16 in ``build/r15`` and ``build/r16``) and the clock tree at the
+tree stage, first on copies of r14's placed database (tree experiments t1 to
+t6) and then on r16's (t7). Commit ``0f09460`` was then built from a clean
+clone with ``make signoff RECORD=1 THREADS=10``, beside the locked limits, as
+the recorded sign-off run (section 5).
+
+2. Output stage placement
+=========================
+
+r14's worst global-route path ran from ``out_select_q[3]`` to
+``pw_data[496]``. The select copy that drove the enables of every lane
+spanned the whole east edge, and the output registers and multiplexers did
+not fit the 16 um strip beside the staging macros. Two changes were made at
+commit ``5500149``. Each of the nine select copies now drives the lanes whose
+pins stand together (specification, section 9.1), and the strip is 22.5 um
+(section 7.2), which keeps the macro pairs in the east half of the core as
+the floorplan check requires.
+
+Placement of that commit (r15) still left the cone of a tenth of the pw\_
+bits west of the macros. The output multiplexer of ``pw_data[3]`` stood at
+(92.5, 113.9) um, 130 um from its pin at the south-east corner::
+
+    _074009_/Y (AO21x1)       322.3 ps   at ( 92.5, 113.9)
+    place11193/Y (BUFx12f)    485.3 ps   134.0 ps on the wire east
+    pw_data[3] (out)          526.3 ps   slack -83.3 ps
+
+    slot registers  x min 78.0  p10 89.9  median 200.6  p90 219.2 um
+
+Global placement weighs the wires of the output cone equally wherever it
+stands between the merge, the macros' read channel and the pin, and spreads
+the cells out of the crowded strip. At commit ``0f09460`` each pw\_ output's
+cone, back to its registers through nets of at most four loads, is set in a
+row beside its pin before global placement, one column per logic level
+(3,212 cells), and held fixed until global placement ends. Legalization,
+repair and the tree then treat those cells as any other.
+
+The table gives the placement figures (SS, ideal clocks, placement
+parasitics).
+
+==================  ==============  ==============  ==============
+Figure              r14 (82074a6)   r15 (5500149)   r16 (0f09460)
+==================  ==============  ==============  ==============
+WNS                 -8.1 ps         -83.3 ps        -40.4 ps
+TNS                 n/a             -1.84 ns        -0.70 ns
+pw out              n/a             -83.3 ps        +23.1 ps
+seg in              n/a             +26.9 ps        -4.8 ps
+worst endpoint      n/a             pw_data[3]      write_head[67]
+==================  ==============  ==============  ==============
+
+The recorded run's placement (10 threads) gave exactly the figures of the
+working placement in ``build/r16`` (8 threads).
+
+3. Clock tree slew
+==================
+
+On r14's tree 144 clock pins were over 60 ps at the typical corner. Reading
+the nets behind them gave two kinds. Upper tree nets of the register tree
+reached leaf buffers 100 to 180 um away with a single BUFx12 (the worst,
+``clknet_5_23_0_core_clk_regs``, drove three leaves across the staging macros
+with 142.1 ps), and the gate tree's leaves drove 17 gates over 65 to 84 um.
+The tree builder wires its last level straight to the leaf buffers, and its
+gate clusters of 16 within 30 um grew wider once legalized.
+
+Each experiment below was run on a copy of r14's placed database with the
+tree stage of the commit under test and read with ``flow/tree_report.tcl``
+(arrivals at TT) and ``scripts/port_skew.tcl`` (port spread at SS).
+
+=====  ====================================  ==========  =============================  ========================
+Run    Change                                Pins over   Register arrivals at TT (ps)   Port spread at SS (ps)
+                                             60 ps (TT)  min/p10/median/p90/max         seg/pw/hw/ahb
+=====  ====================================  ==========  =============================  ========================
+r14    tree of commit 82074a6                144         261.7/269.8/276.3/285.1/324.1  45.2/64.5/37.0/37.7
+t1     wire buffers every 50 um, gates       30          246.0/256.4/267.2/277.5/314.8  not read
+       within 20 um
+t2     t1 and gate clusters of twelve        25          246.0/255.2/263.8/271.1/311.5  38.3/67.2/30.8/35.4
+t3     t2 and repeaters before balancing     71          227.7/251.7/272.6/295.7/305.2  110.9/92.2/69.3/35.3
+t4     t2 and repeaters after balancing      2           227.7/267.6/282.0/288.4/304.4  92.3/94.9/83.8/35.3
+t5     t4 with a chain per side of the       1 (60.1)    227.7/267.6/282.1/288.9/304.4  92.3/94.9/83.8/45.9
+       driver
+=====  ====================================  ==========  =============================  ========================
+
+In t3 the repeaters made the free registers 21 ps earlier (mean 344.0 to
+323.1 ps at SS), so the balancing moved gates up the tree, and the nets they
+joined carried 29 and 38 loads over 120 um. The repeaters were therefore
+moved after the balancing. In t4 and t5 the core reset synchronizer's last
+stage, which gates seg_ready, pw_valid and hw_valid, was the earliest port
+register at 328.2 ps. A pass that would delay early port registers (t6)
+found none more than 30 ps ahead of the free registers' mean, because the
+spread came from late registers, so it was not kept. Commit ``0f09460`` holds
+t5's tree.
+
+On r16's placement the same tree (working copy of the recorded run's tree
+stage) gave the figures below. Four pins were over 60 ps, the worst 109.5 ps
+on a repeater net whose four loads spread over 142.7 um. The nine output
+selects stood beside pw_ready on two leaves of their own at the east edge,
+80 ps after the free registers' mean, and they were the latest pw\_ port
+registers. Commit ``3229e39`` moves every free register more than 30 ps late
+to an on-time free net within 40 um, or gives the late registers of one leaf
+a BUFx4 leaf fed from the free tree buffer that best suits the mean (t7).
+
+=====  ==========  =============================  ========================
+Run    Pins over   Register arrivals at TT (ps)   Port spread at SS (ps)
+       60 ps (TT)  min/p10/median/p90/max         seg/pw/hw/ahb
+=====  ==========  =============================  ========================
+r16    4 (109.5)   241.8/256.0/266.7/276.2/328.0  39.9/90.9/47.1/7.2
+t7     4 (109.5)   241.8/256.0/266.7/276.4/292.7  39.9/74.1/47.1/7.2
+=====  ==========  =============================  ========================
+
+t7 moved 85 registers. The timing repair against the tree (``cts_repair``)
+read -154.7 ps on r16's tree and -81.4 ps on t7's (run r17 in
+``build/r17``), the worst in both the write descriptor head; the pw\_
+outputs read +3.9 and +65.9 ps.
+
+4. Hold margin
+==============
+
+r12's extracted hold at FF read up to 22 ps below the flow's figure on scan
+links into the staging buffer (-17.4 ps on 85 endpoints, sign-off). Global
+routing now repairs hold with 20 ps of margin instead of 5 (commit
+``5500149``).
+
+5. Recorded sign-off run
+========================
+
+The run was started at commit ``0f09460`` in a clean clone beside the
+locked limits, with its build folder linked to an empty folder, and nothing
+in the clone was changed while it ran.
