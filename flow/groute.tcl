@@ -19,7 +19,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # from the macro channel mouths, where the flat 0.25 left too few tracks (run r06).
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+# With the output stage held beside the pw_ pins, thirty iterations at 0.15 left one track of
+# overflow in each of three gcells on M4 and M6, in the band between the south bank row and the
+# staging macros where their write data and the output registers' inputs run east (run r16).
+set_global_routing_layer_adjustment M4-M7 0.10
 # Detailed routing starts only from a global route with no overflow. With the M7 track groups
 # five congestion iterations left 47 (r10) and thirty cleared it after seventeen (r10 global route
 # experiment), where r08's band floorplan had not ended thirty in 50 minutes.
