@@ -275,9 +275,11 @@ pdu_lanes          a PDU header starting at every lane 0 to 63 of a middle beat,
 pdu_cut            S2 of section 6; a 24-byte header, a 32-byte one with           model match, CUT then SPLIT with
                    padding and a 72-byte one cut at every split point from 1 to    ``continued``, entries in use in
                    E - 1, common header cut at 1 to 7 bytes, a header cut over     ``PDU_STATUS``, TABLE_FULL and split
-                   three short segments, the next segment sent out of order        ended on the 17th flow
-                   first, a context write that frees an entry, 17 flows cut at
-                   once
+                   three short segments, the next segment sent out of order        ended on the 17th flow,
+                   first, a context write that frees an entry, 17 flows cut at     CUT, CUT then TABLE_FULL with two
+                   once; a full table with two entries freed in its middle and     entries free, ``PDU_STATUS`` back to
+                   three cuts back to back; 16 resumes of cut headers queued       0 after the resumes
+                   behind a 1,500-byte segment and 18 more long segments
 pdu_limits         S5 of section 6; PLEN of 65,535 (count at its largest),         model match, status codes, no data
                    65,536, 65,560 and 0xFFFF_FFFF; HLEN 7, PDO below HLEN plus     byte read as a header, bytes after the
                    digest, PLEN below PDO, data digest with data, 97 delivered     header placed
@@ -290,8 +292,9 @@ pdu_order          S1 of section 6; back-to-back segments of one flow with PDU  
                    flows in between
 pdu_context        context reads and writes of a flow issued 0 to 23 cycles        both orders accepted, never one of the
                    before and after a segment of that flow whose PDU update comes  two updates alone, entry freed by the
-                   late, a write of ``pdu_count`` 0 during traffic, reseeding      write
-                   with a pending cut header
+                   late, a write of ``pdu_count`` 0 during traffic, reseeding      write, every entry of the sixteen
+                   with a pending cut header; flows 3200 to 3215 (one row in all   flows read back as the model's
+                   sixteen banks) seeded and updated twice, then read back
 pdu_records        PDU records against segment records in order, ring of 1 and 4   records and counters match, waits
                    slots with PDU records, ``hw_ready`` low for 200 cycles under   inside segments only while slots or
                    PDU traffic, 24-byte responses back to back (two removed runs   the ring are full
@@ -299,7 +302,9 @@ pdu_records        PDU records against segment records in order, ring of 1 and 4
 pdu_reset          ``core_rst_n`` with cut entries pending and PDU updates         cleared state and ``pdu_count`` 0 after
                    queued, ``ahb_rst_n`` during a ``PDU_CONTROL`` write, reset     reset, reset values, ERROR at 0x098,
                    values and access types of the storage registers, unused        0x09C and 0x0B4 to 0x0FC, ``irq`` from
-                   offsets, both interrupt pairs, ``IDENTIFICATION`` unchanged     the second pair
+                   offsets, both interrupt pairs, ``IDENTIFICATION`` unchanged;    the second pair, ``irq`` low for two
+                   ``ahb_rst_n`` asserted three times for eight cycles with        ``ahb_clk`` edges after each release
+                   ``SPLIT_ENDED`` pending and enabled, released at three phases   and back afterwards
 pdu_random         192 segments on 16 flows carrying random PDU streams (24 to     model match
                    65,535 bytes, header digest and padding at random, 3% bad
                    headers), random cuts, 10% out of order, random gaps and
@@ -342,3 +347,10 @@ The cases below are not checked by the storage runs.
   only the behaviour when it is full.
 * The timing of the aligner's write-end count, which is a matter for the
   placed slack of the boundary prediction path.
+* Two mutants survive the runs. Bit 14 of the tracker's record count stuck at
+  0 needs 16,384 PDU records in one segment, and a segment of at most 65,535
+  bytes with headers of PLEN 8 or more makes at most 8,193. The cut table's
+  test for two free entries matters only when a cut write is still in flight
+  as the head decides another cut, which the S1 hold appears to exclude. A
+  monitor on the ten runs saw no head decision in the cycle after a cut
+  write in about 3,250 decisions, which is evidence and not a proof.

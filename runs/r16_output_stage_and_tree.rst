@@ -140,3 +140,42 @@ routing now repairs hold with 20 ps of margin instead of 5 (commit
 The run was started at commit ``0f09460`` in a clean clone beside the
 locked limits, with its build folder linked to an empty folder, and nothing
 in the clone was changed while it ran.
+Its synthesis, floorplan and placement matched the working copies, and its
+tree-repair stage read the figures below (SS, placement parasitics, budgets
+from the mean register arrival)::
+
+    Timing at 4_cts, slow corner, func mode
+    worst slack max -154.7      (u_staging_buffer.write_head[46])
+    tns max -9653.6
+    worst slack min 4.7
+    gate enables   -23.3    seg in   -0.3    pw out   +3.9    pw in  +104.5
+    context loop  +177.0    prediction  +161.5    byte enables  +69.4
+    Inserted 3877 hold buffers.
+
+Its global route then ended its thirty congestion iterations with overflow
+left in three gcells, one track each::
+
+    M4   914398   394512   43.14%   1 / 0 / 2
+    M6   928642   266732   28.72%   1 / 0 / 1
+    Total                            2 / 0 / 3
+    comment: capacity:22 usage:23 overflow:1
+    bbox = (136.8000, 53.0100) - (137.3700, 53.5800)
+
+All three lie in the band between the south bank row (top at 44.2 um) and
+the staging macros (bottom at 61.4 um), at x 137 and 164 um, where the
+macros' write data and the output registers' inputs run east to the strip.
+The route stage starts only from a global route without overflow
+(``flow/route.tcl``), so the run was stopped during the repair that follows
+the global route, and it produced no sign-off. The same placement with the
+tree of commit ``3229e39`` (run r17) left 58 overflow after thirty
+iterations, because its late-register leaves added wires at the east edge.
+
+6. Routed working run
+=====================
+
+Commit ``7ccc99e`` derates M4 to M7 by 0.10 instead of 0.15 in global
+routing. It was run from the recorded run's tree-repair database, in a
+worktree of that commit (``/work/r16b``), with the stage scripts called one
+by one and the base part of ``scripts/signoff.sh``, so it is a working run
+and not the recorded one. Its global route ended with no overflow after 13
+iterations in 7 min 17 s.

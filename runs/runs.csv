@@ -64,3 +64,14 @@ r14-cts,82074a6,clock tree repair,-0.0815,-1.937,0.0040,,,,,3695 hold buffers; 1
 r14-groute,82074a6,global route,-0.3031,-106.4,-0.0854,0,,,,repair on routed parasitics ended at -244.0 ps (1643 endpoints) before the incremental route; worst pw_data[496] from out_select_q[3] clocked 166 ps after the mean and two long east-side wires (164.8 and 171.1 ps); gate enables -85.5; pw in -16.4; seg in -29.0
 r14-tree,82074a6,clock tree,,,,,,,,arrivals 343.4/359.1/368.6/378.8/415.6 ps; 144 pins over 60 ps at TT (worst 142.1 ps); port spread seg 45.2 pw 64.5 hw 37.0 ahb 37.7 ps (make tree-report figures in build/r14)
 s12-synth,82074a6,synthesis,,,,,,15109.7,110121,storage revision by make storage-synth with the regenerated patch; 24183 flops; base at the same commit 72611 cells 10119.5 um2
+r15-place,5500149,placement,-0.0833,-1.840,0.0024,,,,,select copies by lane group and 22.5 um output strip; pw_data[3] -83.3 ps with its multiplexer at (92.5 113.9) um west of the staging macros; a tenth of the output registers west of the macros; stopped at the tree stage
+r16-place,0f09460,placement,-0.0404,-0.697,0.0006,,,,,output cones held beside the pw_ pins in global placement (3212 cells); pw out +23.1; seg in -4.8; worst write_head[67]; recorded clean-clone run gave the same figures
+t2-tree,0f09460,clock tree,,,,,,,,experiment on r14's placement: wire buffers every 50 um and gate clusters of twelve within 20 um; 25 pins over 60 ps at TT (r14 tree 144); arrivals at TT 246.0/255.2/263.8/271.1/311.5 ps
+t5-tree,0f09460,clock tree,,,,,,,,experiment on r14's placement: t2 and repeaters on nets with loads over 60 um away after the balancing; 1 pin over 60 ps at TT (60.1 ps); port spread seg 92.3 pw 94.9 hw 83.8 ahb 45.9 ps
+r16-tree,0f09460,clock tree,,,,,,,,recorded run's tree stage; 4 pins over 60 ps at TT (worst 109.5 ps on a repeater net); arrivals at TT 241.8/256.0/266.7/276.2/328.0 ps; port spread seg 39.9 pw 90.9 hw 47.1 ahb 7.2 ps; output selects 80 ps late on two east leaves
+t7-tree,3229e39,clock tree,,,,,,,,experiment on r16's placement: late free registers moved to on-time nets or shared leaves (85 moved); max arrival at TT 292.7 ps; pw port spread 74.1 ps
+r16-cts,0f09460,clock tree repair,-0.1547,-9.654,0.0047,,,,,recorded run; 3877 hold buffers; worst write_head[46]; gate enables -23.3; pw out +3.9; seg in -0.3; margins context 177.0 prediction 161.5 byte enables 69.4
+r16-groute,0f09460,global route,,,,3,,,,recorded run; overflow 3 after thirty iterations (M4 2 and M6 1) in the band below the staging macros; stopped during the repair since the route stage refuses any overflow; no sign-off
+r17-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree on r16's placement; pw out +65.9; gate enables -8.4
+r17-groute,3229e39,global route,,,,58,,,,t7 tree; overflow 58 after thirty iterations (M4 31 M6 14 M2 10); stopped
+s16-synth,d7dc5bb,synthesis,-0.4281,,,,,15470.5,110702,storage revision by make storage-synth and netlist timing with ideal clocks; PDU head-side parse one header ahead of the walk; 25276 flops; earlier patch -3.05 ns
