@@ -12,8 +12,9 @@ PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
-# The final stage reads the routed database. The ECO stage (make eco) repairs setup and hold, but
-# its router lost the existing wires in run r12, so it stays out of the path until it keeps them;
+# The final stage reads the routed database. The ECO stage (make eco) repairs setup and hold. Its
+# router lost the existing wires in run r12; it now keeps them on a corner of that database, but it
+# has not been run to the end on the whole block, so it stays out of the path until it has.
 # FINAL_SOURCE=6_eco puts it back.
 FINAL_SOURCE ?= 6_route
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -988,7 +988,10 @@ header parsers, one at the input register and one at the head, where section
 11.7 plans one parser shared between them. The PDU record path keeps its line
 queue (four lines of 256 bits), status entries and completions in flops.
 Scaled by standard-cell area from the base's 44%, the revision would start
-near 65% utilization in the base's outline, against the 48% planned.
+near 65% utilization in the base's outline, against the 48% planned. In the
+base's floorplan, global placement with the base's one-site padding on each
+side stops at 103% of the free area (run s16-place), so the revision cannot
+be placed until its size comes down.
 
 11.13 Margins kept in the base
 ------------------------------

@@ -5,7 +5,8 @@
 set out $::env(FLOW_DIR)
 
 # The final database comes from the routed one. The ECO stage's router lost the existing wires in
-# run r12, so its database is taken only when FINAL_SOURCE names it (6_eco).
+# run r12 and has not yet been run to the end on the whole block, so its database is taken only
+# when FINAL_SOURCE names it (6_eco).
 set source 6_route
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $out/$source.odb

@@ -176,6 +176,60 @@ iterations, because its late-register leaves added wires at the east edge.
 Commit ``7ccc99e`` derates M4 to M7 by 0.10 instead of 0.15 in global
 routing. It was run from the recorded run's tree-repair database, in a
 worktree of that commit (``/work/r16b``), with the stage scripts called one
-by one and the base part of ``scripts/signoff.sh``, so it is a working run
-and not the recorded one. Its global route ended with no overflow after 13
-iterations in 7 min 17 s.
+by one, so it is a working run and not the recorded one. Its global route
+ended with no overflow after 13 iterations in 7 min 17 s. The setup repair
+that follows ended at -132.8 ps, and then the hold repair with 20 ps of
+margin found 14,470 endpoints short and printed no progress for 40 minutes.
+
+Commit ``be04f31`` repairs hold with 10 ps of margin instead. It was run the
+same way from the same database (run r16c, ``/work/r16c``), and found 932
+endpoints short and inserted 915 hold buffers. Run r16b was stopped once
+r16c reached detailed routing. The table compares the global routes (SS,
+global routing parasitics).
+
+===============  ==========================  ==========================
+Figure           r14 (82074a6)               r16c (be04f31)
+===============  ==========================  ==========================
+Overflow         0                           0 (13 iterations)
+WNS after repair -244.0 ps                   -132.8 ps (191 endpoints)
+WNS after route  -303.1 ps                   -208.0 ps
+TNS              -106.4 ns                   -13.2 ns
+Hold             -85.4 ps                    +10.0 ps
+pw out           -303.1 ps (pw_data[496])    +7.9 ps (pw_address[53])
+seg in           -29.0 ps                    -3.9 ps
+gate enables     -85.5 ps                    -8.6 ps
+===============  ==========================  ==========================
+
+The worst endpoints after the repair are the write descriptor head
+(``write_head``), whose load decision comes from the write tracker's count
+(``current_left_q``) through about twelve cells and 100 ps of wire.
+
+7. ECO stage
+============
+
+r12's ECO stage ended its router's first iteration at 1.67 million
+violations and 43 GB and was stopped. It was examined on copies of r12's
+routed database (``build/base/6_route.odb``) at four threads. The suspected
+causes were not it. The database holds 996,729 route guides on 89,833 nets,
+every one of them routed, and the router reads the existing wires whole
+(after its setup, with no iteration run, it reported 1,107,671 um of wire
+and 1,087,255 vias, as at the end of the route stage). It assigns tracks to
+every net with a guide, and in its first iterations it routes only the nets
+without wires, laying them across the kept ones and clearing the shorts in
+the next iteration. On a 64 um corner with the wires of 40 nets removed it
+went from 102 violations (41 shorts) to 0 in one iteration, with 4.9 GB,
+and 89,787 of the 89,833 nets kept their wires.
+
+On the whole block the router's first iteration works through 3,136 tiles
+of 4 um and grows by about 32 MB per tile, so every whole-block run passed
+14 GB within the first tenth of the iteration, the limit set for these
+experiments, and was stopped. The ECO stage therefore needs the route
+stage's memory (35.8 GB at ten threads) and has not been run to the end.
+Commit ``3229e39`` makes it also remove the wires of nets whose pins changed
+on cells that stayed (pin swaps, clones and removed buffers: 4,947 nets
+against 4,674), and lets its incremental global route end with congestion,
+which had stopped it with GRT-0116. The repair in that stage runs on wire
+load models (``EST-0027 no estimated parasitics``) rather than on the
+extracted parasitics, and this is not fixed. The router's own check of the
+reloaded routed database also reported 25 spacing violations on M2 in a
+20 um box where the route stage had ended at 0; the cause was not found.

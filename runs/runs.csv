@@ -75,3 +75,4 @@ r16-groute,0f09460,global route,,,,3,,,,recorded run; overflow 3 after thirty it
 r17-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree on r16's placement; pw out +65.9; gate enables -8.4
 r17-groute,3229e39,global route,,,,58,,,,t7 tree; overflow 58 after thirty iterations (M4 31 M6 14 M2 10); stopped
 s16-synth,d7dc5bb,synthesis,-0.4281,,,,,15470.5,110702,storage revision by make storage-synth and netlist timing with ideal clocks; PDU head-side parse one header ahead of the walk; 25276 flops; earlier patch -3.05 ns
+s16-place,9bc57b2,placement,,,,,,,,storage revision in the base floorplan of 0f09460: global placement stops with GPL-0301 utilization 103.0% (20865 um2 padded movable against 20255 um2 free)

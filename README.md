@@ -97,7 +97,7 @@ ends with a line of passed and failed steps.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco` | timing and hold ECO on the routed database with incremental routing; left out of the final stage's path (`FINAL_SOURCE=6_eco` puts it back) because its router lost the existing wires in r12 |
+| `make eco` | timing and hold ECO on the routed database with incremental routing; left out of the final stage's path (`FINAL_SOURCE=6_eco` puts it back): its router kept the untouched wires and ended at zero violations on a 64 um corner of r12's routed database, but the whole block needs the route stage's memory and has not been run to the end |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
 | `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
 | `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SDC, pin order |
