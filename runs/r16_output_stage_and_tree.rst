@@ -121,6 +121,12 @@ r16    4 (109.5)   241.8/256.0/266.7/276.2/328.0  39.9/90.9/47.1/7.2
 t7     4 (109.5)   241.8/256.0/266.7/276.4/292.7  39.9/74.1/47.1/7.2
 =====  ==========  =============================  ========================
 
+Read at SS, the recorded run's tree gives register arrivals of
+322.1/345.2/357.8/372.4/430.0 ps (min/p10/median/p90/max). It meets the
+specification's 40 ps from the 10th to the 90th percentile (27.2 ps) and
+misses its 420 ps insertion delay at the output selects' leaves. The AHB
+registers arrive within 6.5 ps of one another.
+
 t7 moved 85 registers. The timing repair against the tree (``cts_repair``)
 read -154.7 ps on r16's tree and -81.4 ps on t7's (run r17 in
 ``build/r17``), the worst in both the write descriptor head; the pw\_

@@ -18,32 +18,37 @@ at the north-east corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The design is **not signed off**. Run r12 routed the base for the first time
-since the M7 track groups replaced the band: detailed routing converged to no
-violations after nine iterations, and its sign-off (a working run on the
-routed database of r11's RTL and clock tree, not the recorded clean-checkout
-run) passed routing, DRC, LVS and the static IR drop (1.51% on VDD, 1.02% on
-VSS) with 20 checks in all. It leaves timing open: setup -281.5 ps at SS in
-the output registers' push path, hold -17.4 ps at FF, port-register skew
-129.9 ps, clock slew 264.4 ps at TT on the AHB tree, and slew and unbuffered
-scan outputs in the electrical check. The ECO stage repaired setup and hold
-but lost the existing wiring in its router and was left out. Every open item
-stands in [signoff/pending](signoff/pending) with its figure and cause; see
+The design is **not signed off**. The last sign-off of a routed database is
+run r12's (a working run on the routed database of r11's RTL and clock tree):
+it passed routing, DRC, LVS and the static IR drop (1.51% on VDD, 1.02% on
+VSS) with 20 checks in all, and left setup (-281.5 ps at SS), hold
+(-17.4 ps at FF), port-register skew, clock slew and electrical open; see
 [runs/r12_tree_and_routing.rst](runs/r12_tree_and_routing.rst).
 
-The clock tree is now balanced by delay buffers that a branch gives back when
-late, every AHB register has a leaf buffer, and the late east subtree's
-single-load buffer is bypassed (commit `ae01576`). The output registers' push
-data select and the held count are registered (commits `04fa3c1` and
-`82074a6`); run r13 built the first of these to the tree stage (WNS -94.7 ps,
-351 endpoints over, against r11's -96.2 ps and 816). Neither is routed yet.
+Run r16 moved the pw\_ output stage beside its pins and brought the clock
+tree within the slew limit on all but a few pins; see
+[runs/r16_output_stage_and_tree.rst](runs/r16_output_stage_and_tree.rst).
+Each pw\_ output's cone is held in a row beside its pin during global
+placement, and each of nine output select copies drives the lanes whose pins
+stand together: the pw\_ outputs went from -303.1 ps (r14) to +7.9 ps at
+global routing, and TNS from -106.4 ns to -13.2 ns (run r16c). The tree
+buffers its own wires every 50 um and puts repeaters on nets whose loads lie
+over 60 um away: 144 clock pins were over 60 ps at TT in r14's tree and 4 in
+r16's. The recorded clean-clone run of commit `0f09460`
+stopped at global routing with overflow in three gcells, which the route
+stage refuses; a working run from its tree database with M4 to M7 derated
+less and hold repaired with 10 ps of margin (r16c) reached detailed routing
+with no global routing overflow.
+Every open item stands in [signoff/pending](signoff/pending) with its figure
+and cause.
 
 The storage revision (NVMe/TCP PDU header split) exists as
 `eco/storage.patch`, with its specification, reference model and bench runs,
-all ten of which pass on the current RTL (539.1 Gb/s, first writes within 14
-to 18 cycles). It is not signed off: it synthesizes to 110,121 cells (+51.7%
-where 8% was planned) and its PDU header walk misses setup by 3.13 ns on the
-synthesized netlist. Those misses are listed in `signoff/pending` under
+all ten of which pass (539.1 Gb/s, first writes within 14 to 18 cycles). Its
+PDU header walk now misses setup by 428.1 ps on the synthesized netlist
+(from 3.05 ns), and it synthesizes to 110,702 cells (+52.3% where 8% was
+planned), so it does not fit the base floorplan: global placement stops at
+103% of the free area. Those misses are listed in `signoff/pending` under
 `witten_rpa-storage`. No release has been declared.
 
 The table gives every target with its latest measured figure and the run
@@ -51,8 +56,8 @@ that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -2.6 ps (TNS -0.10 ns); pw\_ outputs -1.4 ps, seg\_ input +65.2 ps | r13 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -94.7 ps (TNS -6.15 ns, 351 endpoints), hold +4.9 ps, 4,623 hold buffers | r13 clock tree |
+| Core clock at SS, placed setup WNS | 0.941 ns | -40.4 ps (TNS -0.70 ns); pw\_ outputs +23.1 ps, seg\_ input -4.8 ps | r16 placement (recorded run, `0f09460`) |
+| Core clock at SS after the clock tree | WNS >= 0 | -154.7 ps (TNS -9.65 ns), hold +4.7 ps, 3,877 hold buffers; worst the write descriptor head | r16 clock tree repair (recorded run) |
 | Setup at SS, routed and extracted | >= 0 | -281.5 ps (1,764 of 38,772 endpoints); pw\_ outputs -102.1 ps; -45.6 ps at TT | r12 sign-off |
 | Hold at the fast corner | >= 0 | -17.4 ps (85 of 38,765 endpoints), ECO hold buffers not in the database | r12 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `82074a6` |
@@ -62,14 +67,14 @@ that made it.
 | Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 209.4 ps placed, 145.3 ps after the tree; 233.8 ps routed | r13 placement and tree; r12 route |
 | SLVT share of instances | <= 28% | 0.0% | r12 final database (own check) |
 | Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on the CI placement of `c37e9f2` |
-| Instances after scan (estimate) | about 48,000 | 72,663 synthesized (17,456 flops), 51% over | synthesis at `04fa3c1` |
+| Instances after scan (estimate) | about 48,000 | 72,667 synthesized (17,463 flops), 51% over | synthesis at `0f09460` |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
 | Static IR drop per rail | <= 3% | 1.51% VDD (10.6 mV), 1.02% VSS | r12 sign-off |
-| Global routing overflow | 0 | 0 (thirty congestion iterations and repair) | r12 global route |
+| Global routing overflow | 0 | 0 after 13 iterations (r16c); 3 after 30 in the recorded run r16 | r16c and r16 global route |
 | Detailed routing violations | 0 | 0 after nine iterations (88 minutes); sign-off routing, DRC and LVS pass | r12 route and sign-off |
-| Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 366.5 ps, max 409.9 ps, 29.8 ps | r13 clock tree |
-| Clock-pin slew at TT | <= 60 ps | 264.4 ps at an AHB register, 78 pins over (r11's tree); 114 pins over in the r13 tree | r12 sign-off; r13 clock tree |
-| Port-register skew (plan) | <= 30 ps | 51.1 ps (seg), 114.7 ps (pw), 27.9 ps (hw), 37.9 ps (ahb) at SS; sign-off's 5% bound: 129.9 ps | r12 final database (own check) and sign-off |
+| Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 357.8 ps, max 430.0 ps (the output selects' leaves), 27.2 ps | r16 tree (recorded run), tree report |
+| Clock-pin slew at TT | <= 60 ps | 4 pins over, worst 109.5 ps on a repeater net (r14 tree: 144 over) | r16 tree (recorded run), tree report |
+| Port-register skew (plan) | <= 30 ps | 39.9 ps (seg), 90.9 ps (pw), 47.1 ps (hw), 7.2 ps (ahb) at SS after the tree; r12 final: 51.1/114.7/27.9/37.9 ps, sign-off bound 129.9 ps | r16 tree (own check); r12 final and sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass | commit `82074a6` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 passed; open slack, clocks, electrical), every open miss in `signoff/pending` | r12 sign-off (working run) |
 
