@@ -127,7 +127,10 @@ specification's 40 ps from the 10th to the 90th percentile (27.2 ps) and
 misses its 420 ps insertion delay at the output selects' leaves. The AHB
 registers arrive within 6.5 ps of one another.
 
-t7 moved 85 registers. The timing repair against the tree (``cts_repair``)
+t7 moved 85 registers. Running the repeater pass twice, so that a repeater
+with loads on both sides of it is split again (t8, on t7's commit), left 10
+pins over 60 ps instead of 4 and raised the median arrival at TT from 266.7
+to 277.7 ps, so it was not kept. The timing repair against the tree (``cts_repair``)
 read -154.7 ps on r16's tree and -81.4 ps on t7's (run r17 in
 ``build/r17``), the worst in both the write descriptor head; the pw\_
 outputs read +3.9 and +65.9 ps.
