@@ -13,8 +13,12 @@ read_sdc constraints/func.sdc
 # Extraction and timing at both corners
 # ----------------------------------------------------------------------------
 
+# The extraction is read back per corner. Without read_spef the timing below ran with no wire
+# parasitics at all and read +1.5 ps where the global route had read -208.0 ps (run r16c).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
+read_spef -corner slow $out/6_final.spef
+read_spef -corner fast $out/6_final.spef
 
 source flow/report.tcl
 report_clock_skew -digits 1
