@@ -242,3 +242,75 @@ load models (``EST-0027 no estimated parasitics``) rather than on the
 extracted parasitics, and this is not fixed. The router's own check of the
 reloaded routed database also reported 25 spacing violations on M2 in a
 20 um box where the route stage had ended at 0; the cause was not found.
+
+8. Routing and sign-off of run r16c
+===================================
+
+Detailed routing of r16c converged to no violations in six iterations
+(33,281, 4,780, 3,580, 109, 1, 0) in 74 minutes at ten threads, with a peak
+of 35.4 GB. The final database, its views (LEF check passed) and the base
+part of ``scripts/signoff.sh`` followed in the same worktree. The final
+report of the flow had timed the database without its extraction (section
+9); run again with the extraction read back, it gives::
+
+    Timing at 6_final, slow corner, func mode
+    worst slack max -219.7
+    tns max -21391.1
+    gate enables -22.0   seg in -10.6   pw out -7.4   pw in +113.4
+    context loop +99.0   prediction +147.0   byte enables +22.7
+
+The sign-off of the final database (working run, lock compared) reads::
+
+    OPEN  slack    setup/func/SS: -0.21973 ns, u_staging_buffer.current_left_q[2]
+                   to u_staging_buffer.write_head[53]; 552 of 38670 endpoints miss,
+                   by 21.53 ns in all
+                   output_setup/func/SS: -0.004041 ns, out_select_q[8] to
+                   pw_address[62]; 1 of 1027 endpoints miss
+                   hold/func/FF: -0.004021 ns, scan_in[11] to
+                   u_staging_buffer.g_write_entry[8].entry_q[69]/SI; 2 of 38663 miss
+    OPEN  electrical  slew/func/SS: 399 pins over, worst place14021/A 0.45 ns;
+                   141 at TT, 122 at FF
+    PASS  ir       VDD 1.18% (8.27 mV), VSS 0.94%
+    PASS  routing, drc, lvs, gatesim, power, equiv, rtl, crossings, bench,
+          coverage, mutants, grid, macros, corners, parasitics, placement
+
+The table compares the two routed sign-offs.
+
+=====================  ======================================  ======================================
+Figure                 r12 sign-off (r11's RTL and tree)       r16c sign-off
+=====================  ======================================  ======================================
+Setup at SS            -281.5 ps, 1,764 endpoints, -89.4 ns    -219.7 ps, 552 endpoints, -21.5 ns
+pw\_ outputs           -102.1 ps, 256 endpoints                -4.0 ps, 1 endpoint
+Hold at FF             -17.4 ps, 85 endpoints                  -4.0 ps, 2 endpoints
+Slew pins at SS        123                                     399
+Unbuffered outputs     16 scan_out ports                       none
+IR drop                VDD 1.51%, VSS 1.02%                    VDD 1.18%, VSS 0.94%
+Routing, DRC, LVS      pass                                    pass
+=====================  ======================================  ======================================
+
+The setup misses are now the write descriptor head: its load decision comes
+from the write tracker's remaining-beat count through the ready test, the
+push count and the pop, about twelve cells and 100 ps of wire, into 76
+head flops. Registering the count's zero and one tests alongside the count
+would take about three cells off that path. That change meets the storage
+patch's hunks in the same lines, so it was left for the next run. The 399
+slew pins at SS were not read in this run, beyond their two worst
+(``place14021/A`` and ``_087407_/A1``, both 0.45 ns).
+
+9. Not checked, and weaknesses
+==============================
+
+* The final report (``flow/final_report.tcl``) extracted and wrote the SPEF
+  but timed the design without reading it back, so it reported +1.5 ps at
+  SS with no wire parasitics. It reads the SPEF at both corners since
+  commit ``447842c``; every earlier routed figure of the run table came from
+  the ECO stage's report or the sign-off, not from this report.
+* r16c is a working run: its database comes from the recorded run's tree
+  stage (commit ``0f09460``) and its global route and later stages from
+  commit ``be04f31``. No recorded clean-checkout run reached sign-off.
+* The tree of commit ``3229e39`` (late free registers moved) and the revised
+  hold margin were not routed together; r17's global route left 58
+  overflow at the old derating and was stopped.
+* The port-register skew and the clock slew of the routed database are in
+  the sign-off's clocks check and the own checks, listed below when they
+  ended.

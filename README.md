@@ -58,20 +58,20 @@ that made it.
 |---|---|---|---|
 | Core clock at SS, placed setup WNS | 0.941 ns | -40.4 ps (TNS -0.70 ns); pw\_ outputs +23.1 ps, seg\_ input -4.8 ps | r16 placement (recorded run, `0f09460`) |
 | Core clock at SS after the clock tree | WNS >= 0 | -154.7 ps (TNS -9.65 ns), hold +4.7 ps, 3,877 hold buffers; worst the write descriptor head | r16 clock tree repair (recorded run) |
-| Setup at SS, routed and extracted | >= 0 | -281.5 ps (1,764 of 38,772 endpoints); pw\_ outputs -102.1 ps; -45.6 ps at TT | r12 sign-off |
-| Hold at the fast corner | >= 0 | -17.4 ps (85 of 38,765 endpoints), ECO hold buffers not in the database | r12 sign-off |
+| Setup at SS, routed and extracted | >= 0 | -219.7 ps (552 of 38,670 endpoints, -21.5 ns), worst the write descriptor head; pw\_ outputs -4.0 ps on 1 endpoint | r16c sign-off (working run) |
+| Hold at the fast corner | >= 0 | -4.0 ps (2 of 38,663 endpoints, a scan link from scan_in[11]) | r16c sign-off (working run) |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `82074a6` |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, function group at `82074a6` |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | 248.0 ps placed, 224.3 ps after the tree; 92.0 ps routed (r11's RTL) | r13 placement and tree; r12 route |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 178.3 ps placed, 160.4 ps after the tree; 138.8 ps routed | r13 placement and tree; r12 route |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 209.4 ps placed, 145.3 ps after the tree; 233.8 ps routed | r13 placement and tree; r12 route |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | 222.6 ps placed, 177.0 ps after the tree; 99.0 ps routed | r16 placement and tree; r16c final report |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 181.6 ps placed, 161.5 ps after the tree; 147.0 ps routed | r16 placement and tree; r16c final report |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 189.5 ps placed, 69.4 ps after the tree; 22.7 ps routed | r16 placement and tree; r16c final report |
 | SLVT share of instances | <= 28% | 0.0% | r12 final database (own check) |
 | Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on the CI placement of `c37e9f2` |
 | Instances after scan (estimate) | about 48,000 | 72,667 synthesized (17,463 flops), 51% over | synthesis at `0f09460` |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
-| Static IR drop per rail | <= 3% | 1.51% VDD (10.6 mV), 1.02% VSS | r12 sign-off |
+| Static IR drop per rail | <= 3% | 1.18% VDD (8.27 mV), 0.94% VSS | r16c sign-off |
 | Global routing overflow | 0 | 0 after 13 iterations (r16c); 3 after 30 in the recorded run r16 | r16c and r16 global route |
-| Detailed routing violations | 0 | 0 after nine iterations (88 minutes); sign-off routing, DRC and LVS pass | r12 route and sign-off |
+| Detailed routing violations | 0 | 0 after six iterations (74 minutes); sign-off routing, DRC and LVS pass | r16c route and sign-off |
 | Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 357.8 ps, max 430.0 ps (the output selects' leaves), 27.2 ps | r16 tree (recorded run), tree report |
 | Clock-pin slew at TT | <= 60 ps | 4 pins over, worst 109.5 ps on a repeater net (r14 tree: 144 over) | r16 tree (recorded run), tree report |
 | Port-register skew (plan) | <= 30 ps | 39.9 ps (seg), 90.9 ps (pw), 47.1 ps (hw), 7.2 ps (ahb) at SS after the tree; r12 final: 51.1/114.7/27.9/37.9 ps, sign-off bound 129.9 ps | r16 tree (own check); r12 final and sign-off |
