@@ -37,22 +37,22 @@ which are balanced within 30 ps. Every data port is registered inside the
 block except ``seg_ready``, ``pw_valid``, ``hw_valid`` (each gated by the core
 reset), and the AHB outputs (gated by ``ahb_rst_n``).
 
-The slack of each interface on the routed database of run r12 is listed
-below, at SS in functional mode with extracted parasitics (the flow's own
-report at the start of its ECO stage). The base is not yet signed off, and
-the pw\_ and seg\_ budgets are still missed.
+The slack of each interface on the routed database of run r16c is listed
+below, at SS in functional mode with extracted parasitics (the flow's final
+report with the extraction read back). The base is not yet signed off, and
+the pw\_ and seg\_ budgets are still missed by a few picoseconds.
 
 ============================  ==========  ==========
 Interface                     In (ps)     Out (ps)
 ============================  ==========  ==========
-Segment input                 -49.3       +59.4
-Payload write stream          +84.9       -115.9
-Header write stream           +147.6      -17.4
-AHB-Lite slave, interrupt     +820.1      +1,132.4
+Segment input                 -10.6       +93.8
+Payload write stream          +113.4      -7.4
+Header write stream           +168.5      +118.4
+AHB-Lite slave, interrupt     +901.4      +1,131.7
 ============================  ==========  ==========
 
-The sign-off of the same database gave -102.1 ps on the worst output
-(``pw_data[503]``) and +94.6 ps of output hold.
+The sign-off of the same database gave -4.0 ps on the worst output
+(``pw_address[62]``, the only one that misses).
 
 A segment's first payload write leaves 14 core cycles after its first input
 beat in the base and 14 to 18 in the storage revision, and segments of
@@ -113,7 +113,8 @@ The load is the workload's power at the typical corner and 0.7 V, with 3 mW
 per ``fakeram_256x64`` and 6 mW per ``fakeram7_64x256`` added to each SRAM's
 own Liberty power, as the sign-off counts them (180.2 mW in run r12). Under
 that load and feed the sign-off's static drop on r12's final database was
-1.51% on VDD (10.6 mV) and 1.02% on VSS. The SRAMs' Liberty is typical only,
+1.51% on VDD (10.6 mV) and 1.02% on VSS, and on r16c's it was 1.18% on VDD
+(8.27 mV) and 0.94% on VSS. The SRAMs' Liberty is typical only,
 so their timing and power figures, and the drop, are estimates. The block's
 own limit is 3% per rail, and the drop across the chip's grid to the bumps
 comes on top of it.

@@ -9,12 +9,13 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r12 final database](doc/layout.png)
+![Base revision, run r16c final database](doc/layout.png)
 
-*Base revision, run r12 final database (cells only, drawn by `flow/image.py`
+*Base revision, run r16c final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
-staging macros at the east edge with their pin channel, header staging macro
-at the north-east corner, and the six reserved M7 track groups hatched.*
+staging macros near the east edge with their pin channel and the output
+stage's strip beside the pw\_ pins, header staging macro at the north-east
+corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
