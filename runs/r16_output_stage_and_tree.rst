@@ -270,6 +270,11 @@ The sign-off of the final database (working run, lock compared) reads::
                    u_staging_buffer.g_write_entry[8].entry_q[69]/SI; 2 of 38663 miss
     OPEN  electrical  slew/func/SS: 399 pins over, worst place14021/A 0.45 ns;
                    141 at TT, 122 at FF
+    OPEN  clocks   port_skew/func/SS/core_clk: 0.065143 ns (at most 0.04705),
+                   u_staging_buffer.out_select_q[6]/CLK at 0.4157, mean 0.3506;
+                   9 of 2321 port registers over
+                   slew/func/TT: 119.47 ps (at most 60),
+                   u_staging_buffer.current_valid_q/CLK; 34 of 17463 pins over
     PASS  ir       VDD 1.18% (8.27 mV), VSS 0.94%
     PASS  routing, drc, lvs, gatesim, power, equiv, rtl, crossings, bench,
           coverage, mutants, grid, macros, corners, parasitics, placement
@@ -283,6 +288,8 @@ Setup at SS            -281.5 ps, 1,764 endpoints, -89.4 ns    -219.7 ps, 552 en
 pw\_ outputs           -102.1 ps, 256 endpoints                -4.0 ps, 1 endpoint
 Hold at FF             -17.4 ps, 85 endpoints                  -4.0 ps, 2 endpoints
 Slew pins at SS        123                                     399
+Port-register skew     129.9 ps, 873 registers over            65.1 ps, 9 registers over
+Clock pins over 60 ps  78 at TT, worst 264.4 ps                34 at TT, worst 119.5 ps
 Unbuffered outputs     16 scan_out ports                       none
 IR drop                VDD 1.51%, VSS 1.02%                    VDD 1.18%, VSS 0.94%
 Routing, DRC, LVS      pass                                    pass
@@ -311,6 +318,9 @@ slew pins at SS were not read in this run, beyond their two worst
 * The tree of commit ``3229e39`` (late free registers moved) and the revised
   hold margin were not routed together; r17's global route left 58
   overflow at the old derating and was stopped.
-* The port-register skew and the clock slew of the routed database are in
-  the sign-off's clocks check and the own checks, listed below when they
-  ended.
+* The sign-off ended with SIGNOFF FAIL, 25 checks passed, slack, clocks and
+  electrical open, and record failed, because its figures differ from
+  those recorded by the r09 run (setup -219.7 against -370.5 ps, hold -4.0
+  against -44.8 ps, cell area 12,999 against 13,395 um2, excepted endpoints
+  2,354 against 2,336). It was not run with ``RECORD=1``. Power was
+  175.9 mW.

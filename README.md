@@ -74,10 +74,10 @@ that made it.
 | Global routing overflow | 0 | 0 after 13 iterations (r16c); 3 after 30 in the recorded run r16 | r16c and r16 global route |
 | Detailed routing violations | 0 | 0 after six iterations (74 minutes); sign-off routing, DRC and LVS pass | r16c route and sign-off |
 | Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 357.8 ps, max 430.0 ps (the output selects' leaves), 27.2 ps | r16 tree (recorded run), tree report |
-| Clock-pin slew at TT | <= 60 ps | 4 pins over, worst 109.5 ps on a repeater net (r14 tree: 144 over) | r16 tree (recorded run), tree report |
-| Port-register skew (plan) | <= 30 ps | 39.9 ps (seg), 90.9 ps (pw), 47.1 ps (hw), 7.2 ps (ahb) at SS after the tree; r12 final: 51.1/114.7/27.9/37.9 ps, sign-off bound 129.9 ps | r16 tree (own check); r12 final and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 119.5 ps at u_staging_buffer.current_valid_q, 34 of 17,463 pins over (r12: 264.4 ps, 78 pins) | r16c sign-off (working run) |
+| Port-register skew (plan) | <= 30 ps | 39.9 ps (seg), 90.9 ps (pw), 47.1 ps (hw), 7.2 ps (ahb) at SS after the tree; sign-off's 5% bound on the routed database: 65.1 ps against 47.05 ps, 9 of 2,321 registers over (the output selects) | r16 tree (own check); r16c sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass | commit `82074a6` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 passed; open slack, clocks, electrical), every open miss in `signoff/pending` | r12 sign-off (working run) |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; open slack, clocks, electrical; record fails against the r09 figures), every open miss in `signoff/pending` | r16c sign-off (working run) |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
