@@ -324,3 +324,7 @@ slew pins at SS were not read in this run, beyond their two worst
   against -44.8 ps, cell area 12,999 against 13,395 um2, excepted endpoints
   2,354 against 2,336). It was not run with ``RECORD=1``. Power was
   175.9 mW.
+* The project's own checks on the final database: the four-state check,
+  the SLVT share (0.0%), the scan shift (16 chains, 17,459 flops), the
+  floorplan check (44.0%) and the LEF check passed; the port-register skew
+  check failed (39.8, 90.9, 47.1 and 7.2 ps at SS for seg, pw, hw and ahb).

@@ -66,8 +66,8 @@ that made it.
 | Context update loop, setup slack | >= 100 ps kept for the storage revision | 222.6 ps placed, 177.0 ps after the tree; 99.0 ps routed | r16 placement and tree; r16c final report |
 | Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 181.6 ps placed, 161.5 ps after the tree; 147.0 ps routed | r16 placement and tree; r16c final report |
 | Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 189.5 ps placed, 69.4 ps after the tree; 22.7 ps routed | r16 placement and tree; r16c final report |
-| SLVT share of instances | <= 28% | 0.0% | r12 final database (own check) |
-| Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on the CI placement of `c37e9f2` |
+| SLVT share of instances | <= 28% | 0.0% | r16c final database (own check) |
+| Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on r16c's final database |
 | Instances after scan (estimate) | about 48,000 | 72,667 synthesized (17,463 flops), 51% over | synthesis at `0f09460` |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
 | Static IR drop per rail | <= 3% | 1.18% VDD (8.27 mV), 0.94% VSS | r16c sign-off |
@@ -129,11 +129,11 @@ the final database. Each was seen to fail once on the bad input listed.
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
-On run r12's final database the scan shift passed through all 16 chains
-(17,452 flops), the floorplan check and the SLVT share (0.0%) passed, and the
-port-register skew check failed (114.7 ps on the pw\_ registers). The
-four-state check and the LEF check were last run on r09's final database and
-the CI placement.
+On run r16c's final database (working run) the four-state check, the SLVT
+share (0.0%), the scan shift through all 16 chains (17,459 flops), the
+floorplan check (44.0% starting utilization) and the LEF check passed, and
+the port-register skew check failed (39.8 ps seg, 90.9 ps pw, 47.1 ps hw,
+7.2 ps ahb at SS, against 30 ps).
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
