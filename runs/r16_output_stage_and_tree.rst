@@ -182,7 +182,8 @@ iterations, because its late-register leaves added wires at the east edge.
 6. Routed working run
 =====================
 
-Commit ``7ccc99e`` derates M4 to M7 by 0.10 instead of 0.15 in global
+A commit on top of ``0f09460`` (``7ccc99e`` in that worktree, landed on the
+main line as ``5409f3e``) derates M4 to M7 by 0.10 instead of 0.15 in global
 routing. It was run from the recorded run's tree-repair database, in a
 worktree of that commit (``/work/r16b``), with the stage scripts called one
 by one, so it is a working run and not the recorded one. Its global route
@@ -190,14 +191,15 @@ ended with no overflow after 13 iterations in 7 min 17 s. The setup repair
 that follows ended at -132.8 ps, and then the hold repair with 20 ps of
 margin found 14,470 endpoints short and printed no progress for 40 minutes.
 
-Commit ``be04f31`` repairs hold with 10 ps of margin instead. It was run the
+A second commit (``be04f31``, landed as ``c23959f``) repairs hold with 10 ps
+of margin instead. It was run the
 same way from the same database (run r16c, ``/work/r16c``), and found 932
 endpoints short and inserted 915 hold buffers. Run r16b was stopped once
 r16c reached detailed routing. The table compares the global routes (SS,
 global routing parasitics).
 
 ===============  ==========================  ==========================
-Figure           r14 (82074a6)               r16c (be04f31)
+Figure           r14 (82074a6)               r16c
 ===============  ==========================  ==========================
 Overflow         0                           0 (13 iterations)
 WNS after repair -244.0 ps                   -132.8 ps (191 endpoints)
@@ -314,7 +316,9 @@ slew pins at SS were not read in this run, beyond their two worst
   the ECO stage's report or the sign-off, not from this report.
 * r16c is a working run: its database comes from the recorded run's tree
   stage (commit ``0f09460``) and its global route and later stages from
-  commit ``be04f31``. No recorded clean-checkout run reached sign-off.
+  the two global-routing commits on top of ``0f09460`` (``5409f3e`` and
+  ``c23959f`` on the main line). No recorded clean-checkout run reached
+  sign-off.
 * The tree of commit ``3229e39`` (late free registers moved) and the revised
   hold margin were not routed together; r17's global route left 58
   overflow at the old derating and was stopped.

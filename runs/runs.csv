@@ -76,8 +76,8 @@ r17-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree on r16's pla
 r17-groute,3229e39,global route,,,,58,,,,t7 tree; overflow 58 after thirty iterations (M4 31 M6 14 M2 10); stopped
 s16-synth,d7dc5bb,synthesis,-0.4281,,,,,15470.5,110702,storage revision by make storage-synth and netlist timing with ideal clocks; PDU head-side parse one header ahead of the walk; 25276 flops; earlier patch -3.05 ns
 s16-place,9bc57b2,placement,,,,,,,,storage revision in the base floorplan of 0f09460: global placement stops with GPL-0301 utilization 103.0% (20865 um2 padded movable against 20255 um2 free)
-r16b-groute,7ccc99e,global route,-0.1328,,,0,,,,from the recorded run's tree database with M4-M7 derated 0.10; overflow 0 after 13 iterations; setup repair ended at -132.8 ps; hold repair with 20 ps margin found 14470 endpoints and printed no progress for 40 min; stopped
-r16c-groute,be04f31,global route,-0.2080,-13.229,0.0100,0,,,,as r16b with 10 ps hold margin: 932 endpoints and 915 hold buffers; pw out +7.9; seg in -3.9; gate enables -8.6; worst write descriptor head
-r16c-route,be04f31,detailed route,,,,,0,,,six iterations 33281/4780/3580/109/1/0 in 74 min at 10 threads; peak 35.4 GB
+r16b-groute,0f09460+5409f3e,global route,-0.1328,,,0,,,,from the recorded run's tree database with M4-M7 derated 0.10; overflow 0 after 13 iterations; setup repair ended at -132.8 ps; hold repair with 20 ps margin found 14470 endpoints and printed no progress for 40 min; stopped
+r16c-groute,0f09460+5409f3e+c23959f,global route,-0.2080,-13.229,0.0100,0,,,,as r16b with 10 ps hold margin: 932 endpoints and 915 hold buffers; pw out +7.9; seg in -3.9; gate enables -8.6; worst write descriptor head
+r16c-route,0f09460+5409f3e+c23959f,detailed route,,,,,0,,,six iterations 33281/4780/3580/109/1/0 in 74 min at 10 threads; peak 35.4 GB
 r16c-final,447842c,final report,-0.2197,-21.391,-0.0041,,,,,extraction read back at both corners (the stage's own report had no parasitics: +1.5 ps); pw out -7.4; seg in -10.6; gate enables -22.0; context loop 99.0; prediction 147.0; byte enables 22.7
-r16c-signoff,be04f31,sign-off,-0.2197,-21.53,-0.0040,,0,,,working run; setup 552 of 38670 endpoints; pw_address[62] -4.0 ps; hold 2 endpoints at FF; slew 399 pins at SS; IR VDD 1.18% VSS 0.94%; routing DRC LVS gatesim power pass
+r16c-signoff,0f09460+5409f3e+c23959f,sign-off,-0.2197,-21.53,-0.0040,,0,,,working run; setup 552 of 38670 endpoints; pw_address[62] -4.0 ps; hold 2 endpoints at FF; slew 399 pins at SS; IR VDD 1.18% VSS 0.94%; routing DRC LVS gatesim power pass

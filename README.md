@@ -37,11 +37,14 @@ buffers its own wires every 50 um and puts repeaters on nets whose loads lie
 over 60 um away: 144 clock pins were over 60 ps at TT in r14's tree and 4 in
 r16's. The recorded clean-clone run of commit `0f09460`
 stopped at global routing with overflow in three gcells, which the route
-stage refuses; a working run from its tree database with M4 to M7 derated
-less and hold repaired with 10 ps of margin (r16c) reached detailed routing
-with no global routing overflow.
-Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause.
+stage refuses. A working run from its tree database with M4 to M7 derated
+less and hold repaired with 10 ps of margin (r16c) routed to no violations,
+and its sign-off gave SIGNOFF FAIL with 25 checks passed: setup -219.7 ps
+on 552 endpoints (the write descriptor head), hold -4.0 ps on 2, port-register
+skew 65.1 ps on the 9 output selects, 34 clock pins over 60 ps at TT and 399
+slew pins at SS stay open, and routing, DRC, LVS and IR (1.18% VDD, 0.94%
+VSS) pass. Every open item stands in [signoff/pending](signoff/pending) with
+its figure and cause.
 
 The storage revision (NVMe/TCP PDU header split) exists as
 `eco/storage.patch`, with its specification, reference model and bench runs,
