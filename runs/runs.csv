@@ -28,7 +28,7 @@ r09x-band-quarter,bda3c59,global route,,,,8115,,,,r09b placement; M6 quarter per
 r09x-band-15,bda3c59,global route,,,,812,,,,same netlist; M6 15.4% per rail in the band; M2 89 M4 281 M6 434
 r09-place,1717e9f,placement,-0.0471,-1.983,0.0019,,,,,band M6 15.4% and M7 at the band edge; utilization 43.7%; context loop 218.9 ps; prediction 200.8 ps; byte enables 227.8 ps; pw in -47.1 ps
 r09-cts,1717e9f,clock tree,-0.2187,-363.7,0.0040,,,,,gates copied per 32 registers (599 ICGx4 copies); 5433 hold buffers; rotators -132.7 ps; this tree was routed
-r09x-cts-nocopies,6dc8b3c,clock tree,-0.1200,-91.95,-0.0952,,,,,without gate copies (40 delay buffers); 12067 hold buffers; not routed, its global route was overwritten
+r09x-cts-nocopies,6dc8b3c,clock tree,-0.1200,-91.95,-0.0952,,,,,"without gate copies (40 delay buffers); 12067 hold buffers; not routed, its global route was overwritten"
 r09-groute,1717e9f,global route,-0.4016,-423.6,-0.2261,860,,,,five congestion iterations; M2 155 M4 418 M6 262
 r09-route,e7312d3,detailed route,,,,,9514,,,two iterations (44993 then 9514); 22 and 48 minutes at 12 threads; shorts M2 413 M3 410 M4 382 M6 180
 r09-final,e7312d3,final and sign-off,-0.3705,,-0.0448,,9514,13395,,SIGNOFF FAIL (17 passed); gatesim rtl power pass on their merits; IR 15.1% VSS 7.3% VDD; 552 shorts; power 177.6 mW; die 49979 um2
@@ -57,7 +57,7 @@ r13-place,04fa3c1,placement,-0.0026,-0.1032,0.0023,,,,,push data selected by the
 r13-tree,04fa3c1,clock tree,,,,,,,,tree of ae01576; arrivals 331.3/349.6/366.5/379.4/409.9 ps; 114 pins over 60 ps at TT; port spread seg 53.2 pw 69.4 hw 41.7 ahb 26.6 ps; 314 delay buffers made and 195 given back
 r13-cts,04fa3c1,clock tree repair,-0.0947,-6.151,0.0049,,,,,4623 hold buffers; 351 endpoints over after repair (r11 816); worst at the write descriptor head (write_pop); gate enables -13.7; seg in -2.3; pw out -23.2; margins context 224.3 prediction 160.4 byte enables 145.3 ps; global route stopped for r14
 r12-route,ae01576,detailed route,-0.2815,-98.37,-0.0174,0,0,,,r11 RTL and tree (e6da81a) from the r12 global route; 36394 violations after iteration 0 and none after iteration 8 in 88 minutes at 10 threads; 1107671 um of wire; 1087255 vias; figures from the extracted report at the start of the ECO stage
-r12-eco,ae01576,ECO,-0.1508,,0.0100,,,,,estimated after repair (69 buffers, 707 resized, 1752 hold buffers); the router then saw none of the existing wires (1668126 violations at 30% of its first iteration, 44 GB) and the run was stopped; not used
+r12-eco,ae01576,ECO,-0.1508,,0.0100,,,,,"estimated after repair (69 buffers, 707 resized, 1752 hold buffers); the router then saw none of the existing wires (1668126 violations at 30% of its first iteration, 44 GB) and the run was stopped; not used"
 r12-signoff,a769fce,sign-off,-0.2815,-89.43,-0.0174,,,13278,,working run on the final database made from the routed one (FINAL_SOURCE=6_route) in a worktree of e6da81a; SIGNOFF FAIL with 20 passed; routing DRC LVS IR pass (IR 1.51% VDD 1.02% VSS); open slack clocks (port skew 129.9 ps; TT clock slew 264.4 ps) electrical (123 slew pins; 16 scan_out ports); power 180.2 mW
 r14-place,82074a6,placement,-0.0081,-0.0146,0.0025,,,,,held count registered
 r14-cts,82074a6,clock tree repair,-0.0815,-1.937,0.0040,,,,,3695 hold buffers; 193 endpoints over after repair; worst u_ingress.count_lanes_q; gate enables +9.2; seg in -19.0; pw out -30.4; margins context 236.6 prediction 168.5 byte enables 217.6 ps
