@@ -55,7 +55,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 30 -max_passes 10
 # The extracted hold of scan links in the staging buffer read up to 22 ps below this stage's
 # figure at the fast corner (r12 sign-off), so hold is repaired here with 10 ps of margin. With
-# 20 ps, 14,470 endpoints were short and the repair had not ended after 15 minutes (run r16).
+# 20 ps, 14,470 endpoints were short and the repair printed no progress for 40 minutes (run r16b).
 repair_timing -hold -hold_margin 10
 reroute_moved $out
 check_placement -verbose
