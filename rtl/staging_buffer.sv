@@ -57,6 +57,8 @@ module staging_buffer (
   logic [3:0] write_head_pointer_q;
   logic [3:0] write_tail_pointer_q;
   logic [4:0] write_count_q;
+  logic       write_available_q;
+  logic       write_single_q;
   write_t     write_entry [16];
   write_t     write_head_q;
 
@@ -67,7 +69,7 @@ module staging_buffer (
   logic [4:0] write_count_next;
   logic [3:0] write_next_pointer;
 
-  assign write_available          = write_count_q != 5'd0;
+  assign write_available          = write_available_q;
   assign write_head               = write_head_q;
   assign write_arriving.address   = write_address;
   assign write_arriving.last_beat = write_last_beat;
@@ -80,6 +82,8 @@ module staging_buffer (
       write_head_pointer_q <= 4'd0;
       write_tail_pointer_q <= 4'd0;
       write_count_q        <= 5'd0;
+      write_available_q    <= 1'b0;
+      write_single_q       <= 1'b0;
     end else begin
       if (write_valid) begin
         write_tail_pointer_q <= write_tail_pointer_q + 4'd1;
@@ -88,6 +92,15 @@ module staging_buffer (
         write_head_pointer_q <= write_next_pointer;
       end
       write_count_q <= write_count_next;
+
+      // The count's zero and one tests are registered, because write_pop
+      // arrives late and the tests sat behind it on the head load.
+      write_available_q <= write_valid | (write_count_q > 5'd1) | (write_single_q & ~write_pop);
+      if (write_valid & ~write_pop) begin
+        write_single_q <= ~write_available_q;
+      end else if (write_pop & ~write_valid) begin
+        write_single_q <= write_count_q == 5'd2;
+      end
     end
   end
 
@@ -95,7 +108,7 @@ module staging_buffer (
   // start from flops rather than from a 16-way read. The entry under the
   // head pointer is then never read again.
   always_ff @(posedge clock) begin
-    if ((write_count_q == 5'd0) | (write_pop & (write_count_q == 5'd1))) begin
+    if (~write_available_q | (write_pop & write_single_q)) begin
       write_head_q <= write_arriving;
     end else if (write_pop) begin
       write_head_q <= write_entry[write_next_pointer];
@@ -131,6 +144,8 @@ module staging_buffer (
   logic        current_valid_q;
   logic [63:0] current_address_q;
   logic [5:0]  current_left_q;
+  logic        current_zero_q;
+  logic        current_one_q;
   logic [5:0]  current_lane_q;
 
   logic        current_continues;
@@ -139,7 +154,7 @@ module staging_buffer (
   logic        ready_two;
   logic [1:0]  push_count;
 
-  assign current_continues = current_left_q != 6'd0;
+  assign current_continues = ~current_zero_q;
   assign ready_one    = current_valid_q;
   assign ready_two    = current_valid_q & (current_continues | write_available);
 
@@ -155,7 +170,7 @@ module staging_buffer (
   logic [63:0] sideband1_enable;
 
   assign sideband0_last    = ~current_continues;
-  assign sideband1_last    = current_continues ? (current_left_q == 6'd1) : (write_head.last_beat == 6'd0);
+  assign sideband1_last    = current_continues ? current_one_q : (write_head.last_beat == 6'd0);
   assign sideband1_lane    = current_continues ? current_lane_q : write_head.last_lane;
   assign sideband1_address = current_continues ? current_address_next : write_head.address;
 
@@ -170,9 +185,9 @@ module staging_buffer (
       case (push_count)
         2'd0:    current_valid_q <= current_valid_q | write_available;
         2'd1:    current_valid_q <= current_continues | write_available;
-        default: current_valid_q <= current_left_q > 6'd1
-                                  | (current_left_q == 6'd1 & write_available)
-                                  | (current_left_q == 6'd0 & write_head.last_beat != 6'd0);
+        default: current_valid_q <= (~current_zero_q & ~current_one_q)
+                                  | (current_one_q & write_available)
+                                  | (current_zero_q & write_head.last_beat != 6'd0);
       endcase
     end
   end
@@ -182,27 +197,37 @@ module staging_buffer (
     case (push_count)
       2'd0:    write_pop = ~current_valid_q & write_available;
       2'd1:    write_pop = ~current_continues & write_available;
-      default: write_pop = current_left_q <= 6'd1 & write_available;
+      default: write_pop = (current_zero_q | current_one_q) & write_available;
     endcase
   end
 
+  // The beats-left count keeps its zero and one tests in flags of their
+  // own, loaded with it, so the push decision starts from flops.
   always_ff @(posedge clock) begin
     if (write_pop & (push_count == 2'd2) & ~current_continues) begin
       current_address_q <= {write_head.address[63:12], write_head.address[11:6] + 6'd1,
                             write_head.address[5:0]};
       current_left_q    <= write_head.last_beat - 6'd1;
+      current_zero_q    <= write_head.last_beat == 6'd1;
+      current_one_q     <= write_head.last_beat == 6'd2;
       current_lane_q    <= write_head.last_lane;
     end else if (write_pop) begin
       current_address_q <= write_head.address;
       current_left_q    <= write_head.last_beat;
+      current_zero_q    <= write_head.last_beat == 6'd0;
+      current_one_q     <= write_head.last_beat == 6'd1;
       current_lane_q    <= write_head.last_lane;
     end else if (push_count == 2'd1) begin
       current_address_q <= current_address_next;
       current_left_q    <= current_left_q - 6'd1;
+      current_zero_q    <= current_one_q;
+      current_one_q     <= current_left_q == 6'd2;
     end else if (push_count == 2'd2) begin
       current_address_q <= {current_address_q[63:12], current_address_q[11:6] + 6'd2,
                             current_address_q[5:0]};
       current_left_q    <= current_left_q - 6'd2;
+      current_zero_q    <= current_left_q == 6'd2;
+      current_one_q     <= current_left_q == 6'd3;
     end
   end
 
