@@ -120,8 +120,10 @@ the one bubble per page crossed: the payload queue is full in that cycle and
 ``seg_ready`` drops. When both writes rotate by the same amount, as at every
 boundary after a segment's first, one pass serves both writes (its merge
 closes the first write and its rotated beat is the next write's residue), and
-that boundary costs no bubble. A write never needs more beats than the input gave for the same
-bytes, so no other bubble arises.
+that boundary costs no bubble. The exception is a next write that ends inside
+the beat that holds the boundary, which passes that beat twice and can cost
+one bubble, still within one per page crossed. A write never needs more beats
+than the input gave for the same bytes, so no other bubble arises.
 
 For segments of 1,500 bytes or more, the rate is at least 64/65 of
 ``64 B * 8 * 1.0625 GHz = 544 Gb/s``, which is 535.6 Gb/s, because a segment

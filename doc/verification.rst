@@ -110,13 +110,16 @@ spacing            48 one-beat segments of 40 header and 24 payload bytes back t
                    back, one-beat segments of flows in one context bank (3, 19,    ``FIGURE latency_cycles``                  3.5
                    35, 51, 1603, 4083) back to back, same flow at spacings 1 to
                    6, multi-beat segments and out-of-order segments of one flow
-pages              segments of 4,000 to 9,000 bytes across several pages,          no write crosses 4 KiB, prints             3.3
-                   offsets near a page end and near the 64 KiB buffer wrap,        ``FIGURE latency_cycles``
-                   sequence wrap, unsplit segments of 8,500 bytes, placed
-                   bytes that end exactly on a page end (1 to 12,188, odd and
-                   even, split and unsplit), each sent out of order first and
+pages              segments of 4,000 to 9,000 bytes across several pages,          no write crosses 4 KiB, prints             3.3, 3.5
+                   offsets near a page end and near the 64 KiB buffer wrap,        ``FIGURE latency_cycles``, ``seg_ready``
+                   sequence wrap, unsplit segments of 8,500 bytes, placed          drops inside each group no more than its
+                   bytes that end exactly on a page end (1 to 12,188, odd and      boundaries that pass the rotator twice
+                   even, split and unsplit), each sent out of order first and      (none in the first group)
                    followed by more of its flow, whole pages back to back
-                   through the buffer wrap
+                   through the buffer wrap, then two groups of five segments of
+                   9,000 to 30,000 bytes back to back, from offsets on a
+                   multiple of 64 bytes and then off it, one of them unsplit
+                   and one through the buffer wrap
 core_reset         ``core_rst_n`` in each of beats 0 to 3 of a segment and in      prefix before the reset, cleared state     6.1, 6.3
                    its first three cycles, at five phases, 16 cycles and longer,   after it, ERROR while in reset or
                    from random traffic and backpressure, and in each of the        clearing, OKAY or ERROR for an access
@@ -151,11 +154,22 @@ the largest latency seen in the run, from the edge that takes a segment's
 first beat to the edge that takes its first payload beat. It is printed by
 every run in which ``pw_ready`` and ``hw_ready`` never went low.
 
+The two groups at the end of ``pages`` check the bubble rule of the Witten-RPA
+block specification, section 3.3, which is tighter than the one drop per page
+boundary of section 2. A boundary may cost a drop only when the beat that
+holds it carries bytes of both writes and the two writes rotate by different
+amounts. The rotate amount of a write is the input lane of its first byte, so
+every boundary after a segment's first passes the rotator once, and so does
+the first when the flow's offset is a multiple of 64, apart from the case
+listed in section 5. The generator counts the boundaries that pass twice in
+each group, and the testbench compares the drops inside the group's segments
+with that count once its outputs have drained.
+
 4. Bad inputs
 =============
 
 ``tests/cases`` holds vector sets that contain one deliberate error each, so
-that the testbench is seen to fail. Both must end with ``BENCH FAIL``. They are
+that the testbench is seen to fail. Each must end with ``BENCH FAIL``. They are
 rebuilt with ``python3 model/make_vectors.py --out tests/cases --bad``.
 
 =====================  ======================================================
@@ -163,6 +177,8 @@ Case                   Error
 =====================  ======================================================
 bad_identification     expects bit 0 of ``IDENTIFICATION`` inverted
 bad_payload_address    expects the last payload beat 64 bytes too high
+bad_stall_limit        allows no ``seg_ready`` drop for a page boundary whose
+                       two writes rotate by different amounts
 =====================  ======================================================
 
 They are run as ``+test=NAME +vectors=tests/cases``.
@@ -182,12 +198,19 @@ The cases below are not checked by the testbench.
 * HEADER_BYTES other than 128. The model and the generator take
   ``--header-bytes``, but the vectors in the repository are for 128.
 * Whether the boundary prediction takes a write that ends exactly on a page
-  end as fitting the page or as split there, because both give the same write
-  length and second rotate amount.
-* Whether a beat that holds a page boundary passes the rotator once or twice
-  when both writes rotate by the same amount, because either way stays within
-  the one ``seg_ready`` drop per page boundary that the Witten-RPA interface
-  specification allows.
+  end as fitting the page or as split there. For an in-order segment both
+  give the same first write length and second rotate amount. For an
+  out-of-order segment the first write length differs, but such a segment
+  places nothing and the aligner only drops its beats, so no port can show
+  the difference. The surviving mutant of the fit test (bit 0 of the placed
+  byte count stuck at 1 in the sum with the offset) changes only this choice
+  and is equivalent.
+* A boundary whose two writes rotate by the same amount, where the write
+  after it ends inside the beat that holds the boundary. That beat passes the
+  rotator twice and can cost a ``seg_ready`` drop, as the Witten-RPA block
+  specification, section 3.3, allows. The groups of ``pages`` leave this case
+  out, so its drop count is bounded only by the one drop per page boundary of
+  the first part of the run.
 
 6. Planned tests
 ================

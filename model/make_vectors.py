@@ -41,6 +41,7 @@ OP_IRQ = 0x10
 OP_SNAPSHOT = 0x11
 OP_THROUGHPUT = 0x12
 OP_QUIET = 0x13
+OP_STALL_LIMIT = 0x14
 
 RESPONSE_OKAY = 0
 RESPONSE_ERROR = 1
@@ -532,7 +533,80 @@ def run_pages(run):
                            (20, 4096), (0, 1)):
         payload = placed - header if header > run.header_bytes else placed
         run.segment(flow, header, payload, run.random_lane())
-    run.finish(flows)
+
+    # Boundaries whose two writes rotate by the same amount pass the rotator once and cost no
+    # seg_ready bubble: every boundary after a segment's first, and the first one too when the
+    # offset is a multiple of 64. Each group runs back to back from drained outputs, first with
+    # no bubble allowed, then with one for each first boundary. Flow 1500 goes through the
+    # buffer wrap and flow 2900 is unsplit.
+    shared_flows = [40, 56, 1500, 2900, 3500]
+    for aligned in (True, False):
+        starts = []
+        for i, flow in enumerate(shared_flows):
+            entry = run.model.context[flow]
+            page = 15 if flow == 1500 else run.random.randrange(16)
+            position = 64 * run.random.randrange(64)
+            if not aligned:
+                position += run.random.randint(1, 63)
+            run.context_write(flow, run.model.make_context(run.model.context_sequence(entry),
+                                                           page * PAGE_BYTES + position,
+                                                           entry >> 48))
+            starts.append(page * PAGE_BYTES + position)
+        run.drain()
+        run.op(OP_STALL_LIMIT, 0)
+        allowed = 0
+        for i, flow in enumerate(shared_flows):
+            while True:
+                lane = run.random.randint(1, 63)
+                if flow == 2900:
+                    header = run.random.randint(run.header_bytes + 1, 255)
+                else:
+                    header = run.random.randint(0, run.header_bytes)
+                if (lane + header) % BEAT_BYTES:
+                    break
+            # A last write that ends inside its boundary beat makes that beat pass twice even
+            # at the same rotate amount, so it is kept out of these groups.
+            placed = run.random.randint(9000, 30000)
+            end = (starts[i] + placed) % PAGE_BYTES
+            if 0 < end <= BEAT_BYTES:
+                placed += BEAT_BYTES
+            payload = placed - header if header > run.header_bytes else placed
+            index = run.new_segment(flow, header, payload, lane)
+            run.queue(index)
+            result = run.expect(index)
+            segment = run.segments[index][1]
+            assert not ends_in_boundary_beat(segment, result)
+            allowed += page_bubbles(segment, result)
+        if aligned:
+            assert allowed == 0
+        run.drain()
+        run.op(OP_STALL_LIMIT, 1, allowed)
+    run.finish(flows + shared_flows)
+
+
+def segment_writes(segment, result):
+    # rotate amount (input lane of the first byte) and size of each write
+    writes = []
+    for beat in result.payload:
+        if not writes or writes[-1][2]:
+            writes.append([(segment.start_lane + beat.source[1]) % BEAT_BYTES, 0, False])
+        writes[-1][1] += beat.enables
+        writes[-1][2] = beat.last
+    return [(lane, size) for lane, size, _ in writes]
+
+
+def page_bubbles(segment, result):
+    # A boundary costs a bubble only when the beat that holds it carries bytes of both writes
+    # and the two writes rotate by different amounts.
+    writes = segment_writes(segment, result)
+    return sum(int(lane != 0 and lane != writes[w - 1][0])
+               for w, (lane, _) in enumerate(writes) if w > 0)
+
+
+def ends_in_boundary_beat(segment, result):
+    writes = segment_writes(segment, result)
+    return any(lane != 0 and lane == writes[w - 1][0] and lane + size <= BEAT_BYTES
+               for w, (lane, size) in enumerate(writes) if w > 0)
 
 
 def traffic(run, flows, count, small=40, large=1500, gap=0):
@@ -1056,9 +1130,28 @@ def bad_payload_address(run):
     run.finish([12])
 
 
+def bad_stall_limit(run):
+    prologue(run)
+    flow = 300
+    entry = run.model.context[flow]
+    run.context_write(flow, run.model.make_context(run.model.context_sequence(entry),
+                                                   4000, entry >> 48))
+    run.drain()
+    run.op(OP_STALL_LIMIT, 0)
+    index = run.new_segment(flow, 40, 2000, 9)
+    run.queue(index)
+    result = run.expect(index)
+    allowed = page_bubbles(run.segments[index][1], result)
+    assert allowed == 1
+    run.drain()
+    run.op(OP_STALL_LIMIT, 1, allowed - 1)
+    run.finish([flow])
+
+
 BAD_RUNS = [
     ("bad_identification", bad_identification),
     ("bad_payload_address", bad_payload_address),
+    ("bad_stall_limit", bad_stall_limit),
 ]
 
 RUNS = [

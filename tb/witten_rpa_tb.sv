@@ -47,6 +47,7 @@ module witten_rpa_tb;
   localparam logic [7:0] OP_SNAPSHOT        = 8'h11;
   localparam logic [7:0] OP_THROUGHPUT      = 8'h12;
   localparam logic [7:0] OP_QUIET           = 8'h13;
+  localparam logic [7:0] OP_STALL_LIMIT     = 8'h14;
 
   // access expectations
   localparam int RESPONSE_OKAY      = 0;
@@ -220,6 +221,7 @@ module witten_rpa_tb;
   int     inner_stalls  [SEGMENT_DEPTH];
   int     cuts_taken;
   int     stalls_taken;
+  int     stall_mark    = 0;
   longint beats_taken   = 0;
   realtime first_beat_time = 0;
   realtime last_beat_time  = 0;
@@ -1112,6 +1114,13 @@ module witten_rpa_tb;
           @(posedge core_clk);
           reads = (pw_valid || hw_valid) ? 0 : reads + 1;
         end
+      end
+      OP_STALL_LIMIT: begin
+        if (a[0] && !backpressure_seen && stalls_taken - stall_mark > int'(b)) begin
+          fail($sformatf("seg_ready low %0d cycles inside segments whose page boundaries allow %0d",
+                         stalls_taken - stall_mark, b));
+        end
+        stall_mark = stalls_taken;
       end
       default: begin
         fail($sformatf("unknown opcode %h", op[7:0]));
