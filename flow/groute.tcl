@@ -51,12 +51,23 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 reroute_moved $out
 
+# Buffer removal is left out: in r16c it took 25 buffers out and left three mux selects
+# (place14024, place13875, place13330) driving 74 to 113 loads at 0.43 ns of slew, where the
+# tree stage had left 44 to 51. Those pins were most of the sign-off's 399 slew misses at SS.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 30 -max_passes 10
+repair_timing -setup -repair_tns 30 -max_passes 10 -skip_buffer_removal
 # The extracted hold of scan links in the staging buffer read up to 22 ps below this stage's
 # figure at the fast corner (r12 sign-off), so hold is repaired here with 10 ps of margin. With
 # 20 ps, 14,470 endpoints were short and the repair printed no progress for 40 minutes (run r16b).
 repair_timing -hold -hold_margin 10
+
+# Hold buffers load their drivers, so slew and load are repaired once more. The scan enable nets
+# to the clock gate copies are constant under case analysis, and their routed slew reached 0.38
+# ns at TT (r16c sign-off), so the case analysis is lifted for one pass here too.
+repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 reroute_moved $out
 check_placement -verbose
 write_db $out/5_groute.odb

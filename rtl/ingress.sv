@@ -268,13 +268,36 @@ module ingress (
   logic        length_error_q;
   logic        ring_full_event_q;
 
-  // valid lanes per beat
-  always_comb begin
-    beat_lanes = 7'd0;
-    for (int lane = 0; lane < 64; lane++) begin
-      beat_lanes = beat_lanes + {6'd0, input_lanes_q[lane]};
-    end
+  // Valid lanes per beat, summed as a tree of adders. Written as one running
+  // sum, the count was the longest path after global routing (-62 ps in run
+  // x1), because synthesis kept the chain.
+  logic [1:0] sum2  [32];
+  logic [2:0] sum4  [16];
+  logic [3:0] sum8  [8];
+  logic [4:0] sum16 [4];
+  logic [5:0] sum32 [2];
+
+  for (genvar index = 0; index < 32; index++) begin : g_sum2
+    assign sum2[index] = {1'b0, input_lanes_q[2 * index]} + {1'b0, input_lanes_q[2 * index + 1]};
   end
+
+  for (genvar index = 0; index < 16; index++) begin : g_sum4
+    assign sum4[index] = {1'b0, sum2[2 * index]} + {1'b0, sum2[2 * index + 1]};
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_sum8
+    assign sum8[index] = {1'b0, sum4[2 * index]} + {1'b0, sum4[2 * index + 1]};
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_sum16
+    assign sum16[index] = {1'b0, sum8[2 * index]} + {1'b0, sum8[2 * index + 1]};
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_sum32
+    assign sum32[index] = {1'b0, sum16[2 * index]} + {1'b0, sum16[2 * index + 1]};
+  end
+
+  assign beat_lanes = {1'b0, sum32[0]} + {1'b0, sum32[1]};
 
   assign total_next = (count_first_q ? 17'd0 : total_q) + {10'd0, count_lanes_q};
 
