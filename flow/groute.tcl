@@ -40,11 +40,13 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # runs on the global routing parasitics, and only the legalization that follows each repair is
 # routed incrementally. With incremental routing open during repair_timing, its first iteration
 # had not ended after 15 minutes (r12).
+# The incremental route may end with overflow (GRT-0116). The stage then still writes its
+# database, and the route stage refuses to start from the overflow in the congestion report.
 proc reroute_moved {out} {
     global_route -start_incremental
     detailed_placement
     file delete -force $out/5_groute.congestion.rpt
-    global_route -end_incremental -congestion_report_file $out/5_groute.congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/5_groute.congestion.rpt
 }
 
 estimate_parasitics -global_routing
