@@ -29,7 +29,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff synth floorplan place cts groute route final final-report eco image feedpoints ir tree-report \
-        check-sdc check-floorplan ci-flow early clean-flow FORCE
+        check-sdc check-floorplan ci-flow early clean-flow unit-sizes FORCE
 
 all: final
 
@@ -156,6 +156,20 @@ tree-report: $(FLOW_DIR)/4_1_tree.odb
 	@grep -hE '^(clock tree|core_clk|ahb_clk|clock network|clock gates|hold buffers|worst slack|tns)' \
 	    $(FLOW_DIR)/4_1_tree.report.log $(FLOW_DIR)/4_1_tree.report_typical.log
 	@tail -n 14 $(FLOW_DIR)/4_1_tree.port_skew.log
+
+# Cells, flops and area of each unit for the base and the storage revision, from a synthesis that
+# keeps the hierarchy.
+UNIT_DIR     := build/unit_sizes
+UNIT_LIBERTY := $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                $(filter %_LVT_SS_nldm_211120.lib %_LVT_SS_nldm_220122.lib,$(LIBS))
+
+unit-sizes: $(LIBS) storage-src
+	@mkdir -p $(UNIT_DIR)/base $(UNIT_DIR)/storage
+	UNIT_DIR=$(UNIT_DIR)/base yosys -q -l $(UNIT_DIR)/base/yosys.log -c flow/unit_sizes.tcl
+	cd $(STORAGE_SRC) && UNIT_DIR=$(abspath $(UNIT_DIR))/storage LIB_DIR=$(abspath $(LIB_DIR)) \
+	    RTL_FILES="$(STORAGE_RTL:$(S)%=%)" yosys -q -l $(abspath $(UNIT_DIR))/storage/yosys.log -c flow/unit_sizes.tcl
+	$(PYTHON) scripts/unit_sizes.py $(UNIT_DIR)/base/units.json $(UNIT_DIR)/storage/units.json \
+	    --liberty $(UNIT_LIBERTY) | tee $(UNIT_DIR)/units.txt
 
 feedpoints: $(FLOW_DIR)/2_floorplan.odb
 	$(OPENROAD) flow/feed_points.tcl

@@ -7,8 +7,10 @@
 # until every copy drives at most gate_group registers within gate_span of half-perimeter, and
 # each copy sits at the centre of its registers and drives them directly, like a leaf buffer.
 # Split by count alone, a copy of the rotator's gate drove 19 registers spread along the rotator
-# and its clock pins saw 317 ps of slew at the slow corner (run r10a).
-set gate_group 20
+# and its clock pins saw 317 ps of slew at the slow corner (run r10a). With twenty, copies of
+# the header status gates with 18 and 19 registers read 60.1 to 63.7 ps of routed slew at the
+# typical corner, 33 of the 34 clock pins over the limit of 60 (r16c sign-off).
+set gate_group 16
 set gate_span  30.0
 if {[info exists ::env(GATE_GROUP)]} { set gate_group $::env(GATE_GROUP) }
 

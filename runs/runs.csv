@@ -81,3 +81,6 @@ r16c-groute,0f09460+5409f3e+c23959f,global route,-0.2080,-13.229,0.0100,0,,,,as 
 r16c-route,0f09460+5409f3e+c23959f,detailed route,,,,,0,,,six iterations 33281/4780/3580/109/1/0 in 74 min at 10 threads; peak 35.4 GB
 r16c-final,447842c,final report,-0.2197,-21.391,-0.0041,,,,,extraction read back at both corners (the stage's own report had no parasitics: +1.5 ps); pw out -7.4; seg in -10.6; gate enables -22.0; context loop 99.0; prediction 147.0; byte enables 22.7
 r16c-signoff,0f09460+5409f3e+c23959f,sign-off,-0.2197,-21.53,-0.0040,,0,,,working run; setup 552 of 38670 endpoints; pw_address[62] -4.0 ps; hold 2 endpoints at FF; slew 399 pins at SS; IR VDD 1.18% VSS 0.94%; routing DRC LVS gatesim power pass
+p1-place,6ae88c5,placement,-0.0043,-0.0172,0.0024,,,10127.6,72679,write tracker's beats-left and descriptor-count zero/one tests registered; from r16 -40.4 ps and -0.70 ns; 17467 flops
+x1-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree rebuilt on r16's placement (the same figures as r17-cts); TT max 292.7 ps; 4 clock pins over 60 ps at TT on placement parasitics; port spread seg 39.9 pw 74.1 hw 47.1 ahb 7.2 ps at SS
+x1-groute,3229e39+skip_buffer_removal,global route,-0.0622,-0.524,0.0093,0,,,,x1 tree with M4-M7 at 0.10; overflow 0 after 10 iterations; setup repair without buffer removal and one more slew repair after hold (the scan enable pass of 40174ef not included); worst u_ingress.count_lanes_q[4] (33 endpoints); 945 hold buffers; 21 slew pins over 0.32 ns at SS (worst 0.348); stage ended on a script error after its database was written (its script was edited while it ran)
