@@ -84,3 +84,5 @@ r16c-signoff,0f09460+5409f3e+c23959f,sign-off,-0.2197,-21.53,-0.0040,,0,,,workin
 p1-place,6ae88c5,placement,-0.0043,-0.0172,0.0024,,,10127.6,72679,write tracker's beats-left and descriptor-count zero/one tests registered; from r16 -40.4 ps and -0.70 ns; 17467 flops
 x1-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree rebuilt on r16's placement (the same figures as r17-cts); TT max 292.7 ps; 4 clock pins over 60 ps at TT on placement parasitics; port spread seg 39.9 pw 74.1 hw 47.1 ahb 7.2 ps at SS
 x1-groute,3229e39+skip_buffer_removal,global route,-0.0622,-0.524,0.0093,0,,,,x1 tree with M4-M7 at 0.10; overflow 0 after 10 iterations; setup repair without buffer removal and one more slew repair after hold (the scan enable pass of 40174ef not included); worst u_ingress.count_lanes_q[4] (33 endpoints); 945 hold buffers; 21 slew pins over 0.32 ns at SS (worst 0.348); stage ended on a script error after its database was written (its script was edited while it ran)
+u18-units,e85038b,synthesis,,,,,,,,make unit-sizes (hierarchy kept): base 72755 cells 17468 flops; storage 110202 cells 25309 flops; +15048 pdu_tracker +8858 header_splitter +8542 compaction_stage +3844 cut_table
+ssize17-probes,e85038b+edited storage copies,synthesis,,,,,,14466.2,103579,size probes of the storage revision (one header parser; two PDU lines; no K2 register) by flow/synth.tcl on edited copies; no bench or timing; edits not committed
