@@ -382,7 +382,7 @@ in the DRC deck.
 ``core_clk`` enters at the north edge and ``ahb_clk`` at the south edge.
 Clock gates are ICG cells in the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. In layout each gate is copied until every copy drives
-at most 20 registers within 30 um of half-perimeter, and each copy is an ICGx4
+at most 16 registers within 30 um of half-perimeter, and each copy is an ICGx4
 at the centre of its registers, driving them directly as a leaf buffer would.
 Each clock port drives one BUFx12 beside its pin, which feeds the tree. The
 tree is built over the gates, the free registers and the SRAM buffers only,

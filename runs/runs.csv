@@ -86,3 +86,6 @@ x1-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree rebuilt on r1
 x1-groute,3229e39+skip_buffer_removal,global route,-0.0622,-0.524,0.0093,0,,,,x1 tree with M4-M7 at 0.10; overflow 0 after 10 iterations; setup repair without buffer removal and one more slew repair after hold (the scan enable pass of 40174ef not included); worst u_ingress.count_lanes_q[4] (33 endpoints); 945 hold buffers; 21 slew pins over 0.32 ns at SS (worst 0.348); stage ended on a script error after its database was written (its script was edited while it ran)
 u18-units,e85038b,synthesis,,,,,,,,make unit-sizes (hierarchy kept): base 72755 cells 17468 flops; storage 110202 cells 25309 flops; +15048 pdu_tracker +8858 header_splitter +8542 compaction_stage +3844 cut_table
 ssize17-probes,e85038b+edited storage copies,synthesis,,,,,,14466.2,103579,size probes of the storage revision (one header parser; two PDU lines; no K2 register) by flow/synth.tcl on edited copies; no bench or timing; edits not committed
+r18-place,e85038b,placement,-0.0042,-0.0056,0.0024,,,10127.6,72679,recorded run (make signoff RECORD=1 in a clean clone); seg in +56.8; pw out +26.5; context loop +234.2; prediction +148.8; byte enables +205.0
+x2-tree,e85038b+split repeater chains,clock tree,,,,,,,,on r16's placement: gate copies of at most 16 (1418 copies) and far loads of one side split into chains within 60 um; 0 clock pins over 60 ps at TT (worst 57.7); median arrival at TT 278.1 ps (t7 266.7); port spread seg 68.2 pw 64.2 hw 50.4 ps at SS; not kept
+x3-tree,e85038b+split repeater chains+gate copies of 20,clock tree,,,,,,,,as x2 with copies of at most 20: 6 clock pins over 60 ps at TT (worst 64.1); median 277.2 ps; spread seg 67.4 pw 66.3 hw 58.8 ps; the split chains delay the registers behind them and widen the port spread
