@@ -257,6 +257,11 @@ module ingress (
   // Length check
   // ==========================================================================
 
+  logic        partial_valid_q;
+  logic        partial_first_q;
+  logic        partial_last_q;
+  logic [4:0]  partial_lanes_q [4];
+  logic [16:0] partial_expected_q;
   logic [6:0]  beat_lanes;
   logic        count_valid_q;
   logic        count_first_q;
@@ -268,14 +273,14 @@ module ingress (
   logic        length_error_q;
   logic        ring_full_event_q;
 
-  // Valid lanes per beat, summed as a tree of adders. Written as one running
-  // sum, the count was the longest path after global routing (-62 ps in run
-  // x1), because synthesis kept the chain.
+  // The valid lanes of a beat are counted over two cycles, in four sums of
+  // sixteen lanes and then their total. Counted in one cycle, the 64-lane sum
+  // was the longest path after global routing (-47.4 ps in run r18, a chain of
+  // 17 XOR gates). The length error is therefore flagged one cycle later.
   logic [1:0] sum2  [32];
   logic [2:0] sum4  [16];
   logic [3:0] sum8  [8];
   logic [4:0] sum16 [4];
-  logic [5:0] sum32 [2];
 
   for (genvar index = 0; index < 32; index++) begin : g_sum2
     assign sum2[index] = {1'b0, input_lanes_q[2 * index]} + {1'b0, input_lanes_q[2 * index + 1]};
@@ -293,21 +298,20 @@ module ingress (
     assign sum16[index] = {1'b0, sum8[2 * index]} + {1'b0, sum8[2 * index + 1]};
   end
 
-  for (genvar index = 0; index < 2; index++) begin : g_sum32
-    assign sum32[index] = {1'b0, sum16[2 * index]} + {1'b0, sum16[2 * index + 1]};
-  end
-
-  assign beat_lanes = {1'b0, sum32[0]} + {1'b0, sum32[1]};
+  assign beat_lanes = ({2'd0, partial_lanes_q[0]} + {2'd0, partial_lanes_q[1]})
+                    + ({2'd0, partial_lanes_q[2]} + {2'd0, partial_lanes_q[3]});
 
   assign total_next = (count_first_q ? 17'd0 : total_q) + {10'd0, count_lanes_q};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      partial_valid_q   <= 1'b0;
       count_valid_q     <= 1'b0;
       length_error_q    <= 1'b0;
       ring_full_event_q <= 1'b0;
     end else begin
-      count_valid_q     <= input_valid_q;
+      partial_valid_q   <= input_valid_q;
+      count_valid_q     <= partial_valid_q;
       length_error_q    <= count_valid_q & count_last_q & (total_next != expected_q);
       ring_full_event_q <= seg_valid & seg_first & ring_full;
     end
@@ -315,12 +319,20 @@ module ingress (
 
   always_ff @(posedge clock) begin
     if (input_valid_q) begin
-      count_first_q <= input_first_q;
-      count_last_q  <= input_last_q;
-      count_lanes_q <= beat_lanes;
+      partial_first_q <= input_first_q;
+      partial_last_q  <= input_last_q;
+      partial_lanes_q <= sum16;
     end
     if (desc_valid) begin
-      expected_q <= {9'd0, header_length_q} + {1'b0, payload_length_q};
+      partial_expected_q <= {9'd0, header_length_q} + {1'b0, payload_length_q};
+    end
+    if (partial_valid_q) begin
+      count_first_q <= partial_first_q;
+      count_last_q  <= partial_last_q;
+      count_lanes_q <= beat_lanes;
+    end
+    if (partial_valid_q & partial_first_q) begin
+      expected_q <= partial_expected_q;
     end
     if (count_valid_q) begin
       total_q <= total_next;
