@@ -33,26 +33,29 @@ ahb_clk, ahb_rst_n          none         south
 ==========================  ===========  ==========  ==================================
 
 The budgets count from the mean clock arrival at the block's port registers,
-which are balanced within 30 ps. Every data port is registered inside the
+which the plan balances within 30 ps. In run r18 they spread by 39.1 ps
+(seg), 70.8 ps (pw) and 59.9 ps (hw) at SS, so the timing views, not the
+budgets alone, must be used at the top. Every data port is registered inside the
 block except ``seg_ready``, ``pw_valid``, ``hw_valid`` (each gated by the core
 reset), and the AHB outputs (gated by ``ahb_rst_n``).
 
-The slack of each interface on the routed database of run r16c is listed
+The slack of each interface on the routed database of run r18 is listed
 below, at SS in functional mode with extracted parasitics (the flow's final
 report with the extraction read back). The base is not yet signed off, and
-the pw\_ and seg\_ budgets are still missed by a few picoseconds.
+the seg\_ input budget is still missed by 10 ps in that report.
 
 ============================  ==========  ==========
 Interface                     In (ps)     Out (ps)
 ============================  ==========  ==========
-Segment input                 -10.6       +93.8
-Payload write stream          +113.4      -7.4
-Header write stream           +168.5      +118.4
-AHB-Lite slave, interrupt     +901.4      +1,131.7
+Segment input                 -10.0       +23.7
+Payload write stream          +43.5       +27.9
+Header write stream           +159.8      +57.5
+AHB-Lite slave, interrupt     +899.4      +1,132.2
 ============================  ==========  ==========
 
-The sign-off of the same database gave -4.0 ps on the worst output
-(``pw_address[62]``, the only one that misses).
+The sign-off of the same database found every output budget met. Its input
+paths are reported with the internal paths, whose worst is the write
+descriptor head (-52.8 ps).
 
 A segment's first payload write leaves 14 core cycles after its first input
 beat in the base and 14 to 18 in the storage revision, and segments of
@@ -113,8 +116,9 @@ The load is the workload's power at the typical corner and 0.7 V, with 3 mW
 per ``fakeram_256x64`` and 6 mW per ``fakeram7_64x256`` added to each SRAM's
 own Liberty power, as the sign-off counts them (180.2 mW in run r12). Under
 that load and feed the sign-off's static drop on r12's final database was
-1.51% on VDD (10.6 mV) and 1.02% on VSS, and on r16c's it was 1.18% on VDD
-(8.27 mV) and 0.94% on VSS. The SRAMs' Liberty is typical only,
+1.51% on VDD (10.6 mV) and 1.02% on VSS, on r16c's it was 1.18% on VDD
+(8.27 mV) and 0.94% on VSS, and on r18's it was 1.185% on VDD (8.29 mV) and
+0.79% on VSS. The SRAMs' Liberty is typical only,
 so their timing and power figures, and the drop, are estimates. The block's
 own limit is 3% per rail, and the drop across the chip's grid to the bumps
 comes on top of it.

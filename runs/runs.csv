@@ -89,3 +89,11 @@ ssize17-probes,e85038b+edited storage copies,synthesis,,,,,,14466.2,103579,size 
 r18-place,e85038b,placement,-0.0042,-0.0056,0.0024,,,10127.6,72679,recorded run (make signoff RECORD=1 in a clean clone); seg in +56.8; pw out +26.5; context loop +234.2; prediction +148.8; byte enables +205.0
 x2-tree,e85038b+split repeater chains,clock tree,,,,,,,,on r16's placement: gate copies of at most 16 (1418 copies) and far loads of one side split into chains within 60 um; 0 clock pins over 60 ps at TT (worst 57.7); median arrival at TT 278.1 ps (t7 266.7); port spread seg 68.2 pw 64.2 hw 50.4 ps at SS; not kept
 x3-tree,e85038b+split repeater chains+gate copies of 20,clock tree,,,,,,,,as x2 with copies of at most 20: 6 clock pins over 60 ps at TT (worst 64.1); median 277.2 ps; spread seg 67.4 pw 66.3 hw 58.8 ps; the split chains delay the registers behind them and widen the port spread
+r18-cts,e85038b,clock tree repair,-0.0309,-0.227,0.0043,,,,,recorded run; gate copies of at most 16 (1446 copies); 4154 hold buffers; seg in -14.3; gate enables +4.3; tree at TT 17 clock pins over 60 ps (worst 91.9) on placement parasitics; port spread seg 39.1 pw 70.8 hw 59.9 ahb 4.2 ps at SS
+r18-groute,e85038b,global route,-0.0474,-0.262,0.0072,0,,,,recorded run; overflow 0 after 9 iterations; setup repair without buffer removal; worst u_ingress.count_lanes_q[4] (17 XOR gates); 1502 hold buffers; seg in -20.6; the two slew passes after hold found no violation
+p2-place,8de7b2e,placement,0.0003,0,0.0024,,,10153.9,72918,lane count over two cycles; setup met at placement; seg in +63.2; pw out +5.9; 17507 flops
+r18-route,e85038b,detailed route,,,,,0,,,recorded run; seven iterations 32819/4997/3445/83/18/7/0 in 95 min at 8 threads; peak 34.5 GB
+r18-final,e85038b,final report,-0.0528,-2.498,-0.0110,,,,,recorded run; extraction read back at both corners; seg in -10.0; pw out +27.9; pw in +43.5; gate enables -10.2; context loop +172.9; prediction +134.8; byte enables +130.1
+r18-signoff,e85038b,sign-off,-0.0528,-2.537,-0.0052,,0,13096.7,72704,recorded run (make signoff RECORD=1); SIGNOFF OPEN 25 passed; open slack (228 of 38940 endpoints; hold 1 endpoint at FF) clocks (port skew 51.2 ps on 3 registers; 13 clock pins over 60 ps at TT) electrical (5 slew pins at SS); IR VDD 1.185% VSS 0.79%; routing DRC LVS gatesim power pass; power 176.6 mW
+p2-cts,8de7b2e,clock tree repair,-0.0232,-1.108,0.0048,,,,,working run in a clone; 3966 hold buffers; seg in -5.4
+p2-groute,8de7b2e,global route,-0.0199,-0.153,0.0086,0,,,,working run; overflow 0; worst seg_valid to desc_sequence[27] (seg in -19.9); gate enables +0.7; 1562 hold buffers; byte enables +195.4; context loop +196.0; prediction +130.9

@@ -9,9 +9,9 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r16c final database](doc/layout.png)
+![Base revision, run r18 final database](doc/layout.png)
 
-*Base revision, run r16c final database (cells only, drawn by `flow/image.py`
+*Base revision, run r18 final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
 staging macros near the east edge with their pin channel and the output
 stage's strip beside the pw\_ pins, header staging macro at the north-east
@@ -19,68 +19,63 @@ corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The design is **not signed off**. The last sign-off of a routed database is
-run r12's (a working run on the routed database of r11's RTL and clock tree):
-it passed routing, DRC, LVS and the static IR drop (1.51% on VDD, 1.02% on
-VSS) with 20 checks in all, and left setup (-281.5 ps at SS), hold
-(-17.4 ps at FF), port-register skew, clock slew and electrical open; see
-[runs/r12_tree_and_routing.rst](runs/r12_tree_and_routing.rst).
+The design is **not signed off**. The recorded run r18 (`make signoff
+RECORD=1` from a clean clone of commit `e85038b`) built every stage to GDS,
+routed to zero violations and gave **SIGNOFF OPEN** with 25 checks passed:
+routing, DRC, LVS, IR drop, equivalence, crossings, gate-level simulation,
+bench, coverage and mutants pass, and three checks stay open with small
+misses. Setup misses by 52.8 ps on 228 endpoints (the write descriptor head
+and the ingress lane count), hold by 5.2 ps on one scan link at FF, the
+port-register skew is 51.2 ps on 3 registers against 47.05 ps, 13 clock pins
+are over 60 ps at TT, and 5 pins are over the 0.32 ns slew limit at SS. See
+[runs/r18_write_tracker_and_slew.rst](runs/r18_write_tracker_and_slew.rst).
+Every open item stands in [signoff/pending](signoff/pending) with its figure
+and cause.
 
-Run r16 moved the pw\_ output stage beside its pins and brought the clock
-tree within the slew limit on all but a few pins; see
-[runs/r16_output_stage_and_tree.rst](runs/r16_output_stage_and_tree.rst).
-Each pw\_ output's cone is held in a row beside its pin during global
-placement, and each of nine output select copies drives the lanes whose pins
-stand together: the pw\_ outputs went from -303.1 ps (r14) to +7.9 ps at
-global routing, and TNS from -106.4 ns to -13.2 ns (run r16c). The tree
-buffers its own wires every 50 um and puts repeaters on nets whose loads lie
-over 60 um away: 144 clock pins were over 60 ps at TT in r14's tree and 4 in
-r16's. The recorded clean-clone run of commit `0f09460`
-stopped at global routing with overflow in three gcells, which the route
-stage refuses. A working run from its tree database with M4 to M7 derated
-less and hold repaired with 10 ps of margin (r16c) routed to no violations,
-and its sign-off gave SIGNOFF FAIL with 25 checks passed: setup -219.7 ps
-on 552 endpoints (the write descriptor head), hold -4.0 ps on 2, port-register
-skew 65.1 ps on the 9 output selects, 34 clock pins over 60 ps at TT and 399
-slew pins at SS stay open, and routing, DRC, LVS and IR (1.18% VDD, 0.94%
-VSS) pass. Every open item stands in [signoff/pending](signoff/pending) with
-its figure and cause.
+Since run r16c the write tracker keeps its count tests in flags, global
+routing no longer removes buffers in its setup repair, and clock gate copies
+drive at most 16 registers. Setup went from -219.7 ps on 552 endpoints to
+-52.8 ps on 228, and the slew pins at SS from 399 to 5. Commit `8de7b2e`
+then splits the ingress lane count over two cycles (run p2: setup met at
+placement, -19.9 ps at global routing), not yet routed.
 
 The storage revision (NVMe/TCP PDU header split) exists as
 `eco/storage.patch`, with its specification, reference model and bench runs,
-all ten of which pass (539.1 Gb/s, first writes within 14 to 18 cycles). Its
-PDU header walk now misses setup by 428.1 ps on the synthesized netlist
-(from 3.05 ns), and it synthesizes to 110,702 cells (+52.3% where 8% was
-planned), so it does not fit the base floorplan: global placement stops at
-103% of the free area. Those misses are listed in `signoff/pending` under
-`witten_rpa-storage`. No release has been declared.
+all of which pass (539.1 Gb/s, first writes within 14 to 18 cycles). It
+synthesizes to 110,702 cells (+52.3% where 8% was planned), so it does not
+fit the base floorplan: global placement stops at 103% of the free area.
+`make unit-sizes` shows where the growth lies (PDU tracker +15,048 cells,
+header splitter +8,858, compaction stage +8,542, cut table +3,844). The
+feature needs a smaller structure before it can close in the base outline.
+Those misses are listed in `signoff/pending` under `witten_rpa-storage`. No
+release has been declared.
 
 The table gives every target with its latest measured figure and the run
 that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -40.4 ps (TNS -0.70 ns); pw\_ outputs +23.1 ps, seg\_ input -4.8 ps | r16 placement (recorded run, `0f09460`) |
-| Core clock at SS after the clock tree | WNS >= 0 | -154.7 ps (TNS -9.65 ns), hold +4.7 ps, 3,877 hold buffers; worst the write descriptor head | r16 clock tree repair (recorded run) |
-| Setup at SS, routed and extracted | >= 0 | -219.7 ps (552 of 38,670 endpoints, -21.5 ns), worst the write descriptor head; pw\_ outputs -4.0 ps on 1 endpoint | r16c sign-off (working run) |
-| Hold at the fast corner | >= 0 | -4.0 ps (2 of 38,663 endpoints, a scan link from scan_in[11]) | r16c sign-off (working run) |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, function group at `82074a6` |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, function group at `82074a6` |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | 222.6 ps placed, 177.0 ps after the tree; 99.0 ps routed | r16 placement and tree; r16c final report |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 181.6 ps placed, 161.5 ps after the tree; 147.0 ps routed | r16 placement and tree; r16c final report |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 189.5 ps placed, 69.4 ps after the tree; 22.7 ps routed | r16 placement and tree; r16c final report |
-| SLVT share of instances | <= 28% | 0.0% | r16c final database (own check) |
-| Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on r16c's final database |
-| Instances after scan (estimate) | about 48,000 | 72,667 synthesized (17,463 flops), 51% over | synthesis at `0f09460` |
-| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r10 floorplan |
-| Static IR drop per rail | <= 3% | 1.18% VDD (8.27 mV), 0.94% VSS | r16c sign-off |
-| Global routing overflow | 0 | 0 after 13 iterations (r16c); 3 after 30 in the recorded run r16 | r16c and r16 global route |
-| Detailed routing violations | 0 | 0 after six iterations (74 minutes); sign-off routing, DRC and LVS pass | r16c route and sign-off |
-| Register clock arrivals at SS | insertion <= 420 ps, 10th to 90th percentile <= 40 ps | median 357.8 ps, max 430.0 ps (the output selects' leaves), 27.2 ps | r16 tree (recorded run), tree report |
-| Clock-pin slew at TT | <= 60 ps | 119.5 ps at u_staging_buffer.current_valid_q, 34 of 17,463 pins over (r12: 264.4 ps, 78 pins) | r16c sign-off (working run) |
-| Port-register skew (plan) | <= 30 ps | 39.9 ps (seg), 90.9 ps (pw), 47.1 ps (hw), 7.2 ps (ahb) at SS after the tree; sign-off's 5% bound on the routed database: 65.1 ps against 47.05 ps, 9 of 2,321 registers over (the output selects) | r16 tree (own check); r16c sign-off |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass | commit `82074a6` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; open slack, clocks, electrical; record fails against the r09 figures), every open miss in `signoff/pending` | r16c sign-off (working run) |
+| Core clock at SS, placed setup WNS | 0.941 ns | -4.2 ps (TNS -5.6 ps); +0.3 ps at `8de7b2e` | r18 placement (recorded); p2 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -30.9 ps (TNS -0.23 ns), hold +4.3 ps, 4,154 hold buffers | r18 clock tree repair (recorded) |
+| Setup at SS, routed and extracted | >= 0 | -52.8 ps (228 of 38,940 endpoints, -2.54 ns), worst the write descriptor head; every output budget met | r18 sign-off (recorded) |
+| Hold at the fast corner | >= 0 | -5.2 ps (1 of 38,933 endpoints, the scan link from scan_in[11]) | r18 sign-off (recorded) |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r18 sign-off |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r18 sign-off |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | 221.6 ps after the tree; 172.9 ps routed | r18 tree repair and final report |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 144.6 ps after the tree; 134.8 ps routed | r18 tree repair and final report |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 177.2 ps after the tree; 130.1 ps routed | r18 tree repair and final report |
+| SLVT share of instances | <= 28% | 0.0% | r18 final database (own check) |
+| Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on r18's final database |
+| Instances after scan (estimate) | about 48,000 | 72,704 synthesized (17,467 flops), 51% over | r18 sign-off (`synth_cells`) |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r18 sign-off |
+| Static IR drop per rail | <= 3% | 1.185% VDD (8.29 mV), 0.79% VSS | r18 sign-off |
+| Global routing overflow | 0 | 0 after 9 iterations | r18 global route |
+| Detailed routing violations | 0 | 0 after seven iterations (95 minutes); sign-off routing, DRC and LVS pass | r18 route and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 93.4 ps at u_staging_buffer.write_count_q[4], 13 of 17,467 pins over (r16c: 119.5 ps, 34 pins) | r18 sign-off |
+| Port-register skew (plan) | <= 30 ps | 39.1 ps (seg), 70.8 ps (pw), 59.9 ps (hw), 4.2 ps (ahb) at SS; sign-off's 5% bound: 51.2 ps against 47.05 ps, 3 of 2,322 registers over (the output selects, early) | r18 final database (own check); r18 sign-off |
+| Slew, capacitance, fanout (libraries) | 0.32 ns slew | 5 pins over at SS (0.341 ns), none at TT or FF (r16c: 399 at SS) | r18 sign-off |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r18 sign-off |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open slack, clocks, electrical), every open miss in `signoff/pending` | r18 sign-off (recorded) |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -107,6 +102,7 @@ ends with a line of passed and failed steps.
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
 | `make eco` | timing and hold ECO on the routed database with incremental routing; left out of the final stage's path (`FINAL_SOURCE=6_eco` puts it back): its router kept the untouched wires and ended at zero violations on a 64 um corner of r12's routed database, but the whole block needs the route stage's memory and has not been run to the end |
+| `make unit-sizes` | cells, flops and area of each unit for the base and the storage revision, from a synthesis that keeps the hierarchy |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
 | `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
 | `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SDC, pin order |
@@ -132,11 +128,11 @@ the final database. Each was seen to fail once on the bad input listed.
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
-On run r16c's final database (working run) the four-state check, the SLVT
-share (0.0%), the scan shift through all 16 chains (17,459 flops), the
+On run r18's final database (recorded run) the four-state check, the SLVT
+share (0.0%), the scan shift through all 16 chains (17,463 flops), the
 floorplan check (44.0% starting utilization) and the LEF check passed, and
-the port-register skew check failed (39.8 ps seg, 90.9 ps pw, 47.1 ps hw,
-7.2 ps ahb at SS, against 30 ps).
+the port-register skew check failed (39.1 ps seg, 70.8 ps pw, 59.9 ps hw,
+4.2 ps ahb at SS, against 30 ps).
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
