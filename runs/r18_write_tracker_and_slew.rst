@@ -3,8 +3,8 @@
 .. ============================================================================
 
 =======================================================================
-Run r18: the write tracker's flags, slew after repair, a recorded run
-=======================================================================
+Run r18: the write tracker's flags, slew after repair, a clean-clone run
+========================================================================
 
 1. What was run
 ===============
@@ -14,7 +14,7 @@ head path, which held 380 of the 552 failing setup endpoints of the r16c
 sign-off, the 399 slew pins at SS, and the clock pins over 60 ps at TT. The
 RTL change was judged at placement (p1), the global-route changes on r16's
 placement with the tree of commit ``3229e39`` (x1), and two tree changes at
-the tree stage (x2, x3). The recorded run was then made with ``make signoff
+the tree stage (x2, x3). The sign-off run was then made with ``make signoff
 RECORD=1 THREADS=8`` in a clean clone beside the locked limits (section 6).
 
 2. Write tracker
@@ -89,7 +89,7 @@ x3     copies of 20, split chains            6 (64.1)    234.2/263.5/277.2/288.1
 
 The split chains delay the registers behind them by about 10 ps at the
 median, and the seg spread widens from 39.9 to 68.2 ps, so that change was
-not kept. The copies of 16 stand in the recorded run.
+not kept. The copies of 16 stand in run r18.
 
 5. Storage revision size
 ========================
@@ -121,8 +121,8 @@ register gave 103,579 cells and 14,466.2 um2, still more than the base
 floorplan's free area holds. The feature therefore needs a smaller
 structure before it can close in the base outline.
 
-6. Recorded sign-off run
-========================
+6. Clean-clone sign-off run
+===========================
 
 The run was started at commit ``40174ef`` in a clean clone beside the locked
 limits, with its build folder linked to an empty folder. During placement the
@@ -132,6 +132,9 @@ global route stage allow congestion, so the stage keeps its database) and to
 an input of synthesis, floorplan or placement, and both were in place before
 the stages that read them started, so the stamps of every stage are those of
 a run of ``e85038b``. Nothing else in the clone was changed while it ran.
+Because the clone was pulled during the run, r18 does not count as the
+recorded run of one untouched commit. A second run, r19, was started from
+an untouched clone of commit ``cf4491c``.
 
 Its tree stage and global route read the figures below (SS, placement and
 global-routing parasitics)::
@@ -176,7 +179,7 @@ The sign-off reads::
 The table compares the last three routed sign-offs.
 
 =====================  ===============================  ===============================  ===============================
-Figure                 r12 (working)                    r16c (working)                   r18 (recorded)
+Figure                 r12 (working)                    r16c (working)                   r18 (clean clone)
 =====================  ===============================  ===============================  ===============================
 Setup at SS            -281.5 ps, 1,764 endpoints       -219.7 ps, 552 endpoints         -52.8 ps, 228 endpoints
 TNS                    -89.4 ns                         -21.5 ns                         -2.54 ns
@@ -207,6 +210,9 @@ now the segment input (``seg_valid`` to ``desc_sequence``). It was not routed.
 7. Not checked, and weaknesses
 ==============================
 
+* r18's clone was fast-forwarded twice during placement. The stamps show
+  that no stage read a changed file, but the run is not a sign-off run of
+  one untouched commit, and its figures stand as those of a clean-clone run.
 * The 5 slew pins at SS, the 13 clock pins over 60 ps at TT and the hold
   miss on the scan link from ``scan_in[11]`` were read only at their worst.
   No ECO was run on r18's routed database; the ECO stage still repairs on

@@ -70,8 +70,8 @@ t2-tree,0f09460,clock tree,,,,,,,,experiment on r14's placement: wire buffers ev
 t5-tree,0f09460,clock tree,,,,,,,,experiment on r14's placement: t2 and repeaters on nets with loads over 60 um away after the balancing; 1 pin over 60 ps at TT (60.1 ps); port spread seg 92.3 pw 94.9 hw 83.8 ahb 45.9 ps
 r16-tree,0f09460,clock tree,,,,,,,,recorded run's tree stage; 4 pins over 60 ps at TT (worst 109.5 ps on a repeater net); arrivals at TT 241.8/256.0/266.7/276.2/328.0 ps; port spread seg 39.9 pw 90.9 hw 47.1 ahb 7.2 ps; output selects 80 ps late on two east leaves
 t7-tree,3229e39,clock tree,,,,,,,,experiment on r16's placement: late free registers moved to on-time nets or shared leaves (85 moved); max arrival at TT 292.7 ps; pw port spread 74.1 ps
-r16-cts,0f09460,clock tree repair,-0.1547,-9.654,0.0047,,,,,recorded run; 3877 hold buffers; worst write_head[46]; gate enables -23.3; pw out +3.9; seg in -0.3; margins context 177.0 prediction 161.5 byte enables 69.4
-r16-groute,0f09460,global route,,,,3,,,,recorded run; overflow 3 after thirty iterations (M4 2 and M6 1) in the band below the staging macros; stopped during the repair since the route stage refuses any overflow; no sign-off
+r16-cts,0f09460,clock tree repair,-0.1547,-9.654,0.0047,,,,,clean-clone run r18; 3877 hold buffers; worst write_head[46]; gate enables -23.3; pw out +3.9; seg in -0.3; margins context 177.0 prediction 161.5 byte enables 69.4
+r16-groute,0f09460,global route,,,,3,,,,clean-clone run r18; overflow 3 after thirty iterations (M4 2 and M6 1) in the band below the staging macros; stopped during the repair since the route stage refuses any overflow; no sign-off
 r17-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree on r16's placement; pw out +65.9; gate enables -8.4
 r17-groute,3229e39,global route,,,,58,,,,t7 tree; overflow 58 after thirty iterations (M4 31 M6 14 M2 10); stopped
 s16-synth,d7dc5bb,synthesis,-0.4281,,,,,15470.5,110702,storage revision by make storage-synth and netlist timing with ideal clocks; PDU head-side parse one header ahead of the walk; 25276 flops; earlier patch -3.05 ns
@@ -86,14 +86,14 @@ x1-cts,3229e39,clock tree repair,-0.0814,-3.519,0.0047,,,,,t7 tree rebuilt on r1
 x1-groute,3229e39+skip_buffer_removal,global route,-0.0622,-0.524,0.0093,0,,,,x1 tree with M4-M7 at 0.10; overflow 0 after 10 iterations; setup repair without buffer removal and one more slew repair after hold (the scan enable pass of 40174ef not included); worst u_ingress.count_lanes_q[4] (33 endpoints); 945 hold buffers; 21 slew pins over 0.32 ns at SS (worst 0.348); stage ended on a script error after its database was written (its script was edited while it ran)
 u18-units,e85038b,synthesis,,,,,,,,make unit-sizes (hierarchy kept): base 72755 cells 17468 flops; storage 110202 cells 25309 flops; +15048 pdu_tracker +8858 header_splitter +8542 compaction_stage +3844 cut_table
 ssize17-probes,e85038b+edited storage copies,synthesis,,,,,,14466.2,103579,size probes of the storage revision (one header parser; two PDU lines; no K2 register) by flow/synth.tcl on edited copies; no bench or timing; edits not committed
-r18-place,e85038b,placement,-0.0042,-0.0056,0.0024,,,10127.6,72679,recorded run (make signoff RECORD=1 in a clean clone); seg in +56.8; pw out +26.5; context loop +234.2; prediction +148.8; byte enables +205.0
+r18-place,e85038b,placement,-0.0042,-0.0056,0.0024,,,10127.6,72679,make signoff RECORD=1 in a clean clone of 40174ef; fast-forwarded to d7319bf and e85038b during placement; seg in +56.8; pw out +26.5; context loop +234.2; prediction +148.8; byte enables +205.0
 x2-tree,e85038b+split repeater chains,clock tree,,,,,,,,on r16's placement: gate copies of at most 16 (1418 copies) and far loads of one side split into chains within 60 um; 0 clock pins over 60 ps at TT (worst 57.7); median arrival at TT 278.1 ps (t7 266.7); port spread seg 68.2 pw 64.2 hw 50.4 ps at SS; not kept
 x3-tree,e85038b+split repeater chains+gate copies of 20,clock tree,,,,,,,,as x2 with copies of at most 20: 6 clock pins over 60 ps at TT (worst 64.1); median 277.2 ps; spread seg 67.4 pw 66.3 hw 58.8 ps; the split chains delay the registers behind them and widen the port spread
-r18-cts,e85038b,clock tree repair,-0.0309,-0.227,0.0043,,,,,recorded run; gate copies of at most 16 (1446 copies); 4154 hold buffers; seg in -14.3; gate enables +4.3; tree at TT 17 clock pins over 60 ps (worst 91.9) on placement parasitics; port spread seg 39.1 pw 70.8 hw 59.9 ahb 4.2 ps at SS
-r18-groute,e85038b,global route,-0.0474,-0.262,0.0072,0,,,,recorded run; overflow 0 after 9 iterations; setup repair without buffer removal; worst u_ingress.count_lanes_q[4] (17 XOR gates); 1502 hold buffers; seg in -20.6; the two slew passes after hold found no violation
+r18-cts,e85038b,clock tree repair,-0.0309,-0.227,0.0043,,,,,clean-clone run r18; gate copies of at most 16 (1446 copies); 4154 hold buffers; seg in -14.3; gate enables +4.3; tree at TT 17 clock pins over 60 ps (worst 91.9) on placement parasitics; port spread seg 39.1 pw 70.8 hw 59.9 ahb 4.2 ps at SS
+r18-groute,e85038b,global route,-0.0474,-0.262,0.0072,0,,,,clean-clone run r18; overflow 0 after 9 iterations; setup repair without buffer removal; worst u_ingress.count_lanes_q[4] (17 XOR gates); 1502 hold buffers; seg in -20.6; the two slew passes after hold found no violation
 p2-place,8de7b2e,placement,0.0003,0,0.0024,,,10153.9,72918,lane count over two cycles; setup met at placement; seg in +63.2; pw out +5.9; 17507 flops
-r18-route,e85038b,detailed route,,,,,0,,,recorded run; seven iterations 32819/4997/3445/83/18/7/0 in 95 min at 8 threads; peak 34.5 GB
-r18-final,e85038b,final report,-0.0528,-2.498,-0.0110,,,,,recorded run; extraction read back at both corners; seg in -10.0; pw out +27.9; pw in +43.5; gate enables -10.2; context loop +172.9; prediction +134.8; byte enables +130.1
-r18-signoff,e85038b,sign-off,-0.0528,-2.537,-0.0052,,0,13096.7,72704,recorded run (make signoff RECORD=1); SIGNOFF OPEN 25 passed; open slack (228 of 38940 endpoints; hold 1 endpoint at FF) clocks (port skew 51.2 ps on 3 registers; 13 clock pins over 60 ps at TT) electrical (5 slew pins at SS); IR VDD 1.185% VSS 0.79%; routing DRC LVS gatesim power pass; power 176.6 mW
+r18-route,e85038b,detailed route,,,,,0,,,clean-clone run r18; seven iterations 32819/4997/3445/83/18/7/0 in 95 min at 8 threads; peak 34.5 GB
+r18-final,e85038b,final report,-0.0528,-2.498,-0.0110,,,,,clean-clone run r18; extraction read back at both corners; seg in -10.0; pw out +27.9; pw in +43.5; gate enables -10.2; context loop +172.9; prediction +134.8; byte enables +130.1
+r18-signoff,e85038b,sign-off,-0.0528,-2.537,-0.0052,,0,13096.7,72704,make signoff RECORD=1 (clone pulled during placement); SIGNOFF OPEN 25 passed; open slack (228 of 38940 endpoints; hold 1 endpoint at FF) clocks (port skew 51.2 ps on 3 registers; 13 clock pins over 60 ps at TT) electrical (5 slew pins at SS); IR VDD 1.185% VSS 0.79%; routing DRC LVS gatesim power pass; power 176.6 mW
 p2-cts,8de7b2e,clock tree repair,-0.0232,-1.108,0.0048,,,,,working run in a clone; 3966 hold buffers; seg in -5.4
 p2-groute,8de7b2e,global route,-0.0199,-0.153,0.0086,0,,,,working run; overflow 0; worst seg_valid to desc_sequence[27] (seg in -19.9); gate enables +0.7; 1562 hold buffers; byte enables +195.4; context loop +196.0; prediction +130.9

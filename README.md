@@ -19,8 +19,10 @@ corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The design is **not signed off**. The recorded run r18 (`make signoff
-RECORD=1` from a clean clone of commit `e85038b`) built every stage to GDS,
+The design is **not signed off**. Run r18 (`make signoff RECORD=1` in a
+clean clone of commit `40174ef`, fast-forwarded to `e85038b` during
+placement, before the stages that read the two changed scripts, so not a
+recorded run of one untouched commit) built every stage to GDS,
 routed to zero violations and gave **SIGNOFF OPEN** with 25 checks passed:
 routing, DRC, LVS, IR drop, equivalence, crossings, gate-level simulation,
 bench, coverage and mutants pass, and three checks stay open with small
@@ -55,10 +57,10 @@ that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -4.2 ps (TNS -5.6 ps); +0.3 ps at `8de7b2e` | r18 placement (recorded); p2 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -30.9 ps (TNS -0.23 ns), hold +4.3 ps, 4,154 hold buffers | r18 clock tree repair (recorded) |
-| Setup at SS, routed and extracted | >= 0 | -52.8 ps (228 of 38,940 endpoints, -2.54 ns), worst the write descriptor head; every output budget met | r18 sign-off (recorded) |
-| Hold at the fast corner | >= 0 | -5.2 ps (1 of 38,933 endpoints, the scan link from scan_in[11]) | r18 sign-off (recorded) |
+| Core clock at SS, placed setup WNS | 0.941 ns | -4.2 ps (TNS -5.6 ps); +0.3 ps at `8de7b2e` | r18 placement; p2 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -30.9 ps (TNS -0.23 ns), hold +4.3 ps, 4,154 hold buffers | r18 clock tree repair |
+| Setup at SS, routed and extracted | >= 0 | -52.8 ps (228 of 38,940 endpoints, -2.54 ns), worst the write descriptor head; every output budget met | r18 sign-off |
+| Hold at the fast corner | >= 0 | -5.2 ps (1 of 38,933 endpoints, the scan link from scan_in[11]) | r18 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r18 sign-off |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r18 sign-off |
 | Context update loop, setup slack | >= 100 ps kept for the storage revision | 221.6 ps after the tree; 172.9 ps routed | r18 tree repair and final report |
@@ -75,7 +77,7 @@ that made it.
 | Port-register skew (plan) | <= 30 ps | 39.1 ps (seg), 70.8 ps (pw), 59.9 ps (hw), 4.2 ps (ahb) at SS; sign-off's 5% bound: 51.2 ps against 47.05 ps, 3 of 2,322 registers over (the output selects, early) | r18 final database (own check); r18 sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | 5 pins over at SS (0.341 ns), none at TT or FF (r16c: 399 at SS) | r18 sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r18 sign-off |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open slack, clocks, electrical), every open miss in `signoff/pending` | r18 sign-off (recorded) |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open slack, clocks, electrical), every open miss in `signoff/pending` | r18 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -128,7 +130,7 @@ the final database. Each was seen to fail once on the bad input listed.
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
-On run r18's final database (recorded run) the four-state check, the SLVT
+On run r18's final database the four-state check, the SLVT
 share (0.0%), the scan shift through all 16 chains (17,463 flops), the
 floorplan check (44.0% starting utilization) and the LEF check passed, and
 the port-register skew check failed (39.1 ps seg, 70.8 ps pw, 59.9 ps hw,
