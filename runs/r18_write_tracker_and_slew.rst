@@ -215,8 +215,14 @@ now the segment input (``seg_valid`` to ``desc_sequence``). It was not routed.
   one untouched commit, and its figures stand as those of a clean-clone run.
 * The 5 slew pins at SS, the 13 clock pins over 60 ps at TT and the hold
   miss on the scan link from ``scan_in[11]`` were read only at their worst.
-  No ECO was run on r18's routed database; the ECO stage still repairs on
-  wire-load models for the nets it changes.
+* The ECO stage was run on a copy of r18's routed database (eco18, six
+  threads). Its extraction read -52.8 ps, as the final report did. It
+  buffered 31 slew nets, repaired setup to +0.082 ps on mixed parasitics
+  (the changed nets on wire-load models, EST-0027) and added 464 hold
+  buffers, so 1,156 nets were to be routed again. The router's first
+  iteration then held 42.8 GB after 25 minutes, with other runs needing the
+  memory, and it was stopped. The ECO stage stays out of the final stage's
+  path.
 * The output selects are now the earliest pw\_ port registers (297.2 ps
   against a mean of 348.4 ps), where in r16c they were the latest. The move
   of late registers to on-time nets in commit ``3229e39`` overshoots for them.

@@ -97,3 +97,4 @@ r18-final,e85038b,final report,-0.0528,-2.498,-0.0110,,,,,clean-clone run r18; e
 r18-signoff,e85038b,sign-off,-0.0528,-2.537,-0.0052,,0,13096.7,72704,make signoff RECORD=1 (clone pulled during placement); SIGNOFF OPEN 25 passed; open slack (228 of 38940 endpoints; hold 1 endpoint at FF) clocks (port skew 51.2 ps on 3 registers; 13 clock pins over 60 ps at TT) electrical (5 slew pins at SS); IR VDD 1.185% VSS 0.79%; routing DRC LVS gatesim power pass; power 176.6 mW
 p2-cts,8de7b2e,clock tree repair,-0.0232,-1.108,0.0048,,,,,working run in a clone; 3966 hold buffers; seg in -5.4
 p2-groute,8de7b2e,global route,-0.0199,-0.153,0.0086,0,,,,working run; overflow 0; worst seg_valid to desc_sequence[27] (seg in -19.9); gate enables +0.7; 1562 hold buffers; byte enables +195.4; context loop +196.0; prediction +130.9
+eco18,cf4491c,ECO,,,,,,,,working ECO stage on r18's routed database at 6 threads: extracted -52.8 ps as the final report; repair_design 36 buffers on 31 nets; setup repair to +0.082 ps on mixed parasitics (EST-0027); 464 hold buffers; 1156 nets to route again; the router's first iteration held 42.8 GB after 25 min and was stopped
