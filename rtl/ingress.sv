@@ -109,15 +109,23 @@ module ingress (
   end
 
   // segment descriptor
-  logic [11:0] flow_q;
-  logic [31:0] sequence_q;
-  logic [7:0]  header_length_q;
-  logic [15:0] payload_length_q;
-  logic [5:0]  start_lane_q;
+  typedef struct packed {
+    logic [11:0] flow;
+    logic [31:0] sequence_number;
+    logic [7:0]  header_length;
+    logic [15:0] payload_length;
+    logic [5:0]  start_lane;
+  } descriptor_t;
+
+  descriptor_t arriving_q;
+  descriptor_t held_q;
+  descriptor_t descriptor;
   logic        descriptor_clock;
 
-  // The descriptor holds for the whole segment, so the accept of a first beat
-  // selects the load inside a branch gated by ready_q alone.
+  // The descriptor ports are registered in every ready cycle, like the data,
+  // and a first beat's copy is held from stage I on. Loaded only on the accept
+  // of a first beat, the 74 flops waited for seg_valid through their load
+  // select and missed the input budget by 10 ps after routing (run r18).
   clock_gate u_descriptor_gate (
     .clock       (clock),
     .enable      (ready_q),
@@ -126,22 +134,27 @@ module ingress (
   );
 
   always_ff @(posedge descriptor_clock) begin
-    if (taking & seg_first) begin
-      flow_q           <= seg_flow;
-      sequence_q       <= seg_sequence;
-      header_length_q  <= seg_header_length;
-      payload_length_q <= seg_payload_length;
-      start_lane_q     <= start_lane;
+    arriving_q.flow            <= seg_flow;
+    arriving_q.sequence_number <= seg_sequence;
+    arriving_q.header_length   <= seg_header_length;
+    arriving_q.payload_length  <= seg_payload_length;
+    arriving_q.start_lane      <= start_lane;
+  end
+
+  always_ff @(posedge clock) begin
+    if (desc_valid) begin
+      held_q <= arriving_q;
     end
   end
 
   // stage I outputs
   assign desc_valid          = input_valid_q & input_first_q;
-  assign desc_flow           = flow_q;
-  assign desc_sequence       = sequence_q;
-  assign desc_header_length  = header_length_q;
-  assign desc_payload_length = payload_length_q;
-  assign desc_start_lane     = start_lane_q;
+  assign descriptor          = desc_valid ? arriving_q : held_q;
+  assign desc_flow           = descriptor.flow;
+  assign desc_sequence       = descriptor.sequence_number;
+  assign desc_header_length  = descriptor.header_length;
+  assign desc_payload_length = descriptor.payload_length;
+  assign desc_start_lane     = descriptor.start_lane;
 
   assign beat_valid = input_valid_q;
   assign beat_data  = input_data_q;
@@ -324,7 +337,7 @@ module ingress (
       partial_lanes_q <= sum16;
     end
     if (desc_valid) begin
-      partial_expected_q <= {9'd0, header_length_q} + {1'b0, payload_length_q};
+      partial_expected_q <= {9'd0, arriving_q.header_length} + {1'b0, arriving_q.payload_length};
     end
     if (partial_valid_q) begin
       count_first_q <= partial_first_q;
