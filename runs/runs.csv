@@ -98,3 +98,7 @@ r18-signoff,e85038b,sign-off,-0.0528,-2.537,-0.0052,,0,13096.7,72704,make signof
 p2-cts,8de7b2e,clock tree repair,-0.0232,-1.108,0.0048,,,,,working run in a clone; 3966 hold buffers; seg in -5.4
 p2-groute,8de7b2e,global route,-0.0199,-0.153,0.0086,0,,,,working run; overflow 0; worst seg_valid to desc_sequence[27] (seg in -19.9); gate enables +0.7; 1562 hold buffers; byte enables +195.4; context loop +196.0; prediction +130.9
 eco18,cf4491c,ECO,,,,,,,,working ECO stage on r18's routed database at 6 threads: extracted -52.8 ps as the final report; repair_design 36 buffers on 31 nets; setup repair to +0.082 ps on mixed parasitics (EST-0027); 464 hold buffers; 1156 nets to route again; the router's first iteration held 42.8 GB after 25 min and was stopped
+r19-place,cf4491c,placement,0.0003,0,0.0024,,,10153.9,72918,make signoff RECORD=1 in an untouched clean clone of cf4491c (8 threads); the same figures as p2 at 6 threads
+r19-cts,cf4491c,clock tree repair,-0.0232,-1.108,0.0048,,,,,untouched clean clone; 3966 hold buffers; the same figures as p2
+r19-groute,cf4491c,global route,-0.0199,-0.153,0.0086,0,,,,untouched clean clone; the same figures as p2; worst seg_valid to desc_sequence[27]
+p3-place,5b72d97,placement,0.0057,0,0.0024,,,10163.7,72930,descriptor registered in every ready cycle with a held copy; seg in +90.7 (p2 +63.2); 17521 flops

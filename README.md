@@ -39,7 +39,11 @@ routing no longer removes buffers in its setup repair, and clock gate copies
 drive at most 16 registers. Setup went from -219.7 ps on 552 endpoints to
 -52.8 ps on 228, and the slew pins at SS from 399 to 5. Commit `8de7b2e`
 then splits the ingress lane count over two cycles (run p2: setup met at
-placement, -19.9 ps at global routing), not yet routed.
+placement, -19.9 ps at global routing, worst now the segment input), and
+`5b72d97` registers the descriptor ports in every ready cycle (run p3: +5.7
+ps at placement, segment input +90.7 ps). Neither is routed yet. Run r19, a
+`make signoff RECORD=1` of commit `cf4491c` in an untouched clone, had
+reached detailed routing when this was written.
 
 The storage revision (NVMe/TCP PDU header split) exists as
 `eco/storage.patch`, with its specification, reference model and bench runs,
