@@ -102,3 +102,4 @@ r19-place,cf4491c,placement,0.0003,0,0.0024,,,10153.9,72918,make signoff RECORD=
 r19-cts,cf4491c,clock tree repair,-0.0232,-1.108,0.0048,,,,,untouched clean clone; 3966 hold buffers; the same figures as p2
 r19-groute,cf4491c,global route,-0.0199,-0.153,0.0086,0,,,,untouched clean clone; the same figures as p2; worst seg_valid to desc_sequence[27]
 p3-place,5b72d97,placement,0.0057,0,0.0024,,,10163.7,72930,descriptor registered in every ready cycle with a held copy; seg in +90.7 (p2 +63.2); 17521 flops
+p3-cts,5b72d97,clock tree repair,-0.0204,-0.048,0.0045,,,,,working run in a clone; 4018 hold buffers; seg in -8.6 now from seg_byte_valid through the start-lane encoder into u_ingress.arriving_q (p2: -23.2 ps and -1.108 ns)
