@@ -103,3 +103,5 @@ r19-cts,cf4491c,clock tree repair,-0.0232,-1.108,0.0048,,,,,untouched clean clon
 r19-groute,cf4491c,global route,-0.0199,-0.153,0.0086,0,,,,untouched clean clone; the same figures as p2; worst seg_valid to desc_sequence[27]
 p3-place,5b72d97,placement,0.0057,0,0.0024,,,10163.7,72930,descriptor registered in every ready cycle with a held copy; seg in +90.7 (p2 +63.2); 17521 flops
 p3-cts,5b72d97,clock tree repair,-0.0204,-0.048,0.0045,,,,,working run in a clone; 4018 hold buffers; seg in -8.6 now from seg_byte_valid through the start-lane encoder into u_ingress.arriving_q (p2: -23.2 ps and -1.108 ns)
+r19-route,cf4491c,detailed route,,,,,0,,,untouched clean clone; six iterations 33743/5282/3976/122/1/0 in 85 min at 8 threads; peak 34.3 GB
+r19-final,cf4491c,final report,-0.0467,-1.856,-0.0148,,,,,untouched clean clone; extraction read back at both corners; seg in -28.9 (seg_valid to desc_sequence[23]; registered in 5b72d97); rotators -3.9; gate enables -9.2; context loop +148.7; prediction +144.7; byte enables +186.4
