@@ -207,7 +207,42 @@ count through the cut-through test, and the 17-gate lane count. Commit
 setup at placement and read -19.9 ps at global routing, with the worst path
 now the segment input (``seg_valid`` to ``desc_sequence``). It was not routed.
 
-7. Not checked, and weaknesses
+7. Recorded run r19
+===================
+
+Run r19 is ``make signoff RECORD=1 THREADS=8`` in an untouched clean clone of
+commit ``cf4491c`` (the lane count over two cycles), beside the locked limits,
+with nothing pulled or changed while it ran. Its placement, tree stage and
+global route gave exactly the figures of the working run p2 at six threads.
+Detailed routing converged in six iterations (33,743, 5,282, 3,976, 122, 1,
+0) in 85 minutes. The sign-off reads::
+
+    OPEN  slack       setup/func/SS: -0.046723 ns, u_header_splitter.send_slot_q[0]
+                      to hw_data[34]; 236 of 39066 endpoints miss, by 2.494 ns in all
+                      hold/func/FF: -0.007486 ns, scan_in[12] to
+                      u_staging_buffer.g_write_entry[11].entry_q[42]/SI; 2 endpoints
+    OPEN  electrical  slew/func/SS: 98 pins over; worst
+                      u_payload_aligner.g_plan_entry[2].u_entry_gate.gate_cell_copy15/SE
+                      0.3714 ns; 40 at TT and FF
+    OPEN  clocks      slew/func/TT: 121.09 ps (at most 60), core_read_data[1]/CLK;
+                      21 of 17507 pins over; port-register skew passes (36.9 ps)
+    PASS  ir          VDD 1.202% (8.41 mV), VSS 0.852%
+    PASS  routing, drc, lvs, gatesim, power, equiv, rtl, crossings, bench,
+          coverage, mutants, grid, macros, corners, parasitics, placement
+    SIGNOFF OPEN witten_rpa-base (not signed off): 25 passed; open: slack,
+          clocks, electrical
+
+Against r18, setup is 6 ps better and the port-register skew passes, but
+the scan enable nets of the plan entry gate copies are over the slew limit
+again (98 pins at SS), 21 clock pins are over 60 ps at TT, and the seg\_
+input misses by 28.9 ps in the final report, which commit ``5b72d97``
+addresses. The figures of ``runs/signoff.csv`` are r19's. The project's own
+checks on r19's final database: the four-state check, the SLVT share, the
+scan shift, the floorplan check (44.1%) and the LEF check passed, and the
+port-register skew check failed (pw 71.4 ps, hw 49.5 ps at SS, against
+30 ps).
+
+8. Not checked, and weaknesses
 ==============================
 
 * r18's clone was fast-forwarded twice during placement. The stamps show

@@ -105,3 +105,4 @@ p3-place,5b72d97,placement,0.0057,0,0.0024,,,10163.7,72930,descriptor registered
 p3-cts,5b72d97,clock tree repair,-0.0204,-0.048,0.0045,,,,,working run in a clone; 4018 hold buffers; seg in -8.6 now from seg_byte_valid through the start-lane encoder into u_ingress.arriving_q (p2: -23.2 ps and -1.108 ns)
 r19-route,cf4491c,detailed route,,,,,0,,,untouched clean clone; six iterations 33743/5282/3976/122/1/0 in 85 min at 8 threads; peak 34.3 GB
 r19-final,cf4491c,final report,-0.0467,-1.856,-0.0148,,,,,untouched clean clone; extraction read back at both corners; seg in -28.9 (seg_valid to desc_sequence[23]; registered in 5b72d97); rotators -3.9; gate enables -9.2; context loop +148.7; prediction +144.7; byte enables +186.4
+r19-signoff,cf4491c,sign-off,-0.0467,-2.494,-0.0075,,0,13159.4,72918,recorded run: make signoff RECORD=1 in an untouched clean clone; SIGNOFF OPEN 25 passed; open slack (236 of 39066 endpoints; worst send_slot_q[0] to hw_data[34]; hold 2 endpoints at FF from scan_in[12]) clocks (port skew passes at 36.9 ps; 21 clock pins over 60 ps at TT, worst 121.1 ps at core_read_data[1]) electrical (98 slew pins at SS, 40 at TT and FF, worst the scan enable pins of the plan entry gate copies 0.371 ns); IR VDD 1.202% VSS 0.852%; routing DRC LVS gatesim power pass; power 177.1 mW
