@@ -71,7 +71,7 @@ that made it.
 |---|---|---|---|
 | Core clock at SS, placed setup WNS | 0.941 ns | -4.2 ps (TNS -5.6 ps); +0.3 ps at `8de7b2e` | r18 placement; p2 placement |
 | Core clock at SS after the clock tree | WNS >= 0 | -30.9 ps (TNS -0.23 ns), hold +4.3 ps, 4,154 hold buffers | r18 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | -52.8 ps (228 of 38,940 endpoints, -2.54 ns), worst the write descriptor head; every output budget met | r18 sign-off |
+| Setup at SS, routed and extracted | >= 0 | -46.7 ps (236 of 39,066 endpoints, -2.49 ns), worst send_slot_q[0] to hw_data[34]; r18: -52.8 ps (228 endpoints); every output budget met in both | r19 sign-off (recorded); r18 sign-off |
 | Hold at the fast corner | >= 0 | -5.2 ps (1 of 38,933 endpoints, the scan link from scan_in[11]) | r18 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r18 sign-off |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r18 sign-off |
@@ -86,7 +86,7 @@ that made it.
 | Global routing overflow | 0 | 0 after 9 iterations | r18 global route |
 | Detailed routing violations | 0 | 0 after seven iterations (95 minutes); sign-off routing, DRC and LVS pass | r18 route and sign-off |
 | Clock-pin slew at TT | <= 60 ps | 93.4 ps at u_staging_buffer.write_count_q[4], 13 of 17,467 pins over (r16c: 119.5 ps, 34 pins) | r18 sign-off |
-| Port-register skew (plan) | <= 30 ps | 39.1 ps (seg), 70.8 ps (pw), 59.9 ps (hw), 4.2 ps (ahb) at SS; sign-off's 5% bound: 51.2 ps against 47.05 ps, 3 of 2,322 registers over (the output selects, early) | r18 final database (own check); r18 sign-off |
+| Port-register skew (plan) | <= 30 ps | 39.1 ps (seg), 70.8 ps (pw), 59.9 ps (hw), 4.2 ps (ahb) at SS; sign-off's 5% bound: passes in r19 (36.9 ps against 47.05 ps); r18 51.2 ps, 3 of 2,322 registers over (the output selects, early) | r18 final database (own check); r18 and r19 sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | 5 pins over at SS (0.341 ns), none at TT or FF (r16c: 399 at SS) | r18 sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r18 sign-off |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open slack, clocks, electrical) in both r18 and the recorded run r19, every open miss in `signoff/pending` | r18 and r19 sign-off |
