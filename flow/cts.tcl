@@ -500,6 +500,8 @@ detailed_placement
 # two leaves arrived 80 ps after the free registers' mean at the slow corner (r16 tree). A free
 # register more than two delay buffers late moves to the nearest free tree net within 40 um whose
 # loads arrive within half a buffer of the mean. Within 25 um, no net was found for the selects.
+# A net that clocks an SRAM takes none: in r19 one SRAM's BUFx4 took 21 registers up to 40 um
+# away, and all 21 clock pins read 117 to 121 ps of slew at the typical corner at sign-off.
 estimate_parasitics -placement
 set free_pins [free_registers $core_net]
 set free_mean [mean_arrival $free_pins]
@@ -519,6 +521,11 @@ while {[llength $pending]} {
             if {[$sink isInputSignal]} { lappend sample "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
         }
         if {![llength $sample] || abs([mean_arrival $sample] - $free_mean) > $half_buffer} continue
+        set clocks_macro 0
+        foreach sink [$below getITerms] {
+            if {[[[$sink getInst] getMaster] isBlock]} { set clocks_macro 1 }
+        }
+        if {$clocks_macro} continue
         lassign [[$load getInst] getLocation] x y
         lappend free_nets [list $x $y $below]
     }

@@ -49,8 +49,11 @@ proc reroute_moved {out} {
     global_route -end_incremental -allow_congestion -congestion_report_file $out/5_groute.congestion.rpt
 }
 
+# The extracted slew of the routed nets read 1.18 to 1.36 times this stage's estimate on the 98
+# pins that missed the limit at sign-off (r19, median 1.30), the long select and scan enable nets
+# of high fanout, so slew is repaired here to 35% under the limit.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 reroute_moved $out
 
 # Buffer removal is left out: in r16c it took 25 buffers out and left three mux selects
@@ -61,14 +64,23 @@ repair_timing -setup -repair_tns 30 -max_passes 10 -skip_buffer_removal
 # The extracted hold of scan links in the staging buffer read up to 22 ps below this stage's
 # figure at the fast corner (r12 sign-off), so hold is repaired here with 10 ps of margin. With
 # 20 ps, 14,470 endpoints were short and the repair printed no progress for 40 minutes (run r16b).
+# The scan inputs' first links read 34 ps less hold slack once routed than here (r19: +19.1 ps
+# here, -14.8 ps extracted at the fast corner, scan_in[12]), because their long wires to the
+# first flops came out shorter. Their minimum input delay is lowered by 40 ps for this repair only.
+set scan_core_inputs [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]
+                                 scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
+                                 scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -min -40 $scan_core_inputs
 repair_timing -hold -hold_margin 10
+set_input_delay {*}$core_edge -min 0 $scan_core_inputs
 
 # Hold buffers load their drivers, so slew and load are repaired once more. The scan enable nets
 # to the clock gate copies are constant under case analysis, and their routed slew reached 0.38
 # ns at TT (r16c sign-off), so the case analysis is lifted for one pass here too.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 reroute_moved $out
 check_placement -verbose
