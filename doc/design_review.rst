@@ -184,3 +184,50 @@ across a group (about 0.1% at 7 um with the band's cover), the pad currents
 spacing and cut rules at 2 um, and the pin layers against vertical M7 groups.
 It could not judge the rotators' M7 demand, because the specification gives
 no rotator placement.
+
+6. Fifth review
+===============
+
+The fifth review took the storage revision's changes for size: one header
+parser shared between the input register and the head register, with the head
+first, admission limited to the eight completion entries (six at
+``HEADER_BYTES = 192``), and a two-entry line queue per beat half in place of
+one four-entry queue. One reviewer worked from the requirements and sections
+3 and 11 of the specification only, by hand, and ran no tool. Its findings
+are below. The first three reach parts of section 11 that the changes left as
+they were, so they hold for the earlier plan too.
+
+====  =================================================  ========  ==============================================  ==================================
+ID    Failing case                                       Severity  Fix                                             Covered by
+====  =================================================  ========  ==============================================  ==================================
+P1    Segment A of flow F (20 beats, 128-byte PDUs with  high      Open. Lateness is to be decided in the cycle    storage bench ``pdu_s1_hold``:
+      headers at lane 20 of beats 15, 17 and 19): the              the beat is taken, from the next-cycle state    fails, C is taken without a hold
+      third header finds the parsed-header queue full              of the head's claim and the parsed-header       and writes after 19 cycles
+      and is left for the head, so A is late only from             queue, into the ``seg_ready`` register.
+      cycle 20, while segment C of flow F can be taken
+      in cycle 20 and read A's old offset and count.
+      The same arises when the head holds the parser.
+P2    Segments of 1,500 bytes with three 512-byte PDUs   medium    Open. At ``HEADER_BYTES = 128`` the four        storage bench ``pdu_dense_rate``:
+      each (28-byte headers at lane 54 of beats 0, 8               segment slots that the limit of eight leaves    fails at 445.6 Gb/s
+      and 16) meet every condition of section 11.10,               unused can take PDU records; at 192 the
+      yet two PDU slots are in use at each first beat,             condition of section 11.10 has to be narrowed.
+      which holds it: about 515 Gb/s.
+P3    A PDU record whose two lines straddle beats k and  medium    None needed: the revision holds the record      storage bench ``pdu_records``
+      k+1, with ``pw_ready`` held low so that beat k+1             until line 2 is written, as section 11.4 now    (sweep of the header beat across
+      stays in the queue: the sender may start the                 says.                                           the held beat): passes
+      record after line 1, while line 2's address
+      still holds the slot's previous record.
+P4    Section 11.9 gives 19 cycles for three headers in  low       The example now gives 20 cycles.                specification only
+      one beat at k1 = 5, where its rule gives 20.
+P5    Section 11.4 says a segment of 11 beats or more    low       The bound is now stated for 11-beat segments,   specification only
+      holds at most two PDU headers; a 24-beat segment             and longer segments are argued apart.
+      holds three with 512-byte PDUs.
+====  =================================================  ========  ==============================================  ==================================
+
+The review worked through and passed the admission limit of eight under the
+sustained workload (at most three segments in the block) and for 11-beat
+segments (at most five), the line queues against deadlock with the compaction
+stage and the header stream, the 18-cycle latency with the head first on the
+shared parser, cut headers completed from one and from two later segments,
+PDU lengths of 65,536 and 0xFFFFFFFF, and the sustained workload's 536.3
+Gb/s.

@@ -646,9 +646,19 @@ its ``placed_bytes`` field is the final ``P``. It also gives the number of PDU
 records ahead of it and the flow's ``pdu_count`` after the segment. Records of
 different segments still leave in segment order.
 
-PDU records are staged in the header staging macro. With ``ENABLE`` at 1,
-four of its slots and their status entries are set aside for PDU records, and
-segments are admitted against the others (12 at ``HEADER_BYTES = 128``).
+PDU records are staged in the header staging macro. With ``ENABLE`` at 1, four
+of its slots and their status entries are set aside for PDU records, and
+segments take the others in turn. A segment's final ``P``, PDU record count
+and ``pdu_count`` wait for its record in one of eight completion entries (six
+at ``HEADER_BYTES = 192``), so at most eight segments are admitted at a time.
+A segment of ``B`` beats keeps its slot until its last beat has left the
+compaction stage, about ``9 + B`` cycles after its first beat, and its records
+have been sent. Under the conditions of section 11.10 a segment of 11 beats
+holds at most two PDU headers, so its records take at most 30 cycles and at
+most five such segments are in the block at once. A longer segment can hold
+more headers (three in 24 beats with PDUs of 512 bytes), but it also stays
+longer at the input, so no more than five are in the block either. The limit of
+eight therefore does not lower the rate.
 
 The header stream sends at most one line every other cycle, and every header
 line passes the macro's single port twice, once written and once read. A PDU
@@ -665,10 +675,12 @@ segment with three or more PDU headers ahead of its first write, such as a
 run of response PDUs, or while the segments ahead of it still make records.
 
 PDU record lines are taken from the head register as 32-byte halves, up to
-two in a cycle, into a line queue of four entries that writes the macro ahead
-of every other access. The compaction stage waits only when the halves of the
-current beat exceed the entries free in that cycle, counting the entry that
-leaves in it.
+two in a cycle. Each half of the beat has a line queue of two entries, and the
+queues write the macro one line a cycle, the fuller queue first, ahead of
+every other access. The lines of a record can therefore reach the macro out
+of order, which is harmless because the macro is read only while both queues
+are empty, and a PDU record is sent only once all its lines have been written. The compaction stage waits only when a half of the current beat
+finds its queue full in that cycle, counting the entry that leaves it.
 
 PDU records take ring slots from the same ring and index as segment records,
 but no ring slot is reserved for them at admission, because their number is
@@ -760,8 +772,9 @@ segment is late. A segment is late in two cases.
 
 * Its last beat has been taken and its context read has not yet completed.
 * One of its PDU headers waits for the parser at the queue head, because its
-  beat was queued before the header's position was known or the input parser
-  had no room for it.
+  beat was queued before the header's position was known, or because the head
+  held the parser or the parsed header queue was full when the beat passed the
+  input register.
 
 A later segment's flow comparison at C2 comes at least three cycles after its
 first beat. A header that is parsed at the input from beat ``k`` has its
@@ -811,17 +824,22 @@ PU         after the last  PDU update queued, then C1 to C4 in a free read slot
 =========  ==============  ====================================================
 
 The parser takes its beat from the input register or the head register and
-reads the 16-byte window that holds the common header (two 8-byte groups,
-then a byte shift of up to 7). One header is parsed per cycle, and the head
-register has priority. The head side runs one header ahead of the walk: it
-reads the head beat, the queue's first beat and the first 7 bytes of its
-second, and registers the fields and checks, so that the walk decides from
-flops. The flow's cut entry is read at C3 and carried with the plan,
-together with the first header's index, bytes left and position. A header parsed at the input waits for its beat in a
-two-entry queue with its lane, ``E``, ``D`` and status. When that queue is
-full, the header is left for the head. The header tracker keeps the payload
-index of the next header in the current segment and tells the parser
-and the compaction stage where each header lies.
+reads the 16-byte window that holds the common header (two 8-byte groups, then
+a byte shift of up to 7). One header is parsed per cycle, and the head
+register has priority. The head holds the parser in every cycle in which the
+bytes of its next header are at hand, whether or not its parse register is
+free, so that the choice does not wait for the walk. Each side selects its own
+two groups, and the byte shift, the checks and the length sums are shared. The
+head side runs one header ahead of the walk: it reads the head beat, the
+queue's first beat and the first 7 bytes of its second, and registers the
+fields and checks, so that the walk decides from flops. The flow's cut entry
+is read at C3 and carried with the plan, together with the first header's
+index, bytes left and position. A header parsed at the input waits for its
+beat in a two-entry queue with its position and its common header bytes, which
+the head checks again when it reaches the header. When that queue is full or
+the head holds the parser, the header is left for the head. The header tracker
+keeps the payload index of the next header in the current segment and tells
+the parser and the compaction stage where each header lies.
 
 The compaction stage is a 64-lane byte shifter of six levels under a lane
 mask. K1 registers the unshifted beat with its mask and shift amount, because
@@ -891,11 +909,20 @@ beat is taken and adds nothing.
 Two cases add to ``13 + k1``. The head parses one header per cycle (section
 11.7), so a beat up to beat ``k1`` that holds ``n`` header starts keeps the
 head ``n - 1`` cycles longer. Three 24-byte headers in one beat at
-``s + H + R = 259`` and ``k1 = 5`` give 19 cycles. A header that starts at
+``s + H + R = 259`` and ``k1 = 5`` give 20 cycles. A header that starts at
 the end of a pass adds one cycle, because the aligner cannot yet tell whether
 a placed byte follows and holds the beat back. The bound of 18 cycles
 therefore needs, besides ``s + H + R <= 319``, one header start per beat up
 to beat ``k1``, or the slack of a smaller ``k1``.
+
+The bound is missed by one cycle in the case of design review finding P1. A
+segment taken right behind a split-active segment of the same flow, whose
+last header found the parsed-header queue full and waits for the head, is not
+held before its first beat as section 11.6 requires, and its first write
+leaves after 19 cycles with ``k1 = 1`` (run ``pdu_s1_hold``, a listed miss,
+which stops at that check). The data that the review expected to go wrong
+is checked by the same run after that point, so it is not yet judged. The fix
+is open.
 
 11.10 Throughput
 ----------------
@@ -913,6 +940,15 @@ conditions below.
 The last condition holds for the sustained workload. A 1,500-byte segment of
 24 beats allows 12 lines, its segment record takes up to 5 and the one PDU
 record that it can hold takes up to 3.
+
+These conditions are not sufficient. Segments of 1,500 bytes that carry three
+PDUs of 512 bytes with 28-byte headers each (at lane 54 of beats 0, 8 and 16)
+meet all four, but the records of one segment are still being sent when the
+next first beat arrives, two PDU slots are taken then, and the first beat is
+held about five cycles per segment. The bench measures 445.6 Gb/s for that
+traffic (run ``pdu_dense_rate``, a listed miss), against the 535 Gb/s of the
+requirement. The fix, more PDU record slots or a narrower condition, is open
+(design review, finding P2).
 
 The beat that holds a page boundary still passes the rotator twice. Removed
 bytes are not placed, so a segment with PDUs crosses no more pages than the
@@ -969,31 +1005,38 @@ keeps the hierarchy.
 ===========================  ==========  ==========  ==========
 Netlist                      Cells       Flops       Area (um2)
 ===========================  ==========  ==========  ==========
-Base                         72,667      17,463      10,116.3
-Storage revision             110,702     25,276      15,470.5
-Increase                     +52.3%      +44.7%      +52.9%
+Base                         72,930      17,521      10,163.7
+Storage revision             105,019     24,632      14,809.1
+Increase                     +44.0%      +40.6%      +45.7%
 ===========================  ==========  ==========  ==========
 
 =====================================================  ===========
 Unit                                                   Added cells
 =====================================================  ===========
-PDU tracker (head walk, input parser, segment queue)   13,700
-Header splitter (PDU record slots, line queue)         8,800
-Compaction stage                                       8,800
+PDU tracker (head walk, parser, segment queue)         13,000
+Header splitter (PDU record slots, line queues)        5,400
+Compaction stage                                       8,500
 Cut table                                              3,900
-Flow context, register file and others                 2,500
-Total                                                  37,700
+Flow context, register file and others                 1,100
+Total                                                  31,900
 =====================================================  ===========
 
-The estimate above is short by a factor of about three. The tracker holds two
-header parsers, one at the input register and one at the head, where section
-11.7 plans one parser shared between them. The PDU record path keeps its line
-queue (four lines of 256 bits), status entries and completions in flops.
-Scaled by standard-cell area from the base's 44%, the revision would start
-near 65% utilization in the base's outline, against the 48% planned. In the
-base's floorplan, global placement with the base's one-site padding on each
-side stops at 103% of the free area (run s16-place), so the revision cannot
-be placed until its size comes down.
+The estimate above is short by a factor of almost three. The compaction stage
+alone takes 8,500 cells against the 4,550 estimated for it and its registers,
+most of them in the six-level masked shifter and the three beat registers.
+The tracker keeps a beat select for each side of the shared parser (1,088
+bits at the head, 640 at the input), the segment queue and the parse
+register. The PDU record path keeps four status entries, eight completion
+entries and four line entries in flops, and the cut table 16 entries of 85
+bits. Scaled by standard-cell area from the base's 44%, the revision would
+start near 64% utilization in the base's outline, against the 48% planned.
+In the base's floorplan, global placement with the base's one-site padding
+on each side stopped at 103% of the free area for the revision at 110,702
+cells (run s16-place). At 105,019 cells it completes at 98.3% of the free
+area (run s20-place). The placed revision starts at 64.0% utilization by the
+definition of section 7, against the 48% planned, and its setup slack at
+placement is -628.6 ps, so it is placed but not closed. The comparison of the
+two placed databases passes (run s20-compare).
 
 11.13 Margins kept in the base
 ------------------------------
@@ -1012,7 +1055,18 @@ completions. With the head-side parse registered one header ahead of the
 walk and the cut entry read at C3 (section 11.7), it leaves -428.1 ps on
 paths of about 36 cells, from the payload queue's read pointer through the
 head-side window and checks into the parse register and its clock gate
-enable (run s16-synth). The remaining paths are the head-side parser, the
-walk's advance into the queue pop and the header splitter, and the input
-parser's update into the context queue. The 4 points of utilization between 44%
-and 48% are short of the estimate of section 11.12.
+enable (run s16-synth). With one parser the input side's results pass the
+same checks as the head's, so they inherit the head-side window's paths. The
+head's claim on the parser is therefore formed from flops for both of the
+parser's sources, and the same analysis leaves -483.6 ps, from the head
+beat's position through the shared checks into the PDU update queue, against
+-456.0 ps for the earlier netlist with two parsers at 111,097 cells (runs
+s20-synth). The remaining
+paths are the parse register, the walk's advance into the queue pop and the
+header splitter. The 4 points of utilization between 44% and 48% are short of
+the estimate of section 11.12.
+
+On the placed revision (run s20-place, SS, placement parasitics) the context
+update loop reads -20.4 ps, into ``pending_sequence_q`` of the flow context,
+so the 100 ps that the base keeps there is too small for the revision's terms
+at its present size and placement. The byte-enable mask keeps +107.4 ps.

@@ -274,8 +274,9 @@ Every check of section 2 applies, with the changes below.
 7.2 Runs
 --------
 
-Ten storage runs are defined, of the twelve allowed in one bench list. Each
-passes when its last line is ``BENCH PASS``.
+Twelve storage runs are defined, the most allowed in one bench list. Each
+passes when its last line is ``BENCH PASS``. The last two come from the fifth
+design review and fail on the present revision, so they are listed misses.
 
 =================  ==============================================================  =========================================
 Run                Stimulus                                                        Pass criterion beyond section 7.1
@@ -321,7 +322,11 @@ pdu_context        context reads and writes of a flow issued 0 to 23 cycles     
 pdu_records        PDU records against segment records in order, ring of 1 and 4   records and counters match, waits
                    slots with PDU records, ``hw_ready`` low for 200 cycles under   inside segments only while slots or
                    PDU traffic, 24-byte responses back to back (two removed runs   the ring are full
-                   in one beat), PDUs closer than 256 bytes filling the PDU slots
+                   in one beat), PDUs closer than 256 bytes filling the PDU slots;
+                   then a header with digest at lane 56 of beat k, k swept from
+                   112 to 159, with ``pw_ready`` low until the staging buffer is
+                   full, so that a record's second line is still queued (review
+                   P3)
 pdu_reset          ``core_rst_n`` with cut entries pending and PDU updates         cleared state and ``pdu_count`` 0 after
                    queued, ``ahb_rst_n`` during a ``PDU_CONTROL`` write, reset     reset, reset values, ERROR at 0x098,
                    values and access types of the storage registers, unused        0x09C and 0x0B4 to 0x0FC, ``irq`` from
@@ -332,6 +337,14 @@ pdu_random         192 segments on 16 flows carrying random PDU streams (24 to  
                    65,535 bytes, header digest and padding at random, 3% bad
                    headers), random cuts, 10% out of order, random gaps and
                    backpressure
+pdu_s1_hold        review P1; segment A of a flow with 128-byte PDUs whose         model match, ``FIGURE latency_cycles``
+                   headers start at lane 20 of beats 15, 17 and 19 of 20, so that  at most 18 (fails: 19 for segment C)
+                   the third finds the parsed-header queue full; segment C of the
+                   same flow right behind it; then the same with 320-byte PDUs
+                   at beats 8 and 13 of 14, where the head holds the parser
+pdu_dense_rate     review P2; 96 segments of 1,500 bytes on their own flows, each  ``FIGURE throughput_gbps`` at least 535
+                   with three PDUs of 512 bytes and 28-byte headers at lane 54 of  (fails: 445.6)
+                   beats 0, 8 and 16, both write streams always ready
 =================  ==============================================================  =========================================
 
 7.3 Base runs on the storage revision
@@ -346,7 +359,7 @@ list holds twelve runs at most. Their only expected difference is
 7.4 Bad inputs
 --------------
 
-Two storage vector sets contain one deliberate error each, and both must end
+Three storage vector sets contain one deliberate error each, and all must end
 with ``BENCH FAIL``.
 
 =====================  ======================================================
@@ -355,6 +368,9 @@ Case                   Error
 bad_pdu_count          expects ``pdu_count`` one higher after a segment with a
                        PDU header
 bad_pdu_first_lane     expects ``first_lane`` of a PDU record one lane higher
+bad_pdu_record_line    expects line 2 of the record whose header beat is held
+                       at the head (k = 126 of the record-hold sweep) shifted by
+                       one byte
 =====================  ======================================================
 
 7.5 Not checked

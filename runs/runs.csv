@@ -106,3 +106,15 @@ p3-cts,5b72d97,clock tree repair,-0.0204,-0.048,0.0045,,,,,working run in a clon
 r19-route,cf4491c,detailed route,,,,,0,,,untouched clean clone; six iterations 33743/5282/3976/122/1/0 in 85 min at 8 threads; peak 34.3 GB
 r19-final,cf4491c,final report,-0.0467,-1.856,-0.0148,,,,,untouched clean clone; extraction read back at both corners; seg in -28.9 (seg_valid to desc_sequence[23]; registered in 5b72d97); rotators -3.9; gate enables -9.2; context loop +148.7; prediction +144.7; byte enables +186.4
 r19-signoff,cf4491c,sign-off,-0.0467,-2.494,-0.0075,,0,13159.4,72918,recorded run: make signoff RECORD=1 in an untouched clean clone; SIGNOFF OPEN 25 passed; open slack (236 of 39066 endpoints; worst send_slot_q[0] to hw_data[34]; hold 2 endpoints at FF from scan_in[12]) clocks (port skew passes at 36.9 ps; 21 clock pins over 60 ps at TT, worst 121.1 ps at core_read_data[1]) electrical (98 slew pins at SS, 40 at TT and FF, worst the scan enable pins of the plan entry gate copies 0.371 ns); IR VDD 1.202% VSS 0.852%; routing DRC LVS gatesim power pass; power 177.1 mW
+e1-groute,5b72d97,global route,-0.0071,-0.034,0.0097,0,,,,working run on p3's placement with b6e8a51's global-route settings (slew margin 35; scan_in hold 40 ps more); 158 slew violations found and 250 buffers added in the first repair; 1584 hold buffers; seg in -5.1 (seg_byte_valid to arriving_q); gate enables +12.3; context loop +146.9; prediction +216.1; byte enables +247.5 (tree from a late-register variant not kept)
+e1-tree,5b72d97,clock tree,,,,,,,,working tree on p3's placement; late registers only onto register leaves (six a net) and stranded runs of eight on BUFx4 leaves chosen by estimate: TT slew 57.6 ps with 0 pins over 60 but port-register spread seg 72.4 pw 129.1 hw 103.6 ps (runs landed up to 110 ps early); not kept
+e2-tree,5b72d97,clock tree,,,,,,,,working tree on p3's placement; as e1 with the leaf feed chosen by measuring four to eight candidates: runs within 16 ps of the mean but seven late leaf inputs on one mid-level buffer at 68.9 to 70.2 ps TT slew; pw spread 92.8 ps; not kept
+p3-tree,5b72d97,clock tree,,,,,,,,tree report of p3's tree database (old late-register step): TT slew 57.6 ps with 0 pins over 60; port-register spread seg 72.4 pw 76.6 hw 93.6 ps at SS; no register on an SRAM clock net; the tree that b6e8a51 reproduces on this placement
+e3-tree,5b72d97,clock tree,,,,,,,,working tree on p3's placement; gates balanced once more by delay buffers after the repeaters and late-register moves: 528 delay buffers given back (free mean 348.4 to 323.9 ps) but the header output gate copy 8 stayed 84 ps late (its feed gained a repeater) and hw spread stayed 93.6 ps; 55 registers lost their clock where a removed delay buffer also fed moved registers; not kept
+eco20-repair,cf4491c,ECO repair,0.0001,,0.0100,,,,,flow/eco.tcl on r19's routed database with its extraction (4 threads): setup -46.7 ps to +0.141 ps by 29 resizes, 2 clones and 5 pin swaps; 389 hold buffers (hold -14.8 to +10.0 ps at FF); 34 buffers for 26 slew nets; 912 nets to route again; 5 minutes
+eco20-route,cf4491c,ECO route,,,,,,,,flow/eco_route.tcl in a process of its own (4 threads): 0 violations at 20% of the first iteration but 38.6 GB at 25% after 25 minutes; stopped to keep memory for r20's router; the ECO router's first iteration grows past the whole-block route's 34 GB peak even without the timing graph
+e4-tree,5b72d97,clock tree,,,,,,,,working tree on p3's placement; the 238 gates of port registers balanced once more after the repeaters and late-register moves with the upward move of the first pass (109 changes): TT slew 81.0 ps with 59 pins over 60 and port-register spread seg 88.2 pw 86.2 hw 112.0 ps at SS, all worse than p3-tree; the moved gates loaded the upper tree nets as in r11; not kept
+s20-synth,b6e8a51,synthesis,,,,,,14809.1,105019,storage revision after the size changes (one shared header parser, a two-entry line queue per beat half, admission to eight completion entries, trimmed segment queue and PDU entries): make storage-synth; 24632 flops; was 111097 cells and 15518.3 um2 at the start of the changes; by unit PDU tracker +12952, header splitter +5414, compaction stage +8505, cut table +3862 cells (make unit-sizes); synthesized netlist at SS with ideal clocks and no wires -483.6 ps (was -456.0)
+s21-bench,b6e8a51,storage bench,,,,,,,,signoff run signoff/witten_rpa_storage.toml --only lock,design,bench: lock and design pass (12 runs); bench 14 of 16 items: pdu_workload 539.1 Gb/s and latency 16; pdu_records with the record-hold sweep passes; listed misses pdu_s1_hold (latency 19 over 18, design review P1) and pdu_dense_rate (445.6 Gb/s, design review P2); mutants and coverage passed on the patch before the three review cases were added (29 of 30 mutants, lines 99.56%)
+s20-place,b6e8a51,storage placement,-0.6286,-807.353,0.0024,,,,,first placement of the storage revision in the base floorplan (global placement 98.3% of the free area with one-site padding); starting utilization 64.0% by the plan's definition against 48% (own floorplan check fails on it); gate enables -603.2 (flow context update gates); context loop -20.4; byte enables +107.4; seg in +16.9; pw out +17.6
+s20-compare,b6e8a51,storage compare,,,,,,,,scripts/compare_placed.py on r20's base placement and s20-place: 21 comparisons agree (die and core area, rows, tracks, pins and their order, macros, supply, M7 groups with no M7 shape in either)
