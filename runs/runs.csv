@@ -114,7 +114,14 @@ e3-tree,5b72d97,clock tree,,,,,,,,working tree on p3's placement; gates balanced
 eco20-repair,cf4491c,ECO repair,0.0001,,0.0100,,,,,flow/eco.tcl on r19's routed database with its extraction (4 threads): setup -46.7 ps to +0.141 ps by 29 resizes, 2 clones and 5 pin swaps; 389 hold buffers (hold -14.8 to +10.0 ps at FF); 34 buffers for 26 slew nets; 912 nets to route again; 5 minutes
 eco20-route,cf4491c,ECO route,,,,,,,,flow/eco_route.tcl in a process of its own (4 threads): 0 violations at 20% of the first iteration but 38.6 GB at 25% after 25 minutes; stopped to keep memory for r20's router; the ECO router's first iteration grows past the whole-block route's 34 GB peak even without the timing graph
 e4-tree,5b72d97,clock tree,,,,,,,,working tree on p3's placement; the 238 gates of port registers balanced once more after the repeaters and late-register moves with the upward move of the first pass (109 changes): TT slew 81.0 ps with 59 pins over 60 and port-register spread seg 88.2 pw 86.2 hw 112.0 ps at SS, all worse than p3-tree; the moved gates loaded the upper tree nets as in r11; not kept
-s20-synth,b6e8a51,synthesis,,,,,,14809.1,105019,storage revision after the size changes (one shared header parser, a two-entry line queue per beat half, admission to eight completion entries, trimmed segment queue and PDU entries): make storage-synth; 24632 flops; was 111097 cells and 15518.3 um2 at the start of the changes; by unit PDU tracker +12952, header splitter +5414, compaction stage +8505, cut table +3862 cells (make unit-sizes); synthesized netlist at SS with ideal clocks and no wires -483.6 ps (was -456.0)
-s21-bench,b6e8a51,storage bench,,,,,,,,signoff run signoff/witten_rpa_storage.toml --only lock,design,bench: lock and design pass (12 runs); bench 14 of 16 items: pdu_workload 539.1 Gb/s and latency 16; pdu_records with the record-hold sweep passes; listed misses pdu_s1_hold (latency 19 over 18, design review P1) and pdu_dense_rate (445.6 Gb/s, design review P2); mutants and coverage passed on the patch before the three review cases were added (29 of 30 mutants, lines 99.56%)
-s20-place,b6e8a51,storage placement,-0.6286,-807.353,0.0024,,,,,first placement of the storage revision in the base floorplan (global placement 98.3% of the free area with one-site padding); starting utilization 64.0% by the plan's definition against 48% (own floorplan check fails on it); gate enables -603.2 (flow context update gates); context loop -20.4; byte enables +107.4; seg in +16.9; pw out +17.6
-s20-compare,b6e8a51,storage compare,,,,,,,,scripts/compare_placed.py on r20's base placement and s20-place: 21 comparisons agree (die and core area, rows, tracks, pins and their order, macros, supply, M7 groups with no M7 shape in either)
+s20-synth,6e982e4,synthesis,,,,,,14809.1,105019,storage revision after the size changes (one shared header parser, a two-entry line queue per beat half, admission to eight completion entries, trimmed segment queue and PDU entries): make storage-synth; 24632 flops; was 111097 cells and 15518.3 um2 at the start of the changes; by unit PDU tracker +12952, header splitter +5414, compaction stage +8505, cut table +3862 cells (make unit-sizes); synthesized netlist at SS with ideal clocks and no wires -483.6 ps (was -456.0)
+s21-bench,6e982e4,storage bench,,,,,,,,signoff run signoff/witten_rpa_storage.toml --only lock,design,bench: lock and design pass (12 runs); bench 14 of 16 items: pdu_workload 539.1 Gb/s and latency 16; pdu_records with the record-hold sweep passes; listed misses pdu_s1_hold (latency 19 over 18, design review P1) and pdu_dense_rate (445.6 Gb/s, design review P2); mutants and coverage passed on the patch before the three review cases were added (29 of 30 mutants, lines 99.56%)
+s20-place,6e982e4,storage placement,-0.6286,-807.353,0.0024,,,,,first placement of the storage revision in the base floorplan (global placement 98.3% of the free area with one-site padding); starting utilization 64.0% by the plan's definition against 48% (own floorplan check fails on it); gate enables -603.2 (flow context update gates); context loop -20.4; byte enables +107.4; seg in +16.9; pw out +17.6
+s20-compare,6e982e4,storage compare,,,,,,,,scripts/compare_placed.py on r20's base placement and s20-place: 21 comparisons agree (die and core area, rows, tracks, pins and their order, macros, supply, M7 groups with no M7 shape in either)
+r20-place,b6e8a51,placement,0.0057,0,0.0024,,,10163.7,72930,make signoff RECORD=1 THREADS=8 in an untouched clean clone of b6e8a51; the same figures as p3; 17521 flops
+r20-cts,b6e8a51,clock tree repair,-0.0204,-0.048,0.0045,,,,,untouched clean clone; the same figures as p3 (no register had moved onto an SRAM clock net on this placement); seg in -8.6
+r20-groute,b6e8a51,global route,-0.0120,-0.056,0.0094,0,,,,untouched clean clone; slew repair 35% under the limit: 155 slew violations and 242 buffers in the first repair; 825 hold buffers; seg in -6.2; pw in +3.6; gate enables +3.1; context loop +143.2; prediction +216.7; byte enables +251.0
+r20-route,b6e8a51,detailed route,,,,,0,,,untouched clean clone; seven iterations 34173/5335/4012/102/2/2/0 in 67 min at 8 threads; peak 34.7 GB
+r20-final,b6e8a51,final report,-0.0644,-2.928,0.0035,,,,,untouched clean clone; no slew pin over the limit at SS; worst stored_q to g_out_slot entries (69 endpoints) and current_zero_q to pair_data_q (81), the staging buffer's wide selects through placement buffer chains; seg in -30.1; gate enables -15.1; context loop +85.6; prediction +224.1; byte enables +216.3
+r20-signoff,b6e8a51,sign-off,-0.0644,-2.924,0.0035,,0,13192.6,72930,recorded run: make signoff RECORD=1 THREADS=8 in an untouched clean clone; SIGNOFF FAIL 25 passed; electrical passes every item (worst slew 0.307 ns) but fails on its stale pending row; open slack (setup only: 186 of 39067 endpoints, stored_q and current_zero_q selects) and clocks (port skew 56.5 ps, beat_valid early; TT slew 48.1 ps passes); hold passes at every corner; IR 1.109% VDD 0.839% VSS; own checks pass except port_skew (seg 79.7 pw 76.8 hw 93.6 ahb 5.6); storage part not placed (old patch, GPL-0301 at 103.3%), SIGNOFF FAIL 6 passed
+eco20b-repair,b6e8a51,ECO repair,0.0030,,0.0100,,,,,flow/eco.tcl (setup margin 10 ps, every signal wire destroyed afterwards) on r20's routed database with its extraction: setup -64.4 to +2.95 ps by 46 resizes and 15 pin swaps; 325 hold buffers; 790 nets changed; 3.5 minutes at 4 threads

@@ -9,9 +9,9 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r18 final database](doc/layout.png)
+![Base revision, run r20 final database](doc/layout.png)
 
-*Base revision, run r18 final database (cells only, drawn by `flow/image.py`
+*Base revision, run r20 final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
 staging macros near the east edge with their pin channel and the output
 stage's strip beside the pw\_ pins, header staging macro at the north-east
@@ -19,77 +19,67 @@ corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The design is **not signed off**. Run r18 (`make signoff RECORD=1` in a
-clean clone of commit `40174ef`, fast-forwarded to `e85038b` during
-placement, before the stages that read the two changed scripts, so not a
-recorded run of one untouched commit) built every stage to GDS,
-routed to zero violations and gave **SIGNOFF OPEN** with 25 checks passed:
-routing, DRC, LVS, IR drop, equivalence, crossings, gate-level simulation,
-bench, coverage and mutants pass, and three checks stay open with small
-misses. Setup misses by 52.8 ps on 228 endpoints (the write descriptor head
-and the ingress lane count), hold by 5.2 ps on one scan link at FF, the
-port-register skew is 51.2 ps on 3 registers against 47.05 ps, 13 clock pins
-are over 60 ps at TT, and 5 pins are over the 0.32 ns slew limit at SS. See
-[runs/r18_write_tracker_and_slew.rst](runs/r18_write_tracker_and_slew.rst).
-Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause.
+The design is **not signed off**, and no release has been declared.
 
-Since run r16c the write tracker keeps its count tests in flags, global
-routing no longer removes buffers in its setup repair, and clock gate copies
-drive at most 16 registers. Setup went from -219.7 ps on 552 endpoints to
--52.8 ps on 228, and the slew pins at SS from 399 to 5. Commit `8de7b2e`
-then splits the ingress lane count over two cycles (run p2: setup met at
-placement, -19.9 ps at global routing, worst now the segment input), and
-`5b72d97` registers the descriptor ports in every ready cycle (run p3: +5.7
-ps at placement, segment input +90.7 ps). Neither is routed yet.
+The recorded run is r20: `make signoff RECORD=1 THREADS=8` in an untouched
+clean clone of commit `b6e8a51`. For the base it built every stage to GDS and
+gave **SIGNOFF FAIL** with 25 checks passed. Routing, DRC, LVS, IR drop,
+equivalence, crossings, gate-level simulation, bench, coverage and mutants
+pass, and so do hold at every corner, slew and capacitance at every corner
+and the clock-pin slew at TT (48.1 ps). The `electrical` check failed only
+because its pending row was still listed while nothing failed under it; the
+row has been removed since. Two checks stay open: setup misses by 64.4 ps on
+186 endpoints (the staging buffer's wide selects), and the port-register skew
+reads 56.5 ps against 47.05 ps (the segment input registers early). Its
+figures are in `runs/signoff.csv`, and the record is
+[runs/r20_slew_hold_tree_and_eco.rst](runs/r20_slew_hold_tree_and_eco.rst).
 
-Run r19 is the recorded run: `make signoff RECORD=1` of commit `cf4491c` in
-an untouched clean clone. It gave **SIGNOFF OPEN** with 25 checks passed, and
-its figures are in `runs/signoff.csv`. Setup misses by 46.7 ps on 236
-endpoints, hold by 7.5 ps on 2 scan links at FF, 21 clock pins are over
-60 ps at TT (worst 121.1 ps) and 98 pins over the slew limit at SS (the
-scan enable pins of the plan entry gate copies), while the port-register
-skew passes (36.9 ps against 47.05 ps) and routing, DRC, LVS and IR (1.202%
-VDD, 0.852% VSS) pass. The table below gives r18's figures where r18 is the
-better run of the two; see section 7 of the run record.
+The ECO stage repairs r20's routed database to +2.95 ps of setup with hold
+met (run eco20b, on the routed parasitics). Its router now routes the whole
+block again in a process of its own, because routing only the changed nets
+held more than 38 GB. The ECO is not yet in the sign-off path.
 
-The storage revision (NVMe/TCP PDU header split) exists as
-`eco/storage.patch`, with its specification, reference model and bench runs,
-all of which pass (539.1 Gb/s, first writes within 14 to 18 cycles). It
-synthesizes to 110,702 cells (+52.3% where 8% was planned), so it does not
-fit the base floorplan: global placement stops at 103% of the free area.
-`make unit-sizes` shows where the growth lies (PDU tracker +15,048 cells,
-header splitter +8,858, compaction stage +8,542, cut table +3,844). The
-feature needs a smaller structure before it can close in the base outline.
-Those misses are listed in `signoff/pending` under `witten_rpa-storage`. No
-release has been declared.
+The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
+with its specification, reference model and bench. It now synthesizes to
+105,019 cells (+44.0% over the base where about 8% was planned) and is placed
+for the first time in the base floorplan, at 64.0% starting utilization
+against the 48% planned and -628.6 ps of setup at placement. The comparison
+of the two placed databases passes. A review of the size changes found two
+faults that the bench now shows, and both runs stay in as listed misses:
+a 19-cycle first write behind a split-active segment of the same flow, and
+445.6 Gb/s for segments with three 512-byte PDUs. The sustained workload
+passes at 539.1 Gb/s. The recorded run r20 was made before these changes, so
+its storage part stopped at global placement (GPL-0301) and gave SIGNOFF FAIL.
+Every miss of both revisions stands in [signoff/pending](signoff/pending)
+with its figure and cause.
 
 The table gives every target with its latest measured figure and the run
 that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | -4.2 ps (TNS -5.6 ps); +0.3 ps at `8de7b2e` | r18 placement; p2 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -30.9 ps (TNS -0.23 ns), hold +4.3 ps, 4,154 hold buffers | r18 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | -46.7 ps (236 of 39,066 endpoints, -2.49 ns), worst send_slot_q[0] to hw_data[34]; r18: -52.8 ps (228 endpoints); every output budget met in both | r19 sign-off (recorded); r18 sign-off |
-| Hold at the fast corner | >= 0 | -5.2 ps (1 of 38,933 endpoints, the scan link from scan_in[11]) | r18 sign-off |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r18 sign-off |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r18 sign-off |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | 221.6 ps after the tree; 172.9 ps routed | r18 tree repair and final report |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 144.6 ps after the tree; 134.8 ps routed | r18 tree repair and final report |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 177.2 ps after the tree; 130.1 ps routed | r18 tree repair and final report |
-| SLVT share of instances | <= 28% | 0.0% | r18 final database (own check) |
-| Starting utilization (plan's definition) | 44% base | 44.0% | floorplan check on r18's final database |
-| Instances after scan (estimate) | about 48,000 | 72,704 synthesized (17,467 flops), 51% over | r18 sign-off (`synth_cells`) |
-| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r18 sign-off |
-| Static IR drop per rail | <= 3% | 1.185% VDD (8.29 mV), 0.79% VSS | r18 sign-off |
-| Global routing overflow | 0 | 0 after 9 iterations | r18 global route |
-| Detailed routing violations | 0 | 0 after seven iterations (95 minutes); sign-off routing, DRC and LVS pass | r18 route and sign-off |
-| Clock-pin slew at TT | <= 60 ps | 93.4 ps at u_staging_buffer.write_count_q[4], 13 of 17,467 pins over (r16c: 119.5 ps, 34 pins) | r18 sign-off |
-| Port-register skew (plan) | <= 30 ps | 39.1 ps (seg), 70.8 ps (pw), 59.9 ps (hw), 4.2 ps (ahb) at SS; sign-off's 5% bound: passes in r19 (36.9 ps against 47.05 ps); r18 51.2 ps, 3 of 2,322 registers over (the output selects, early) | r18 final database (own check); r18 and r19 sign-off |
-| Slew, capacitance, fanout (libraries) | 0.32 ns slew | 5 pins over at SS (0.341 ns), none at TT or FF (r16c: 399 at SS) | r18 sign-off |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r18 sign-off |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open slack, clocks, electrical) in both r18 and the recorded run r19, every open miss in `signoff/pending` | r18 and r19 sign-off |
+| Core clock at SS, placed setup WNS | 0.941 ns | +5.7 ps (TNS 0) | r20 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -20.4 ps (TNS -47.8 ps), hold +4.5 ps | r20 clock tree repair |
+| Setup at SS, routed and extracted | >= 0 | -64.4 ps (186 of 39,067 endpoints, -2.92 ns), worst u_staging_buffer.stored_q to g_out_slot[0].entry_q[301]; every output budget met; +2.95 ps after the ECO's repair | r20 sign-off (recorded); eco20b repair |
+| Hold at every corner | >= 0 | passes: +3.5 ps at FF, +13.4 ps at TT, +10.9 ps at SS | r20 sign-off |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r20 sign-off |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r20 sign-off |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | 144.4 ps after the tree; 85.6 ps routed | r20 tree repair and final report |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 229.4 ps after the tree; 224.1 ps routed | r20 tree repair and final report |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 259.8 ps after the tree; 216.3 ps routed | r20 tree repair and final report |
+| SLVT share of instances | <= 28% | 0.0% | r20 final database (own check) |
+| Starting utilization (plan's definition) | 44% base, 48% storage | 44.2% base; 64.0% storage | floorplan check on r20's database; on s20-place |
+| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 72,930 synthesized (17,521 flops), 52% over; storage 105,019 | r20 sign-off (`synth_cells`); s20-synth |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r20 sign-off |
+| Static IR drop per rail | <= 3% | 1.109% VDD (7.76 mV), 0.839% VSS | r20 sign-off |
+| Global routing overflow | 0 | 0 | r20 global route |
+| Detailed routing violations | 0 | 0 after seven iterations (67 minutes); sign-off routing, DRC and LVS pass | r20 route and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 48.1 ps, no pin over (r19: 121.1 ps on 21 pins) | r20 sign-off |
+| Port-register skew (plan) | <= 30 ps | 79.7 ps (seg), 76.8 ps (pw), 93.6 ps (hw), 5.6 ps (ahb) at SS; sign-off's bound: 56.5 ps against 47.05 ps, 10 of 2,322 registers over (segment input registers early) | r20 final database (own check); r20 sign-off |
+| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.307 ns at SS (r19: 98 pins at SS) | r20 sign-off |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r20 sign-off |
+| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass, 21 comparisons | s20-compare |
+| Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (25 passed; electrical failed on a stale pending row; open slack, clocks); storage SIGNOFF FAIL (not placed at that commit) | r20 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -115,7 +105,7 @@ ends with a line of passed and failed steps.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco` | timing and hold ECO on the routed database with incremental routing; left out of the final stage's path (`FINAL_SOURCE=6_eco` puts it back): its router kept the untouched wires and ended at zero violations on a 64 um corner of r12's routed database, but the whole block needs the route stage's memory and has not been run to the end |
+| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics (`flow/eco.tcl`), then the whole block routed again from the guides in a process of its own (`flow/eco_route.tcl`); left out of the final stage's path until it has been run to the end on the whole block (`FINAL_SOURCE=6_eco` puts it in) |
 | `make unit-sizes` | cells, flops and area of each unit for the base and the storage revision, from a synthesis that keeps the hierarchy |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
 | `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
@@ -142,11 +132,13 @@ the final database. Each was seen to fail once on the bad input listed.
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
-On run r18's final database the four-state check, the SLVT
-share (0.0%), the scan shift through all 16 chains (17,463 flops), the
-floorplan check (44.0% starting utilization) and the LEF check passed, and
-the port-register skew check failed (39.1 ps seg, 70.8 ps pw, 59.9 ps hw,
-4.2 ps ahb at SS, against 30 ps).
+On run r20's final database the four-state check, the SLVT
+share (0.0%), the scan shift through all 16 chains (17,517 flops), the
+floorplan check (44.2% starting utilization) and the LEF check passed, and
+the port-register skew check failed (79.7 ps seg, 76.8 ps pw, 93.6 ps hw,
+5.6 ps ahb at SS, against 30 ps). On the placed storage revision (run
+s20-place) the floorplan check fails on its starting utilization (64.0%) and
+the comparison with the base's placed database passes.
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
