@@ -12,10 +12,9 @@ PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
-# The final stage reads the routed database. The ECO stage (make eco) repairs setup and hold. Its
-# router lost the existing wires in run r12; it now keeps them on a corner of that database, but it
-# has not been run to the end on the whole block, so it stays out of the path until it has.
-# FINAL_SOURCE=6_eco puts it back.
+# The final stage reads the routed database. The ECO stage (make eco) repairs setup and hold on
+# the routed parasitics and routes the whole block again in a process of its own. Until that has
+# been run to the end on the whole block it stays out of the path; FINAL_SOURCE=6_eco puts it in.
 FINAL_SOURCE ?= 6_route
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -62,8 +61,10 @@ $(FLOW_DIR)/5_groute.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/5_groute.odb flow/route.tcl $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
+$(FLOW_DIR)/6_eco_repair.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_eco_repair.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb flow/eco_route.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
@@ -118,8 +119,12 @@ $(FLOW_DIR)/5_groute.odb: $(FLOW_DIR)/5_groute.stamp
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/6_route.log 2>&1 || (tail -20 $(FLOW_DIR)/6_route.log; false)
 
+$(FLOW_DIR)/6_eco_repair.odb: $(FLOW_DIR)/6_eco_repair.stamp
+	STAGE=6_route $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/6_eco_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco_repair.log; false)
+	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco_repair.log
+
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
-	STAGE=6_eco $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
+	STAGE=6_eco $(OPENROAD) flow/eco_route.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
@@ -302,8 +307,10 @@ $(STORAGE_DIR)/5_groute.stamp: $(STORAGE_DIR)/4_cts.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/4_cts.odb $(S)flow/groute.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_route.stamp: $(STORAGE_DIR)/5_groute.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/5_groute.odb $(S)flow/route.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
-$(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_route.odb FORCE
+$(STORAGE_DIR)/6_eco_repair.stamp: $(STORAGE_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_route.odb $(S)flow/eco.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_eco_repair.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(S)flow/eco_route.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
@@ -337,8 +344,12 @@ $(STORAGE_DIR)/5_groute.odb: $(STORAGE_DIR)/5_groute.stamp
 $(STORAGE_DIR)/6_route.odb: $(STORAGE_DIR)/6_route.stamp
 	$(call storage_stage,,flow/route.tcl,6_route)
 
+$(STORAGE_DIR)/6_eco_repair.odb: $(STORAGE_DIR)/6_eco_repair.stamp
+	$(call storage_stage,STAGE=6_route,flow/eco.tcl,6_eco_repair)
+	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco_repair.log
+
 $(STORAGE_DIR)/6_eco.odb: $(STORAGE_DIR)/6_eco.stamp
-	$(call storage_stage,STAGE=6_eco,flow/eco.tcl,6_eco)
+	$(call storage_stage,STAGE=6_eco,flow/eco_route.tcl,6_eco)
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco.log
 
 $(STORAGE_DIR)/6_final.odb: $(STORAGE_DIR)/6_final.stamp

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed database
+# eco.tcl : timing repair on the routed database
 # ============================================================================
 
 set out $::env(FLOW_DIR)
@@ -53,7 +53,8 @@ foreach net [$block getNets] {
 # inserted stands, the stage goes on, and the misses are left to the reports and sign-off.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes 10
+# The new routes differ from the old ones, so setup is repaired with 10 ps to spare.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
@@ -88,35 +89,24 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets changed"
+
+# With the untouched wires kept, the router held 38.6 GB a quarter of the way through its first
+# iteration on r19's database (run eco20), and 42.8 GB on r18's with the timing graph beside it
+# (run eco18), where the whole block routed from guides peaks near 34 GB. Every signal wire is
+# therefore destroyed, and the router draws the block again from the guides.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $touched] nets to route again"
 
 # The incremental global route can end with overflow here (GRT-0116 after 101 hold buffers),
 # which would stop the stage. Only the nets routed again follow its guides, so the overflow is
 # left to the detailed router.
 global_route -end_incremental -allow_congestion
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The router reads the kept wires and leaves them alone in its first three iterations, which
-# route only the nets without wires. The first of them lays the new routes across the kept
-# wires, and the next two clear the shorts it leaves. The first iteration visits every tile
-# and held more than 14 GB before a tenth of them were done, however few nets were routed.
-detailed_route \
-    -output_drc $out/6_eco.drc.rpt \
-    -droute_end_iter 10 \
-    -verbose 1
-
-write_db $out/6_eco.odb
-
-extract_parasitics -ext_model_file $rules
-write_spef $out/6_eco.spef
-read_spef -corner slow $out/6_eco.spef
-read_spef -corner fast $out/6_eco.spef
-set ::env(STAGE) 6_eco
-source flow/report.tcl
+# The detailed router runs in a process of its own (flow/eco_route.tcl). In this one, with the
+# timing graph and both corners' parasitics loaded beside it, it held 42.8 GB in its first
+# iteration on r18's database and was stopped (run eco18), where a plain route peaks near 34 GB.
+write_db $out/6_eco_repair.odb
