@@ -94,8 +94,20 @@ late-register step. It was not kept. Balancing only the 238 gates of port regist
 with the upward move of the first pass (run e4), moved 109 gates onto upper
 tree nets, put 59 clock pins over 60 ps at TT and widened every spread (seg
 88.2, pw 86.2, hw 112.0 ps), as the upward moves of r11 had done. It was not
-kept either. The repeaters have to be placed before the balancing without
-the upward moves loading the upper nets, which is open.
+kept either.
+
+The spread comes mostly from the two kinds of branch drifting apart. At the
+end of p3's tree stage the free registers arrived at a median of 324.5 ps and
+the gated ones at 381.0 ps, and each interface's port registers mix both.
+Run e5 therefore gives each free leaf that arrives more than half a buffer
+ahead of the gated mean BUFx2 delay buffers ahead of its leaf buffer (787 in
+all). The free median moved to 383.2 ps, no clock pin exceeded 60 ps at TT,
+and the port-register spread fell to 25.2 ps (seg, from 72.4) and 49.4 ps
+(hw, from 93.6), with pw unchanged at 76.5 ps. Timing after the tree repair
+improved (-12.3 ps, TNS -20.3 ps, 3,220 hold buffers, against -20.4 ps,
+-47.8 ps and 4,018), but global routing read -29.4 ps on the segment input
+(TNS -88.6 ps), against r20's -12.0 ps. The change is kept out of the flow
+until a routed comparison decides it.
 
 6. ECO stage
 ============

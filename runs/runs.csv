@@ -125,3 +125,6 @@ r20-route,b6e8a51,detailed route,,,,,0,,,untouched clean clone; seven iterations
 r20-final,b6e8a51,final report,-0.0644,-2.928,0.0035,,,,,untouched clean clone; no slew pin over the limit at SS; worst stored_q to g_out_slot entries (69 endpoints) and current_zero_q to pair_data_q (81), the staging buffer's wide selects through placement buffer chains; seg in -30.1; gate enables -15.1; context loop +85.6; prediction +224.1; byte enables +216.3
 r20-signoff,b6e8a51,sign-off,-0.0644,-2.924,0.0035,,0,13192.6,72930,recorded run: make signoff RECORD=1 THREADS=8 in an untouched clean clone; SIGNOFF FAIL 25 passed; electrical passes every item (worst slew 0.307 ns) but fails on its stale pending row; open slack (setup only: 186 of 39067 endpoints, stored_q and current_zero_q selects) and clocks (port skew 56.5 ps, beat_valid early; TT slew 48.1 ps passes); hold passes at every corner; IR 1.109% VDD 0.839% VSS; own checks pass except port_skew (seg 79.7 pw 76.8 hw 93.6 ahb 5.6); storage part not placed (old patch, GPL-0301 at 103.3%), SIGNOFF FAIL 6 passed
 eco20b-repair,b6e8a51,ECO repair,0.0030,,0.0100,,,,,flow/eco.tcl (setup margin 10 ps, every signal wire destroyed afterwards) on r20's routed database with its extraction: setup -64.4 to +2.95 ps by 46 resizes and 15 pin swaps; 325 hold buffers; 790 nets changed; 3.5 minutes at 4 threads
+e5-tree,d6553a2,clock tree,,,,,,,,working tree on p3's placement; free leaves more than half a buffer ahead of the gated registers' mean get BUFx2 delay buffers ahead of their leaf buffer (787 in one pass): free registers' median 324.5 to 383.2 ps against the gated 381.0; TT slew 57.6 ps with 0 pins over 60; port-register spread seg 25.2 (was 72.4) pw 76.5 hw 49.4 (was 93.6) ps at SS; not kept yet (global route below)
+e5-cts,d6553a2,clock tree repair,-0.0123,-0.020,0.0045,,,,,working run of e5's tree: 3220 hold buffers (p3: 4018); seg in -12.3
+e5-groute,d6553a2,global route,-0.0294,-0.089,0.0070,0,,,,working run of e5's tree with b6e8a51's global-route settings: worst seg_byte_valid to u_ingress.arriving_q[4] (-29.4; r20 -6.2); 1242 hold buffers; context loop +167.3; byte enables +236.1; worse than r20 at global route (-12.0 ps, -55.6 ps), so not kept before a routed comparison
