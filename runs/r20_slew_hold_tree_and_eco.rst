@@ -46,6 +46,25 @@ The global-route stage now repairs slew 35% under the limit (commit
 placement this found 158 slew violations and added 250 buffers in 137 nets
 (run e1).
 
+The estimate's resistance was then scaled on r19's global-route database to
+see how much of the gap it explains. The table gives the ratio of extracted
+to estimated slew on the same 98 pins and the estimated WNS, against the
+extracted -46.7 ps.
+
+===========================  ============  ============  ============
+Wire and via resistance      Median ratio  Max ratio     WNS
+===========================  ============  ============  ============
+platform values              1.30          1.36          -19.9 ps
+wires x 1.4                  1.09          1.32          -41.9 ps
+wires x 1.3, vias x 1.5      1.11          1.32          -43.5 ps
+vias x 4                     1.07          1.34          -54.2 ps
+===========================  ============  ============  ============
+
+Wire resistance about 1.4 times the platform's brings the median and the WNS
+close to extraction, but the worst nets stay about 1.3 times off, so the
+margin stays. Adopting scaled resistance in the stages before routing is not
+yet done.
+
 3. Hold on the scan inputs
 ==========================
 
@@ -175,8 +194,10 @@ brought setup to +2.95 ps on the extracted parasitics with 46 resized cells,
 ===================
 
 * The ECO stage is not in the recorded run's path. Its route of the whole
-  block (run eco20b) is reported in section 9 if it ended before this record
-  was closed.
+  block on r20's repaired database (run eco20b, 4 threads) peaked at 32.8 GB
+  and went from 34,118 violations after the first iteration to 5,208 after
+  the second; it was still running when this record was closed, so its
+  extracted timing is not yet known.
 * The tree changes of runs e1 to e4 were judged at the tree stage only.
 * The storage revision of commit ``6e982e4`` was synthesized, placed and
   compared with the base (runs s20-synth, s20-place, s20-compare), and its
