@@ -194,10 +194,12 @@ brought setup to +2.95 ps on the extracted parasitics with 46 resized cells,
 ===================
 
 * The ECO stage is not in the recorded run's path. Its route of the whole
-  block on r20's repaired database (run eco20b, 4 threads) peaked at 32.8 GB
-  and went from 34,118 violations after the first iteration to 5,208 after
-  the second; it was still running when this record was closed, so its
-  extracted timing is not yet known.
+  block on r20's repaired database (run eco20b, 4 threads) went from 34,118
+  violations through 5,208, 4,008 and 126 to between 1 and 5 for 23
+  iterations, and to 0 after the 28th, in 117 minutes with a peak of 33.3 GB.
+  The flow's extracted report then read setup -10.0 ps (TNS -25.9 ps) and
+  hold +8.9 ps, against r20's -64.4 ps and -2.93 ns, so the new routes took
+  13 ps of the repair's +2.95 ps. The sign-off command was not run on it.
 * The tree changes of runs e1 to e4 were judged at the tree stage only.
 * The storage revision of commit ``6e982e4`` was synthesized, placed and
   compared with the base (runs s20-synth, s20-place, s20-compare), and its

@@ -128,4 +128,4 @@ eco20b-repair,b6e8a51,ECO repair,0.0030,,0.0100,,,,,flow/eco.tcl (setup margin 1
 e5-tree,d6553a2,clock tree,,,,,,,,working tree on p3's placement; free leaves more than half a buffer ahead of the gated registers' mean get BUFx2 delay buffers ahead of their leaf buffer (787 in one pass): free registers' median 324.5 to 383.2 ps against the gated 381.0; TT slew 57.6 ps with 0 pins over 60; port-register spread seg 25.2 (was 72.4) pw 76.5 hw 49.4 (was 93.6) ps at SS; not kept yet (global route below)
 e5-cts,d6553a2,clock tree repair,-0.0123,-0.020,0.0045,,,,,working run of e5's tree: 3220 hold buffers (p3: 4018); seg in -12.3
 e5-groute,d6553a2,global route,-0.0294,-0.089,0.0070,0,,,,working run of e5's tree with b6e8a51's global-route settings: worst seg_byte_valid to u_ingress.arriving_q[4] (-29.4; r20 -6.2); 1242 hold buffers; context loop +167.3; byte enables +236.1; worse than r20 at global route (-12.0 ps, -55.6 ps), so not kept before a routed comparison
-eco20b-route,8b49c4c,ECO route,,,,,,,,flow/eco_route.tcl on eco20b's repaired database (every signal wire destroyed; 4 threads): 34118 violations after the first iteration (34 min) and 5208 after the second (28 min), peak 32.8 GB; still running at the close of this record
+eco20b-route,8b49c4c,ECO route,-0.0100,-0.026,0.0089,,0,,,flow/eco_route.tcl on eco20b's repaired database (every signal wire destroyed; 4 threads): 34118/5208/4008/126 violations then 1 to 5 for 23 iterations and 0 after the 28th, 117 min, peak 33.3 GB; flow's extracted report: setup -10.0 ps TNS -25.9 ps (r20 final -64.4 ps, -2.93 ns), hold +8.9 ps; seg in +1.1; context loop +81.3; the repair's +2.95 ps lost 13 ps to the new routes; not signed off

@@ -35,9 +35,11 @@ figures are in `runs/signoff.csv`, and the record is
 [runs/r20_slew_hold_tree_and_eco.rst](runs/r20_slew_hold_tree_and_eco.rst).
 
 The ECO stage repairs r20's routed database to +2.95 ps of setup with hold
-met (run eco20b, on the routed parasitics). Its router now routes the whole
-block again in a process of its own, because routing only the changed nets
-held more than 38 GB. The ECO is not yet in the sign-off path.
+met (run eco20b, on the routed parasitics), and then routes the whole block
+again in a process of its own, because routing only the changed nets held
+more than 38 GB. That route ended at 0 violations, and the flow's extracted
+report read -10.0 ps of setup (TNS -25.9 ps) and +8.9 ps of hold. The sign-off
+command has not been run on it, and the ECO is not yet in the sign-off path.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
 with its specification, reference model and bench. It now synthesizes to
@@ -60,7 +62,7 @@ that made it.
 |---|---|---|---|
 | Core clock at SS, placed setup WNS | 0.941 ns | +5.7 ps (TNS 0) | r20 placement |
 | Core clock at SS after the clock tree | WNS >= 0 | -20.4 ps (TNS -47.8 ps), hold +4.5 ps | r20 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | -64.4 ps (186 of 39,067 endpoints, -2.92 ns), worst u_staging_buffer.stored_q to g_out_slot[0].entry_q[301]; every output budget met; +2.95 ps after the ECO's repair | r20 sign-off (recorded); eco20b repair |
+| Setup at SS, routed and extracted | >= 0 | -64.4 ps (186 of 39,067 endpoints, -2.92 ns), worst u_staging_buffer.stored_q to g_out_slot[0].entry_q[301]; every output budget met; +2.95 ps after the ECO's repair, -10.0 ps (TNS -25.9 ps) once the ECO's route ended (flow report, not signed off) | r20 sign-off (recorded); eco20b |
 | Hold at every corner | >= 0 | passes: +3.5 ps at FF, +13.4 ps at TT, +10.9 ps at SS | r20 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r20 sign-off |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r20 sign-off |
