@@ -12,10 +12,9 @@ PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
-# The final stage reads the routed database. The ECO stage (make eco) repairs setup and hold on
-# the routed parasitics and routes the whole block again in a process of its own. Until that has
-# been run to the end on the whole block it stays out of the path; FINAL_SOURCE=6_eco puts it in.
-FINAL_SOURCE ?= 6_route
+# The final stage reads the ECO stage's database: setup and hold repaired on the routed parasitics,
+# and the whole block routed again in a process of its own. FINAL_SOURCE=6_route leaves it out.
+FINAL_SOURCE ?= 6_eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -231,11 +230,14 @@ ci:
 # judged first, and then the storage revision is built and judged, so that the base's figures do
 # not wait hours for the storage flow. Every step runs even when an earlier one fails, and the
 # target fails if any did. If the storage build stops, its steps fail on the missing files.
+# A placed revision that fails its floorplan check (starting utilization above 48%) is not taken
+# into the tree and routing here, because its routed figures could not sign it off and its route
+# would hold the machine for hours; make storage-final still builds it.
 signoff: $(FLOW_DIR)/6_final.odb views
 	@mkdir -p build/signoff
 	-PART=base VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh; \
 	    echo $$? > build/signoff/base.status
-	-$(MAKE) storage-final
+	-$(MAKE) storage-check-floorplan && $(MAKE) storage-final
 	PART=storage VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh; \
 	    status=$$?; test "$$(cat build/signoff/base.status)" = 0 && test $$status = 0
 
@@ -261,7 +263,7 @@ STORAGE_RTL = $(addprefix $(STORAGE_SRC)/,$(shell $(PYTHON) -c \
 S := $(STORAGE_SRC)/
 
 .PHONY: storage-src storage-synth storage-floorplan storage-place storage-cts storage-groute storage-route \
-        storage-eco storage-final storage-compare compare-placed-cases storage-ci-flow
+        storage-eco storage-final storage-compare compare-placed-cases storage-check-floorplan storage-ci-flow
 
 # Stage commands run in the copy, so that its scripts and constraints are the ones used.
 define storage_stage
@@ -393,6 +395,10 @@ compare-placed-cases:
 	    > $(STORAGE_DIR)/compare_placed_none.rpt 2>&1
 	@grep -q '^FAIL  revision database read' $(STORAGE_DIR)/compare_placed_none.rpt
 	@echo "comparison caught every planted fault and refused a file that is no database"
+
+storage-check-floorplan: $(STORAGE_DIR)/3_place.odb
+	cd $(STORAGE_SRC) && openroad -no_init -python -exit scripts/check_floorplan.py $(STORAGE_OUT)/3_place.odb \
+	    --revision storage
 
 storage-ci-flow: storage-compare compare-placed-cases
 

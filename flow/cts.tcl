@@ -596,6 +596,130 @@ dict for {leaf group} $stranded {
 puts [format "late free registers: %d moved, mean %.1f ps" $moved $free_mean]
 
 # ----------------------------------------------------------------------------
+# Early free leaves
+# ----------------------------------------------------------------------------
+
+# The repeaters come after the gate balancing and shift the two kinds of branch apart: on p3's
+# placement the free registers ended at a mean of 314 ps and the gated ones at 380 ps (run p3-tree),
+# and the port registers of each interface mix both. Each free leaf whose registers arrive more
+# than half a buffer ahead of the gated mean gets delay buffers ahead of its leaf buffer, one at a
+# time and at most four, in two passes with the wires estimated between them.
+set gated_pins {}
+foreach gate $gates {
+    lappend gated_pins {*}[registers_below [[$gate findITerm GCLK] getNet] 1000000]
+}
+set leaf_delays 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+    set gated_mean [mean_arrival $gated_pins]
+    set leaves [dict create]
+    foreach pin [free_registers $core_net] {
+        set cell [$block findInst [file dirname $pin]]
+        if {$cell eq "NULL"} continue
+        dict lappend leaves [[$cell findITerm CLK] getNet] $pin
+    }
+    dict for {net pins} $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf_buffer [$driver getInst]
+        if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+        set registers_only 1
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && ![string match *DF* [[[$sink getInst] getMaster] getName]]} {
+                set registers_only 0
+            }
+        }
+        if {!$registers_only} continue
+        lassign [$leaf_buffer getLocation] x y
+        for {set step 0} {$step < 4} {incr step} {
+            if {[mean_arrival $pins] > $gated_mean - $half_buffer} break
+            set input  [$leaf_buffer findITerm A]
+            set feed   [$input getNet]
+            set buffer [odb::dbInst_create $block $delay_buffer leaf_delay_buffer_$leaf_delays]
+            set delayed [odb::dbNet_create $block leaf_delay_$leaf_delays]
+            $delayed setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $delayed
+            $input disconnect
+            $input connect $delayed
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr leaf_delays
+        }
+    }
+    puts [format "early free leaves, pass %d: gated mean %.1f ps, %d delay buffers so far" $pass \
+              $gated_mean $leaf_delays]
+}
+
+# ----------------------------------------------------------------------------
+# Early port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the port registers' mean arrival, which lies above the gated mean
+# because most output stages are gated. After the early leaves were delayed, the pw_ output
+# selects, which the late-register step had moved onto shared nets, still arrived 40 to 54 ps
+# ahead of that mean (run e5). A port register more than 30 ps ahead of it is hung behind delay
+# buffers of its own, fed from the net that clocked it.
+proc port_registers {patterns} {
+    set cells {}
+    set inputs  [get_ports -quiet $patterns -filter "direction == input"]
+    set outputs [get_ports -quiet $patterns -filter "direction == output"]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+        if {![get_property $pin is_port]} { lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled] {
+        if {[get_property $pin is_register_clock]} { lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] }
+    }
+    return [lsort -unique $cells]
+}
+
+detailed_placement
+estimate_parasitics -placement
+set port_pins {}
+foreach cell [port_registers {seg_* pw_* hw_*}] {
+    if {![string match *DF* [[$cell getMaster] getName]]} continue
+    lappend port_pins "[$cell getName]/CLK"
+}
+set port_mean [mean_arrival $port_pins]
+set early_groups [dict create]
+foreach pin $port_pins {
+    set lead [expr {$port_mean - [pin_arrival $pin]}]
+    if {$lead <= 30.0} continue
+    set cell [$block findInst [file dirname $pin]]
+    dict lappend early_groups [[$cell findITerm CLK] getNet] [list $lead $cell]
+}
+set port_delays 0
+dict for {net group} $early_groups {
+    set lead 0.0
+    foreach member $group { set lead [expr {$lead + [lindex $member 0] / [llength $group]}] }
+    set count [expr {min(2, max(1, round($lead / 25.0)))}]
+    lassign [centre [lmap member $group { list {*}[[lindex $member 1] getLocation] [lindex $member 1] }]] x y
+    set feed $net
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer  [odb::dbInst_create $block $delay_buffer port_delay_buffer_$port_delays]
+        set delayed [odb::dbNet_create $block port_delay_$port_delays]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $delayed
+        incr port_delays
+    }
+    foreach member $group {
+        set clock_pin [[lindex $member 1] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $feed
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "early port registers: mean %.1f ps, %d registers on %d nets, %d delay buffers, mean now %.1f ps" \
+          $port_mean [llength [concat {*}[dict values $early_groups]]] [dict size $early_groups] $port_delays \
+          [mean_arrival $port_pins]]
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

@@ -53,8 +53,9 @@ foreach net [$block getNets] {
 # inserted stands, the stage goes on, and the misses are left to the reports and sign-off.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# The new routes differ from the old ones, so setup is repaired with 10 ps to spare.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+# The new routes differ from the old ones, and on r20's database they took up to 20 ps from the
+# repaired paths (run eco20b), so setup is repaired with 25 ps to spare.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
     puts "eco: hold repair stopped: $message"
 }

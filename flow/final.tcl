@@ -4,10 +4,8 @@
 
 set out $::env(FLOW_DIR)
 
-# The final database comes from the routed one. The ECO stage's router lost the existing wires in
-# run r12 and has not yet been run to the end on the whole block, so its database is taken only
-# when FINAL_SOURCE names it (6_eco).
-set source 6_route
+# The final database comes from the ECO stage, or from the routed one when FINAL_SOURCE says so.
+set source 6_eco
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $out/$source.odb
 source flow/platform.tcl

@@ -129,3 +129,6 @@ e5-tree,d6553a2,clock tree,,,,,,,,working tree on p3's placement; free leaves mo
 e5-cts,d6553a2,clock tree repair,-0.0123,-0.020,0.0045,,,,,working run of e5's tree: 3220 hold buffers (p3: 4018); seg in -12.3
 e5-groute,d6553a2,global route,-0.0294,-0.089,0.0070,0,,,,working run of e5's tree with b6e8a51's global-route settings: worst seg_byte_valid to u_ingress.arriving_q[4] (-29.4; r20 -6.2); 1242 hold buffers; context loop +167.3; byte enables +236.1; worse than r20 at global route (-12.0 ps, -55.6 ps), so not kept before a routed comparison
 eco20b-route,8b49c4c,ECO route,-0.0100,-0.026,0.0089,,0,,,flow/eco_route.tcl on eco20b's repaired database (every signal wire destroyed; 4 threads): 34118/5208/4008/126 violations then 1 to 5 for 23 iterations and 0 after the 28th, 117 min, peak 33.3 GB; flow's extracted report: setup -10.0 ps TNS -25.9 ps (r20 final -64.4 ps, -2.93 ns), hold +8.9 ps; seg in +1.1; context loop +81.3; the repair's +2.95 ps lost 13 ps to the new routes; not signed off
+e6-tree,afdc67e,clock tree,,,,,,,,working tree on p3's placement: e5 plus port registers more than 30 ps ahead of the port registers' mean (placement estimate) hung behind BUFx2 delay buffers of their own (12 registers of the pw_ output stage on 7 nets; 11 buffers): largest deviation from the port registers' mean at SS 54.1 (e5) to 33.3 ps (limit 47.05); spread seg 25.2 pw 41.9 (e5 76.5) hw 49.4 ps; not judged at global route before r21
+e6-cts,afdc67e,clock tree repair,-0.0123,-0.020,0.0045,,,,,working run of e6's tree: same figures as e5's tree repair
+e6-groute,afdc67e,global route,-0.0299,-0.087,0.0072,0,,,,working run of e6's tree: worst seg_byte_valid[58] to u_ingress.arriving_q[4] (-29.9; e5 -29.4; r20 -6.2) because the input budgets count from the registers' mean arrival, which the delayed free leaves raised; 1211 hold buffers; context loop +160.1; byte enables +246.4; prediction +206.4; taken into r21 with the ECO stage in the final path to repair the inputs

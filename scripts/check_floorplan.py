@@ -19,7 +19,7 @@ import odb
 
 # The storage revision adds 8% of logic in the same outline and may reach 48%, so the base may
 # start at 48 / 1.08 = 44.4% at most.
-UTILIZATION_MAX = 0.444
+UTILIZATION_MAX = {"base": 0.444, "storage": 0.48}
 SQUARE_TOLERANCE = 0.01
 M7_TRACK_PITCH_UM = 0.064
 M7_TRACK_OFFSET_UM = 0.016
@@ -64,12 +64,17 @@ def flow_setting(pattern, text, name):
 # ----------------------------------------------------------------------------
 
 arguments = sys.argv[1:]
+revision = "base"
+if len(arguments) >= 3 and arguments[-2] == "--revision" and arguments[-1] in UTILIZATION_MAX:
+    revision = arguments[-1]
+    arguments = arguments[:-2]
 placed_path = None
 if len(arguments) == 3 and arguments[1] == "--placed":
     placed_path = arguments[2]
     arguments = arguments[:1]
 if len(arguments) != 1:
-    sys.exit("usage: check_floorplan.py DATABASE [--placed PLACED_DATABASE]")
+    sys.exit("usage: check_floorplan.py DATABASE [--placed PLACED_DATABASE] [--revision base|storage]")
+utilization_max = UTILIZATION_MAX[revision]
 
 db = odb.dbDatabase.create()
 odb.read_db(db, arguments[0])
@@ -156,8 +161,8 @@ if placed_path:
     start_block = placed_db.getChip().getBlock()
 starting = sum(area(inst) for inst in starting_cells(start_block)) / free_area
 placed = sum(area(inst) for inst in logic) / free_area
-check("starting utilization", starting <= UTILIZATION_MAX,
-      f"{100 * starting:.1f}% of {um(um(free_area)):.0f} um2 (limit {100 * UTILIZATION_MAX:.1f}%)"
+check("starting utilization", starting <= utilization_max,
+      f"{100 * starting:.1f}% of {um(um(free_area)):.0f} um2 (limit {100 * utilization_max:.1f}%, {revision})"
       f"{' on the placed database' if placed_path else ''}, {100 * placed:.1f}% with repair cells here")
 
 # ----------------------------------------------------------------------------
