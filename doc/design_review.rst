@@ -200,18 +200,21 @@ they were, so they hold for the earlier plan too.
 ====  =================================================  ========  ==============================================  ==================================
 ID    Failing case                                       Severity  Fix                                             Covered by
 ====  =================================================  ========  ==============================================  ==================================
-P1    Segment A of flow F (20 beats, 128-byte PDUs with  high      Open. Lateness is to be decided in the cycle    storage bench ``pdu_s1_hold``:
-      headers at lane 20 of beats 15, 17 and 19): the              the beat is taken, from the next-cycle state    fails, C is taken without a hold
-      third header finds the parsed-header queue full              of the head's claim and the parsed-header       and writes after 19 cycles
-      and is left for the head, so A is late only from             queue, into the ``seg_ready`` register.
-      cycle 20, while segment C of flow F can be taken
-      in cycle 20 and read A's old offset and count.
-      The same arises when the head holds the parser.
-P2    Segments of 1,500 bytes with three 512-byte PDUs   medium    Open. At ``HEADER_BYTES = 128`` the four        storage bench ``pdu_dense_rate``:
-      each (28-byte headers at lane 54 of beats 0, 8               segment slots that the limit of eight leaves    fails at 445.6 Gb/s
-      and 16) meet every condition of section 11.10,               unused can take PDU records; at 192 the
-      yet two PDU slots are in use at each first beat,             condition of section 11.10 has to be narrowed.
-      which holds it: about 515 Gb/s.
+P1    Segment A of flow F (20 beats, 128-byte PDUs with  high      Lateness is decided in the cycle the beat is    storage bench ``pdu_s1_hold``:
+      headers at lane 20 of beats 15, 17 and 19): the              taken. Until the last beat has passed the       passes, latency at most 13 cycles
+      third header finds the parsed-header queue full              input register, a header counts as found at
+      and is left for the head, so A is late only from             the input only while the parser already waits
+      cycle 20, while segment C of flow F can be taken             on it with the parsed-header queue empty, or
+      in cycle 20 and read A's old offset and count.               when it is parsed then with a PDU of 256 bytes
+      The same arises when the head holds the parser.              or more. A segment whose last beat holds two
+                                                                   header starts is left as a known exception.
+P2    Segments of 1,500 bytes with three 512-byte PDUs   medium    In the cycle after the header stream sends a    storage bench ``pdu_dense_rate``:
+      each (28-byte headers at lane 54 of beats 0, 8               line, the read of its next line goes ahead of   passes at 538.7 Gb/s
+      and 16) meet every condition of section 11.10,               the PDU record line writes, which took about
+      yet two PDU slots are in use at each first beat,             five stream cycles per segment. No slot is
+      which holds it: about 515 Gb/s.                              added, because eight PDU record slots alone
+                                                                   gave 447.9 Gb/s, and the condition of section
+                                                                   11.10 holds at 192 as well.
 P3    A PDU record whose two lines straddle beats k and  medium    None needed: the revision holds the record      storage bench ``pdu_records``
       k+1, with ``pw_ready`` held low so that beat k+1             until line 2 is written, as section 11.4 now    (sweep of the header beat across
       stays in the queue: the sender may start the                 says.                                           the held beat): passes

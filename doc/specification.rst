@@ -404,6 +404,16 @@ loads. They come after the balancing because ahead of it they made the free
 registers earlier than the gated ones, and the gates that then moved up the
 tree overloaded its upper nets.
 
+The repeaters still move the free registers ahead of the gated ones, to a
+median of 324.5 ps against 381.0 ps on one placement (run p3-tree). Each
+leaf buffer of free registers that arrive more than 15 ps ahead of the gated
+registers' mean therefore gets up to four BUFx2 delay buffers ahead of it.
+Last, every port register that still arrives more than 30 ps ahead of the
+port registers' mean is hung behind one or two BUFx2 delay buffers of its
+own, fed from the net that clocked it. On that placement this left the port
+registers within 33.3 ps of their mean at SS, against 54.1 ps without the
+last step (runs e5 and e6).
+
 The tree is built to the targets below, at the slow corner unless stated.
 
 =============================  ==============  ====================================
@@ -661,9 +671,12 @@ longer at the input, so no more than five are in the block either. The limit of
 eight therefore does not lower the rate.
 
 The header stream sends at most one line every other cycle, and every header
-line passes the macro's single port twice, once written and once read. A PDU
-record of ``1 + t`` lines therefore takes ``2 + 2t`` cycles, and a segment
-record up to 10 cycles at ``HEADER_BYTES = 128``. Short segments, or PDU
+line passes the macro's single port twice, once written and once read. The
+read of a line comes in the cycle after the line before it has left, and it
+goes ahead of the PDU record line writes there, so the stream keeps this rate
+while lines wait to be written. A PDU record of ``1 + t`` lines therefore
+takes ``2 + 2t`` cycles, and a segment record up to 10 cycles at
+``HEADER_BYTES = 128``. Short segments, or PDU
 headers less than about 256 bytes apart, make records faster than that, and
 the backlog would otherwise stop the compaction stage inside later segments.
 The backlog is kept outside the block instead: a first beat is not taken
@@ -677,10 +690,16 @@ run of response PDUs, or while the segments ahead of it still make records.
 PDU record lines are taken from the head register as 32-byte halves, up to
 two in a cycle. Each half of the beat has a line queue of two entries, and the
 queues write the macro one line a cycle, the fuller queue first, ahead of
-every other access. The lines of a record can therefore reach the macro out
-of order, which is harmless because the macro is read only while both queues
-are empty, and a PDU record is sent only once all its lines have been written. The compaction stage waits only when a half of the current beat
-finds its queue full in that cycle, counting the entry that leaves it.
+every other access but one. In the cycle after the header stream has sent a
+line, its read of the next line goes first, unless a queue entry still holds
+that line. A write there would delay the line by a cycle, and with dense PDU
+records this cost the stream about five cycles per segment (section 11.10).
+The lines of a record can reach the macro out of order, which is harmless
+because a PDU record is sent only once its last line has been written, and a
+line that a queue entry still holds is read only once both queues are empty.
+The compaction stage waits only when a half of the current beat finds its
+queue full in that cycle. The entry that leaves the queue in that cycle
+counts as free, except in the cycle after a line has been sent.
 
 PDU records take ring slots from the same ring and index as segment records,
 but no ring slot is reserved for them at admission, because their number is
@@ -775,6 +794,35 @@ segment is late. A segment is late in two cases.
   beat was queued before the header's position was known, or because the head
   held the parser or the parsed header queue was full when the beat passed the
   input register.
+
+Lateness is decided in the cycle in which a beat is taken, because the next
+first beat can be taken in the following cycle. Whether a header is parsed at
+the input is known only when its beat passes the input register, a cycle
+later. While the segment's last beat is taken or held in the input register,
+a header still to come therefore counts as parsed at the input only in the two
+cases below, in which the state of the parser and of the parsed header queue
+in the next cycle is known. Any other header makes the segment late from the
+cycle in which its last beat is taken, as design review finding P1 requires.
+
+* The parser already waits on that header and the parsed header queue is
+  empty. Neither the head's claim nor a full queue can then turn the header
+  away in the next cycle, because it is the head's next header and its beat
+  has not yet reached the payload queue, where the head could claim it.
+* The header is parsed in this cycle, the parser waited on it in the cycle
+  before, the PDU update queue has room and bits 15:8 of its PDU length are
+  not all zero. Such a header starts at most 135 bytes before the segment
+  end, so a PDU of 256 bytes or more makes it the segment's last header,
+  whatever its checks give.
+
+The hold reads only registers and that length byte, and none of the shared
+checks, so that it reaches ``seg_ready`` in the same cycle. A header of a PDU
+shorter than 256 bytes that is parsed in the last two beats therefore holds
+the next first beat for one cycle, although it is found at the input. A
+segment whose last beat holds two header starts is not covered. Its second
+header is left for the head, which is known only once the first has been
+parsed, when the next first beat may already have been taken. The segment
+taken then waits at C1 for the head's PDU update, and its first write can miss
+the bound of section 11.9.
 
 A later segment's flow comparison at C2 comes at least three cycles after its
 first beat. A header that is parsed at the input from beat ``k`` has its
@@ -915,14 +963,12 @@ a placed byte follows and holds the beat back. The bound of 18 cycles
 therefore needs, besides ``s + H + R <= 319``, one header start per beat up
 to beat ``k1``, or the slack of a smaller ``k1``.
 
-The bound is missed by one cycle in the case of design review finding P1. A
-segment taken right behind a split-active segment of the same flow, whose
-last header found the parsed-header queue full and waits for the head, is not
-held before its first beat as section 11.6 requires, and its first write
-leaves after 19 cycles with ``k1 = 1`` (run ``pdu_s1_hold``, a listed miss,
-which stops at that check). The data that the review expected to go wrong
-is checked by the same run after that point, so it is not yet judged. The fix
-is open.
+A segment that comes right behind a split-active segment whose last header
+is left for the head is held before its first beat (section 11.6), so the
+hold adds nothing to its latency. This is the case of design review finding
+P1, and run ``pdu_s1_hold`` checks both the latency and the data of the
+segments that follow. The exception is a segment taken right behind one whose
+last beat holds two header starts, which waits at C1 and can miss the bound.
 
 11.10 Throughput
 ----------------
@@ -941,14 +987,20 @@ The last condition holds for the sustained workload. A 1,500-byte segment of
 24 beats allows 12 lines, its segment record takes up to 5 and the one PDU
 record that it can hold takes up to 3.
 
-These conditions are not sufficient. Segments of 1,500 bytes that carry three
-PDUs of 512 bytes with 28-byte headers each (at lane 54 of beats 0, 8 and 16)
-meet all four, but the records of one segment are still being sent when the
-next first beat arrives, two PDU slots are taken then, and the first beat is
-held about five cycles per segment. The bench measures 445.6 Gb/s for that
-traffic (run ``pdu_dense_rate``, a listed miss), against the 535 Gb/s of the
-requirement. The fix, more PDU record slots or a narrower condition, is open
-(design review, finding P2).
+Segments of 1,500 bytes that carry three PDUs of 512 bytes with 28-byte
+headers each (at lane 54 of beats 0, 8 and 16) meet the last condition
+exactly. Their 24 beats allow 12 lines, and the three PDU records and the
+segment record take 3 lines each, so the header stream has to send a line
+in every other cycle. It does so because the read of each line goes ahead of
+the PDU record line writes (section 11.4), and the bench measures 538.7 Gb/s
+for that traffic (run ``pdu_dense_rate``). With the writes first, they took
+about five of the stream's read cycles per segment, the records of one
+segment were still being sent when the next first beat arrived, and the rate
+was 445.6 Gb/s (design review, finding P2). More PDU record slots do not help
+there, because the stream itself falls behind, and eight of them gave
+447.9 Gb/s in simulation. The stream's rate does not depend on
+``HEADER_BYTES``, so the conditions hold at 192 as well, where the same
+traffic also gave 538.7 Gb/s in simulation.
 
 The beat that holds a page boundary still passes the rotator twice. Removed
 bytes are not placed, so a segment with PDUs crosses no more pages than the
@@ -998,7 +1050,8 @@ sizes follow from the decisions above (one-pass removal, no S1 wait for long
 segments, S2 for 256 flows), so they are the place to look if the area must
 come down.
 
-Synthesis at SS gives the figures below, with the flow's own synthesis script.
+Synthesis at SS gives the figures below, with the flow's own synthesis script
+(runs r20-synth and s22-synth).
 The table that follows gives the added cells by unit, from a synthesis that
 keeps the hierarchy.
 
@@ -1006,8 +1059,8 @@ keeps the hierarchy.
 Netlist                      Cells       Flops       Area (um2)
 ===========================  ==========  ==========  ==========
 Base                         72,930      17,521      10,163.7
-Storage revision             105,019     24,632      14,809.1
-Increase                     +44.0%      +40.6%      +45.7%
+Storage revision             105,553     24,634      14,892.5
+Increase                     +44.7%      +40.6%      +46.5%
 ===========================  ==========  ==========  ==========
 
 =====================================================  ===========
@@ -1032,8 +1085,9 @@ bits. Scaled by standard-cell area from the base's 44%, the revision would
 start near 64% utilization in the base's outline, against the 48% planned.
 In the base's floorplan, global placement with the base's one-site padding
 on each side stopped at 103% of the free area for the revision at 110,702
-cells (run s16-place). At 105,019 cells it completes at 98.3% of the free
-area (run s20-place). The placed revision starts at 64.0% utilization by the
+cells (run s16-place). At 105,019 cells, before the fixes of design review
+findings P1 and P2 added 534, it completes at 98.3% of the free area (run
+s20-place). The placed revision starts at 64.0% utilization by the
 definition of section 7, against the 48% planned, and its setup slack at
 placement is -628.6 ps, so it is placed but not closed. The comparison of the
 two placed databases passes (run s20-compare).
@@ -1070,3 +1124,11 @@ On the placed revision (run s20-place, SS, placement parasitics) the context
 update loop reads -20.4 ps, into ``pending_sequence_q`` of the flow context,
 so the 100 ps that the base keeps there is too small for the revision's terms
 at its present size and placement. The byte-enable mask keeps +107.4 ps.
+
+The S1 hold of section 11.6 reaches the ``seg_ready`` register from the
+parser's target, the position of the header that the input side parses next,
+the parsed header queue count and one byte of the input register, and not
+through the shared checks. The header
+stream's read in the cycle after a line has left compares its address with
+the four line queue entries, and that compare reaches the address and write
+enable pins of the header staging macro.

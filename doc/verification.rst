@@ -276,7 +276,7 @@ Every check of section 2 applies, with the changes below.
 
 Twelve storage runs are defined, the most allowed in one bench list. Each
 passes when its last line is ``BENCH PASS``. The last two come from the fifth
-design review and fail on the present revision, so they are listed misses.
+design review.
 
 =================  ==============================================================  =========================================
 Run                Stimulus                                                        Pass criterion beyond section 7.1
@@ -338,12 +338,12 @@ pdu_random         192 segments on 16 flows carrying random PDU streams (24 to  
                    headers), random cuts, 10% out of order, random gaps and
                    backpressure
 pdu_s1_hold        review P1; segment A of a flow with 128-byte PDUs whose         model match, ``FIGURE latency_cycles``
-                   headers start at lane 20 of beats 15, 17 and 19 of 20, so that  at most 18 (fails: 19 for segment C)
+                   headers start at lane 20 of beats 15, 17 and 19 of 20, so that  at most 18
                    the third finds the parsed-header queue full; segment C of the
                    same flow right behind it; then the same with 320-byte PDUs
                    at beats 8 and 13 of 14, where the head holds the parser
 pdu_dense_rate     review P2; 96 segments of 1,500 bytes on their own flows, each  ``FIGURE throughput_gbps`` at least 535
-                   with three PDUs of 512 bytes and 28-byte headers at lane 54 of  (fails: 445.6)
+                   with three PDUs of 512 bytes and 28-byte headers at lane 54 of
                    beats 0, 8 and 16, both write streams always ready
 =================  ==============================================================  =========================================
 
@@ -393,3 +393,16 @@ The cases below are not checked by the storage runs.
   as the head decides another cut, which the S1 hold appears to exclude. A
   monitor on the ten runs saw no head decision in the cycle after a cut
   write in about 3,250 decisions, which is evidence and not a proof.
+* A segment whose last beat holds two PDU header starts. The second is
+  found too late for the S1 hold, so the next segment of the flow waits at
+  C1 instead, and its first write left after 19 to 21 cycles in seven cases
+  run outside the bench (section 11.6 of the block specification lists it as
+  an exception). No bench run holds such a case.
+* Other vector seeds. The committed vectors use one seed. Runs outside the
+  bench with seeds 2 to 9 found misses on the present revision and on the
+  one before it alike: with seed 4 ``pdu_workload`` read a hold count of 5
+  where 0 is expected, and with seeds 5 and 7 ``pdu_cut`` missed the latency
+  bound by one cycle. The bench's latency check also asks 18 cycles of a
+  beat with three header starts, where section 11.9 allows 20, and such a
+  segment reads 18 or 19 cycles by the parity of its context read slot.
+  These are open and not yet traced.

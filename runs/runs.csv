@@ -132,3 +132,6 @@ eco20b-route,8b49c4c,ECO route,-0.0100,-0.026,0.0089,,0,,,flow/eco_route.tcl on 
 e6-tree,afdc67e,clock tree,,,,,,,,working tree on p3's placement: e5 plus port registers more than 30 ps ahead of the port registers' mean (placement estimate) hung behind BUFx2 delay buffers of their own (12 registers of the pw_ output stage on 7 nets; 11 buffers): largest deviation from the port registers' mean at SS 54.1 (e5) to 33.3 ps (limit 47.05); spread seg 25.2 pw 41.9 (e5 76.5) hw 49.4 ps; not judged at global route before r21
 e6-cts,afdc67e,clock tree repair,-0.0123,-0.020,0.0045,,,,,working run of e6's tree: same figures as e5's tree repair
 e6-groute,afdc67e,global route,-0.0299,-0.087,0.0072,0,,,,working run of e6's tree: worst seg_byte_valid[58] to u_ingress.arriving_q[4] (-29.9; e5 -29.4; r20 -6.2) because the input budgets count from the registers' mean arrival, which the delayed free leaves raised; 1211 hold buffers; context loop +160.1; byte enables +246.4; prediction +206.4; taken into r21 with the ECO stage in the final path to repair the inputs
+s22-synth,8b12de9,synthesis,,,,,,14892.5,105553,storage revision with the fixes of design review P1 (lateness decided as the last beat is taken) and P2 (header-stream line read ahead of PDU line writes in the cycle after a send): +534 cells and 2 flops over s20-synth; netlist timing with ideal clocks -436.9 ps (s20 -483.6)
+s22-bench,8b12de9,bench,,,,,,,,storage sign-off lock/design/bench with the fixed patch: 12 storage runs and 11 base runs pass; pdu_s1_hold at most 13 cycles; pdu_dense_rate 538.7 Gb/s (was 445.6); pdu_workload 539.1 Gb/s; largest latency 18 (pdu_latency); bench verdict FAIL only on the stale pending row, since removed
+s22-mut,8b12de9,mutants and coverage,,,,,,,,storage coverage (lines 99.57%; branches 98.96%) and mutants (29 of 30; survivors 24 and 90 as before) pass with the fixed patch
