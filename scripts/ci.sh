@@ -35,6 +35,14 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\)' "$out.log"
 }
 
+storage_signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/witten_rpa_storage.toml "$@" --out "$out" | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\)' "$out.log"
+}
+
 mkdir -p build/ci
 
 # Function
@@ -42,6 +50,15 @@ step "sign-off lock, design, bench, coverage, mutants" \
     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step "unknown control outputs after reset (RTL)" \
     python3 scripts/xprop_check.py --out build/ci/xprop
+
+# Storage placement beside the base
+# The revision is placed from the base's floorplan, so it starts once that exists and runs beside
+# the base's checks, with the threads that the base's placement leaves.
+storage_threads=${STORAGE_THREADS:-6}
+step "floorplan" make floorplan VARIANT="$variant" THREADS="$threads"
+(make storage-place STORAGE_THREADS="$storage_threads" > build/ci/storage_place.log 2>&1
+ echo $? > build/ci/storage_place.status) &
+storage_place=$!
 
 # Flow through placement
 step "placement" make place VARIANT="$variant" THREADS="$threads"
@@ -52,6 +69,16 @@ step "early sign-off on the placed database" \
 step "scan shift through every chain" python3 scripts/scan_shift.py "$flow_dir/3_place.odb"
 step "SLVT share" openroad -no_init -python -exit scripts/slvt_share.py "$flow_dir/3_place.odb"
 step "LEF check fails on each bad case" make check-lef-cases VARIANT="$variant"
+
+# Storage revision
+step "storage sign-off lock, design, bench, coverage, mutants" \
+    storage_signoff_step build/ci/storage_function --only lock,design,bench,coverage,mutants
+wait "$storage_place"
+cat build/ci/storage_place.log
+step "storage placement" test "$(cat build/ci/storage_place.status)" = 0
+step "storage placed database against the base" make storage-ci-flow
+step "storage early sign-off on its placed database" \
+    storage_signoff_step build/ci/storage_early --early build/storage/3_place.odb
 
 # Summary
 for name in "${failures[@]+"${failures[@]}"}"; do

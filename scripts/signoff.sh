@@ -72,6 +72,8 @@ signoff_storage() {
 if [ "$part" != base ]; then
 
 step "storage sign-off, every check" signoff_storage
+step "storage floorplan, pins, M7 groups and scan chains as placed" \
+    openroad -no_init -python -exit scripts/check_floorplan.py "$storage_dir/3_place.odb" --revision storage
 step "storage outline, pins and macros as placed in the base" \
     python3 scripts/compare_placed.py "$flow_dir/3_place.odb" "$storage_dir/3_place.odb"
 step "storage outline, pins and macros as in the final base" \
