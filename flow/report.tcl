@@ -62,8 +62,15 @@ foreach cell [get_cells -filter "ref_name =~ *DF*" u_staging_buffer.*] {
         lappend mask_registers $cell
     }
 }
-report_group "context loop"   -from [registers_in *flow_context*] -to [registers_in *flow_context*]
-report_group "prediction"     -to   [registers_in *boundary_predictor*]
+# The update loop ends in the result register (C4). Output registers of a unit take the names of
+# the nets that they drive (lookup_*, prediction_*). The bank select into the read register comes ahead of the loop and is reported apart,
+# because up to r21 the group from and to every flow context register took that path as the
+# loop's figure.
+report_group "bank select"    -from [registers_in u_flow_context.read_select_q*] \
+                              -to   [registers_in u_flow_context.read_data_q*]
+report_group "context loop"   -to   [registers_in {context_read_data* lookup_expected* lookup_offset*
+                                                   lookup_in_order*}]
+report_group "prediction"     -to   [registers_in {*boundary_predictor* prediction_*}]
 report_group "byte enables"   -to   $mask_registers
 
 # ----------------------------------------------------------------------------
