@@ -136,3 +136,4 @@ s22-synth,8b12de9,synthesis,,,,,,14892.5,105553,storage revision with the fixes 
 s22-bench,8b12de9,bench,,,,,,,,storage sign-off lock/design/bench with the fixed patch: 12 storage runs and 11 base runs pass; pdu_s1_hold at most 13 cycles; pdu_dense_rate 538.7 Gb/s (was 445.6); pdu_workload 539.1 Gb/s; largest latency 18 (pdu_latency); bench verdict FAIL only on the stale pending row, since removed
 s22-mut,8b12de9,mutants and coverage,,,,,,,,storage coverage (lines 99.57%; branches 98.96%) and mutants (29 of 30; survivors 24 and 90 as before) pass with the fixed patch
 loop-group,8b12de9,global route (report),,,,,,,,flow/report.tcl groups read again on e6's global-route database with placement parasitics: the context loop group from and to every flow context register had taken the bank select (read_select_q to read_data_q: +156.8 ps) because the result register's flops are named after the nets that they drive (context_read_data; lookup_expected; lookup_offset; lookup_in_order); ending the group there gives the update loop itself at +21.1 ps (late_ahb_write_q through the select; the sequence compare and the 32-bit adder to context_read_data[30]); the prediction group now also ends in the prediction_* registers (+219.7 ps)
+e7-tree,e72cb1e,clock tree,,,,,,,,working tree on p3's placement: e6 with the port-register step from 12 ps of lead (one BUFx2 per 22 ps; 367 registers on 45 nets; 52 buffers): largest deviation from the port mean 33.3 to 29.5 ps; spread seg 30.4 pw 36.5 hw 46.7 ps (e6 25.2/41.9/49.4): the plan's 30 ps is held by the late registers (hw p95 435.2; pw p95 422.9 ps at SS on gated output branches behind the long-net repeaters); not kept
