@@ -83,7 +83,14 @@ close $constr
 
 set liberty_args {}
 foreach lib $logic_libs { lappend liberty_args -liberty $lib }
-abc -D $period -constr $constr_file {*}$liberty_args {*}$dont_use_args
+# The mapping script is yosys's default delay script with an SOP balancing pass (&if -g) and a
+# second choice computation ahead of &nf. The default maps every cone only as fast as the
+# block's longest one (801 ps, a register_file counter's carry chain), which left the context
+# update loop with about 780 ps of logic; balanced first, ABC's longest path is 657 ps and the
+# loop keeps its margin for the storage revision. The delay target in the script is the period,
+# and the path counts from the folder that synthesis runs in (the base or the storage copy).
+set abc_script [file normalize flow/abc_delay.script]
+abc -script $abc_script -constr $constr_file {*}$liberty_args {*}$dont_use_args
 
 splitnets
 opt_clean -purge
