@@ -317,8 +317,11 @@ $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
 # Stages
+# The storage revision maps with yosys's default ABC script. The base's balancing script gave it
+# 1.3% more area (15,083.9 against 14,892.5 um2), which took placement over the free area with
+# its padding (GPL-0301 at 100.1%), and its update loop worse (-253.9 against -178.4 ps).
 $(STORAGE_DIR)/1_synth.v: $(STORAGE_DIR)/1_synth.stamp $(LIBS)
-	cd $(STORAGE_SRC) && env FLOW_DIR=$(STORAGE_OUT) LIB_DIR=$(abspath $(LIB_DIR)) \
+	cd $(STORAGE_SRC) && env FLOW_DIR=$(STORAGE_OUT) LIB_DIR=$(abspath $(LIB_DIR)) ABC_SCRIPT=default \
 	    RTL_FILES="$(patsubst $(S)%,%,$(STORAGE_RTL))" yosys -q -l $(STORAGE_OUT)/1_synth.log -c flow/synth.tcl
 	@cat $(STORAGE_DIR)/1_synth.summary
 

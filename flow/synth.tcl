@@ -89,8 +89,13 @@ foreach lib $logic_libs { lappend liberty_args -liberty $lib }
 # update loop with about 780 ps of logic; balanced first, ABC's longest path is 657 ps and the
 # loop keeps its margin for the storage revision. The delay target in the script is the period,
 # and the path counts from the folder that synthesis runs in (the base or the storage copy).
-set abc_script [file normalize flow/abc_delay.script]
-abc -script $abc_script -constr $constr_file {*}$liberty_args {*}$dont_use_args
+# ABC_SCRIPT=default keeps yosys's own script, which the storage revision uses.
+if {[info exists ::env(ABC_SCRIPT)] && $::env(ABC_SCRIPT) eq "default"} {
+    abc -D $period -constr $constr_file {*}$liberty_args {*}$dont_use_args
+} else {
+    set abc_script [file normalize flow/abc_delay.script]
+    abc -script $abc_script -constr $constr_file {*}$liberty_args {*}$dont_use_args
+}
 
 splitnets
 opt_clean -purge

@@ -137,3 +137,6 @@ s22-bench,8b12de9,bench,,,,,,,,storage sign-off lock/design/bench with the fixed
 s22-mut,8b12de9,mutants and coverage,,,,,,,,storage coverage (lines 99.57%; branches 98.96%) and mutants (29 of 30; survivors 24 and 90 as before) pass with the fixed patch
 loop-group,8b12de9,global route (report),,,,,,,,flow/report.tcl groups read again on e6's global-route database with placement parasitics: the context loop group from and to every flow context register had taken the bank select (read_select_q to read_data_q: +156.8 ps) because the result register's flops are named after the nets that they drive (context_read_data; lookup_expected; lookup_offset; lookup_in_order); ending the group there gives the update loop itself at +21.1 ps (late_ahb_write_q through the select; the sequence compare and the 32-bit adder to context_read_data[30]); the prediction group now also ends in the prediction_* registers (+219.7 ps)
 e7-tree,e72cb1e,clock tree,,,,,,,,working tree on p3's placement: e6 with the port-register step from 12 ps of lead (one BUFx2 per 22 ps; 367 registers on 45 nets; 52 buffers): largest deviation from the port mean 33.3 to 29.5 ps; spread seg 30.4 pw 36.5 hw 46.7 ps (e6 25.2/41.9/49.4): the plan's 30 ps is held by the late registers (hw p95 435.2; pw p95 422.9 ps at SS on gated output branches behind the long-net repeaters); not kept
+r21-groute,8b12de9,global route,-0.0299,-0.087,0.0072,0,,,,recorded run r21 (make signoff RECORD=1 THREADS=8 in an untouched clean clone): placement +5.7 ps; tree as e6-tree; tree repair -12.3 ps TNS -20.3 ps hold +4.5 ps; 1211 hold buffers at global route
+r21-route,8b12de9,detailed route,-0.0663,-3.05,0.0016,,0,,,recorded run r21: 0 violations at detailed route (65 min); ECO input extracted -66.3 ps TNS -3.05 ns hold +1.6 ps; worst seg_byte_valid[58] to u_ingress.arriving_q[5]; rotators -26.1; gate enables -4.7; pw in +7.8; stopped in the ECO repair when the machine was replaced, databases lost; no sign-off
+abc-c-synth,b6e4656,synthesis,,,,,,10178.8,73557,flow/abc_delay.script (&if -g -K 6 and a second &dch -f ahead of &nf): ABC delay 801 to 657 ps; netlist with ideal clocks: update loop +28.3 to +232.4 ps; register file counters -2.3 to +170.2 ps; worst setup -2.3 to 0 ps; +627 cells; storage netlist -436.9 to -360.8 ps with its loop -178.4 to -253.9 ps
