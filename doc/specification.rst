@@ -959,7 +959,11 @@ Two cases add to ``13 + k1``. The head parses one header per cycle (section
 head ``n - 1`` cycles longer. Three 24-byte headers in one beat at
 ``s + H + R = 259`` and ``k1 = 5`` give 20 cycles. A header that starts at
 the end of a pass adds one cycle, because the aligner cannot yet tell whether
-a placed byte follows and holds the beat back. The bound of 18 cycles
+a placed byte follows and holds the beat back. A first write of at most 64
+bytes that ends with the segment closes only at the segment's last pass, one
+cycle for each beat past ``k1 + 1`` that holds only removed bytes. Beat
+``k1`` is counted in the cycle in which it is taken, so a page bubble of the
+segment before that falls on it moves the first write with it. The bound of 18 cycles
 therefore needs, besides ``s + H + R <= 319``, one header start per beat up
 to beat ``k1``, or the slack of a smaller ``k1``.
 

@@ -399,10 +399,31 @@ The cases below are not checked by the storage runs.
   run outside the bench (section 11.6 of the block specification lists it as
   an exception). No bench run holds such a case.
 * Other vector seeds. The committed vectors use one seed. Runs outside the
-  bench with seeds 2 to 9 found misses on the present revision and on the
-  one before it alike: with seed 4 ``pdu_workload`` read a hold count of 5
-  where 0 is expected, and with seeds 5 and 7 ``pdu_cut`` missed the latency
-  bound by one cycle. The bench's latency check also asks 18 cycles of a
-  beat with three header starts, where section 11.9 allows 20, and such a
-  segment reads 18 or 19 cycles by the parity of its context read slot.
-  These are open and not yet traced.
+  bench with seeds 2 to 9 first found three misses, and each was traced:
+
+  ============================  =================================================
+  Case                          Cause and fix
+  ============================  =================================================
+  Seed 4 ``pdu_workload``,      The PDU tracker handed no header to the input side
+  hold count 5 (also seed 7     when its scout dropped a header in the cycle in
+  ``pdu_order``)                which the head decided it. The scout is now
+                                replaced in that cycle too, and the hold count
+                                reads 0.
+  Seed 5 ``pdu_cut``, 16        The page bubble of the segment before fell on beat
+  cycles against 15             ``k1``. The bench now counts ``13 + k1`` from the
+                                cycle in which beat ``k1`` was taken, as section
+                                11.9 of the block specification counts it.
+  Seed 7 ``pdu_cut``, 15        A first write of at most one beat that ends with
+  cycles against 14             the segment closes at the segment's last pass. The
+                                vector generator now allows the extra cycles.
+  ============================  =================================================
+
+  With the fixes, seeds 1 to 9 pass every storage run except seed 5
+  ``pdu_latency`` (19 cycles over 18 for a beat with three header starts at
+  ``s + H + R = 259``). The bench's latency check asks 18 cycles of such a
+  beat, where section 11.9 allows 20, so that run stays a listed miss of
+  the check and not of the design. Without the simulator seed that the
+  sign-off passes, seed 5 ``pdu_random`` also read 22 cycles on a segment
+  whose beat ``k1`` the bench's own input gaps took 10 cycles late; that
+  case was not traced further. These runs were made outside the bench on the
+  fixed revision, and mutants and coverage were not run on those seeds.

@@ -135,4 +135,9 @@ counters +170.2 ps where they read -2.3 ps. The starting utilization of the
 base rises by 0.07 points. On the storage revision the same script took the
 netlist from -436.9 to -360.8 ps, but its update loop reads -253.9 ps
 (-178.4 ps with the default script), so the storage loop is too deep by its
-structure and not by mapping. Run r22 is the recorded run of that commit.
+structure and not by mapping. The script also gave the storage revision 1.3%
+more area (15,083.9 against 14,892.5 um2), and its placement then stopped at
+100.1% of the free area (GPL-0301) in the first CI run of that commit, so
+from commit ``d242315`` the storage revision keeps yosys's default script. The
+recorded run of ``b6e4656`` (r22) was stopped in placement for the same
+reason, and r23 is the recorded run of ``d242315``.
