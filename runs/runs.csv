@@ -140,4 +140,4 @@ e7-tree,e72cb1e,clock tree,,,,,,,,working tree on p3's placement: e6 with the po
 r21-groute,8b12de9,global route,-0.0299,-0.087,0.0072,0,,,,recorded run r21 (make signoff RECORD=1 THREADS=8 in an untouched clean clone): placement +5.7 ps; tree as e6-tree; tree repair -12.3 ps TNS -20.3 ps hold +4.5 ps; 1211 hold buffers at global route
 r21-route,8b12de9,detailed route,-0.0663,-3.05,0.0016,,0,,,recorded run r21: 0 violations at detailed route (65 min); ECO input extracted -66.3 ps TNS -3.05 ns hold +1.6 ps; worst seg_byte_valid[58] to u_ingress.arriving_q[5]; rotators -26.1; gate enables -4.7; pw in +7.8; stopped in the ECO repair when the machine was replaced, databases lost; no sign-off
 abc-c-synth,b6e4656,synthesis,,,,,,10178.8,73557,flow/abc_delay.script (&if -g -K 6 and a second &dch -f ahead of &nf): ABC delay 801 to 657 ps; netlist with ideal clocks: update loop +28.3 to +232.4 ps; register file counters -2.3 to +170.2 ps; worst setup -2.3 to 0 ps; +627 cells; storage netlist -436.9 to -360.8 ps with its loop -178.4 to -253.9 ps
-s24-bench,,bench,,,,,,,,storage revision after three fixes traced from vector seeds 4 5 and 7 (PDU tracker hands a header to the input side in the cycle its scout drops one; bench counts 13 + k1 from the cycle beat k1 is taken; vector generator allows a short first write that ends with the segment its last pass): seed 1 lock design and bench pass; seeds 2 to 9 pass every storage run except seed 5 pdu_latency (19 over 18 at three header starts in one beat where section 11.9 allows 20); seed 4 pdu_workload hold count 5 to 0 and 538.3 to 539.1 Gb/s; runs outside the bench for seeds 2 to 9; 11 base runs on the storage RTL pass
+s24-bench,68f2db7,bench,,,,,,,,storage revision after three fixes traced from vector seeds 4 5 and 7 (PDU tracker hands a header to the input side in the cycle its scout drops one; bench counts 13 + k1 from the cycle beat k1 is taken; vector generator allows a short first write that ends with the segment its last pass): seed 1 lock design and bench pass; seeds 2 to 9 pass every storage run except seed 5 pdu_latency (19 over 18 at three header starts in one beat where section 11.9 allows 20); seed 4 pdu_workload hold count 5 to 0 and 538.3 to 539.1 Gb/s; runs outside the bench for seeds 2 to 9; 11 base runs on the storage RTL pass
