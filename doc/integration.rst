@@ -60,11 +60,14 @@ buffer's output slot select (-64.4 ps).
 
 A segment's first payload write leaves 14 core cycles after its first input
 beat in the base and 14 to 18 in the storage revision, and segments of
-1,500 bytes or more sustain 539 Gb/s, as the testbench measures them without
-backpressure on the write streams. Two storage cases miss these figures and
-are listed as such: a segment right behind a split-active segment of its flow
-whose last PDU header waits for the head writes after 19 cycles, and
-segments that carry three PDUs of 512 bytes each reach 445.6 Gb/s.
+1,500 bytes or more sustain 539 Gb/s in the base and 537 to 539 Gb/s in the
+storage revision, as the testbench measures them without backpressure on the
+write streams. The storage revision has two known exceptions to 18 cycles,
+both rare in traffic. A beat up to the first write's last input beat that
+holds three PDU header starts can take up to 20 cycles (section 11.9 of
+the block specification allows it), and a segment taken right behind
+one of its flow whose last beat holds two PDU header starts waited 19 to 21
+cycles in runs outside the testbench.
 
 3. Clocks and resets
 ====================
