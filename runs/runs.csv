@@ -141,3 +141,5 @@ r21-groute,8b12de9,global route,-0.0299,-0.087,0.0072,0,,,,recorded run r21 (mak
 r21-route,8b12de9,detailed route,-0.0663,-3.05,0.0016,,0,,,recorded run r21: 0 violations at detailed route (65 min); ECO input extracted -66.3 ps TNS -3.05 ns hold +1.6 ps; worst seg_byte_valid[58] to u_ingress.arriving_q[5]; rotators -26.1; gate enables -4.7; pw in +7.8; stopped in the ECO repair when the machine was replaced, databases lost; no sign-off
 abc-c-synth,b6e4656,synthesis,,,,,,10178.8,73557,flow/abc_delay.script (&if -g -K 6 and a second &dch -f ahead of &nf): ABC delay 801 to 657 ps; netlist with ideal clocks: update loop +28.3 to +232.4 ps; register file counters -2.3 to +170.2 ps; worst setup -2.3 to 0 ps; +627 cells; storage netlist -436.9 to -360.8 ps with its loop -178.4 to -253.9 ps
 s24-bench,68f2db7,bench,,,,,,,,storage revision after three fixes traced from vector seeds 4 5 and 7 (PDU tracker hands a header to the input side in the cycle its scout drops one; bench counts 13 + k1 from the cycle beat k1 is taken; vector generator allows a short first write that ends with the segment its last pass): seed 1 lock design and bench pass; seeds 2 to 9 pass every storage run except seed 5 pdu_latency (19 over 18 at three header starts in one beat where section 11.9 allows 20); seed 4 pdu_workload hold count 5 to 0 and 538.3 to 539.1 Gb/s; runs outside the bench for seeds 2 to 9; 11 base runs on the storage RTL pass
+chk25,68f2db7,storage function,,,,,,,,signoff run of witten_rpa_storage.toml --only lock,design,bench,coverage,mutants in a clean clone: 5 passed; bench 16 of 16 items (12 storage runs); 539.1 Gb/s and latency 16 in its figures; coverage lines 99.3% branches 98.7%; mutants 96.7% all and 95.0% control with survivors 24 and 90
+ci23,d242315,CI,,,,,,,,.ci/run in a clean clone with an empty HOME at THREADS=4 beside the recorded run r23: 14 of 14 steps passed in 72 min; storage placement 98.9% of the free area (GPL-0019) and -604.0 ps (placement report) with its context loop -195.0 ps; storage early sign-off and the placed comparison pass

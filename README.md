@@ -42,19 +42,20 @@ report read -10.0 ps of setup (TNS -25.9 ps) and +8.9 ps of hold. The sign-off
 command has not been run on it, and the ECO is not yet in the sign-off path.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
-with its specification, reference model and bench. It now synthesizes to
+with its specification, reference model and bench. It synthesizes to
 105,553 cells (+44.7% over the base where about 8% was planned) and is placed
 in the base floorplan, at 64.0% starting utilization against the 48% planned
-and -628.6 ps of setup at placement (run s20-place, 105,019 cells). The
-comparison of the two placed databases passes. A review of the size changes
-found two faults, a 19-cycle first write behind a split-active segment of the
-same flow and 445.6 Gb/s for segments with three 512-byte PDUs. Both are
-fixed, and their bench runs pass at 13 cycles and 538.7 Gb/s (run s22-bench).
-The sustained workload passes at 539.1 Gb/s. Segments whose last beat holds
-two PDU header starts, and three vector seeds other than the bench's, still
-miss the latency bound or the hold count outside the bench (see the
-verification plan, section 7.5). The recorded run r20 was made before these changes, so
-its storage part stopped at global placement (GPL-0301) and gave SIGNOFF FAIL.
+(98.9% of the free area with the placement padding) and -604.0 ps of setup at
+placement (CI run ci23 on commit `d242315`). The comparison of the two placed
+databases passes. Its function checks pass: lock, design, the bench's 12
+storage runs with a largest latency of 18 cycles and 539.1 Gb/s, coverage
+(lines 99.3%, branches 98.7%) and mutants (run chk25, commit `68f2db7`). The
+base's 11 runs pass on the storage RTL outside the bench (run s24-bench). Runs with vector seeds 2 to 9 outside the bench pass every
+storage run but one, which the bench's latency check holds to 18 cycles where
+the specification allows 20; that case and a segment behind one whose last
+beat holds two PDU header starts are listed in the verification plan,
+section 7.5. The revision is not taken into the tree and routing, because it
+does not fit the base's outline at its present size.
 Every miss of both revisions stands in [signoff/pending](signoff/pending)
 with its figure and cause.
 
