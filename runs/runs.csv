@@ -143,3 +143,10 @@ abc-c-synth,b6e4656,synthesis,,,,,,10178.8,73557,flow/abc_delay.script (&if -g -
 s24-bench,68f2db7,bench,,,,,,,,storage revision after three fixes traced from vector seeds 4 5 and 7 (PDU tracker hands a header to the input side in the cycle its scout drops one; bench counts 13 + k1 from the cycle beat k1 is taken; vector generator allows a short first write that ends with the segment its last pass): seed 1 lock design and bench pass; seeds 2 to 9 pass every storage run except seed 5 pdu_latency (19 over 18 at three header starts in one beat where section 11.9 allows 20); seed 4 pdu_workload hold count 5 to 0 and 538.3 to 539.1 Gb/s; runs outside the bench for seeds 2 to 9; 11 base runs on the storage RTL pass
 chk25,68f2db7,storage function,,,,,,,,signoff run of witten_rpa_storage.toml --only lock,design,bench,coverage,mutants in a clean clone: 5 passed; bench 16 of 16 items (12 storage runs); 539.1 Gb/s and latency 16 in its figures; coverage lines 99.3% branches 98.7%; mutants 96.7% all and 95.0% control with survivors 24 and 90
 ci23,d242315,CI,,,,,,,,.ci/run in a clean clone with an empty HOME at THREADS=4 beside the recorded run r23: 14 of 14 steps passed in 72 min; storage placement 98.9% of the free area (GPL-0019) and -604.0 ps (placement report) with its context loop -195.0 ps; storage early sign-off and the placed comparison pass
+ci24,3bbce35,CI,,,,,,,,.ci/run in a clean clone with an empty HOME at THREADS=2 and STORAGE_THREADS=3 (niced) beside the recorded run r23: 14 of 14 steps passed in 82 min; storage placement with the seed fixes 98.6% of the free area and -704.2 ps (the PDU parser's gate enable; context loop -273.0 ps)
+r23-place,d242315,placement,0.0051,0.0,0.0024,,,,73557,recorded run r23 (make signoff RECORD=1 THREADS=8 in an untouched clean clone): balanced logic mapping; context loop +77.1; bank select +212.3; prediction +341.7; byte enables +208.4; seg in +103.6
+r23-tree,d242315,clock tree,,,,,,,,recorded run r23 tree (report read on a copy of its database): core_clk registers at SS min 328.2 p10 346.0 median 358.5 p90 371.6 max 393.8 ps; SRAM clock pins 352.2 to 400.1; TT worst clock-pin slew 61.2 ps on 3 of 21768 pins (placement estimate); port spread seg 37.2 pw 54.4 hw 69.8 ahb 6.4 ps at SS; early-leaf step 7 delay buffers; port-register step none
+r23-cts,d242315,clock tree repair,-0.0016,-0.0018,0.0049,,,,,recorded run r23: 3922 hold buffers; context loop +63.0; seg in +34.1; rotators +5.6; gate enables +1.0
+r23-groute,d242315,global route,-0.0309,-0.736,0.0082,0,,,,recorded run r23: 1308 hold buffers; context loop +29.8; seg in +8.2; rotators +1.6; gate enables -13.9; M2 42.9% M3 49.3% M4 38.1% of resources
+r23-route,d242315,detailed route,-0.0677,-5.55,-0.0013,,0,,,recorded run r23: 33761/5605/4052 violations in the first three iterations and 0 after the stubborn-tile passes; 2 h 9 min at 8 threads; peak 34.5 GB; extracted (ECO input): 822 setup endpoints; rotators -31.3; gate enables -28.7; seg in -1.0; context loop +33.1; bank select +126.6; prediction +285.1; byte enables +114.6
+r23-eco-repair,d242315,ECO repair,0.0217,,0.0100,,,,,recorded run r23: flow/eco.tcl with 25 ps of setup margin on the routed extraction: -67.7 to +21.7 ps (129 buffers, 17 pin swaps, 3 clones); 333 hold buffers; 928 nets changed
