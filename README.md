@@ -59,6 +59,12 @@ does not fit the base's outline at its present size.
 Every miss of both revisions stands in [signoff/pending](signoff/pending)
 with its figure and cause.
 
+A recorded run of commit `d242315`, r23, was routed to 0 violations and
+repaired by the ECO stage (-67.7 ps to +21.7 ps on the routed extraction),
+but its ECO route, final stage and sign-off had not ended when this was
+written; its stages are in
+[runs/r23_balanced_mapping.rst](runs/r23_balanced_mapping.rst).
+
 The table gives every target with its latest measured figure and the run
 that made it.
 
