@@ -70,27 +70,27 @@ that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | +5.7 ps (TNS 0) | r20 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -20.4 ps (TNS -47.8 ps), hold +4.5 ps | r20 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | -64.4 ps (186 of 39,067 endpoints, -2.92 ns), worst u_staging_buffer.stored_q to g_out_slot[0].entry_q[301]; every output budget met; +2.95 ps after the ECO's repair, -10.0 ps (TNS -25.9 ps) once the ECO's route ended (flow report, not signed off) | r20 sign-off (recorded); eco20b |
+| Core clock at SS, placed setup WNS | 0.941 ns | +5.1 ps (TNS 0) | r23 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -1.6 ps (TNS -1.8 ps), hold +4.9 ps | r23 clock tree repair |
+| Setup at SS, routed and extracted | >= 0 | -64.4 ps (186 of 39,067 endpoints, -2.92 ns) in the last sign-off, worst u_staging_buffer.stored_q to g_out_slot[0].entry_q[301]; every output budget met. r23 routed: -67.7 ps (822 endpoints, -5.55 ns), worst the header rotator and the pair gate enables, +21.7 ps after the ECO repair, not yet routed again | r20 sign-off (recorded); r23 route and ECO repair |
 | Hold at every corner | >= 0 | passes: +3.5 ps at FF, +13.4 ps at TT, +10.9 ps at SS | r20 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r20 sign-off |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r20 sign-off |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | 144.4 ps after the tree; 85.6 ps routed | r20 tree repair and final report |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | 229.4 ps after the tree; 224.1 ps routed | r20 tree repair and final report |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | 259.8 ps after the tree; 216.3 ps routed | r20 tree repair and final report |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.1 ps placed, +63.0 ps after the tree, +29.8 ps at global routing, +33.1 ps routed (the figures up to r20 were the bank select's) | r23 |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +341.7 ps placed, +285.1 ps routed | r23 placement and route |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +208.4 ps placed, +114.6 ps routed | r23 placement and route |
 | SLVT share of instances | <= 28% | 0.0% | r20 final database (own check) |
-| Starting utilization (plan's definition) | 44% base, 48% storage | 44.2% base; 64.0% storage | floorplan check on r20's database; on s20-place |
-| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 72,930 synthesized (17,521 flops), 52% over; storage 105,019 | r20 sign-off (`synth_cells`); s20-synth |
+| Starting utilization (plan's definition) | 44% base, 48% storage | 44.2% base (r20); 64.2% storage | floorplan check on r20's final database; on ci24's storage placement |
+| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,557 synthesized (17,521 flops), 53% over; storage 105,553 | r23 synthesis; s22-synth |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r20 sign-off |
 | Static IR drop per rail | <= 3% | 1.109% VDD (7.76 mV), 0.839% VSS | r20 sign-off |
-| Global routing overflow | 0 | 0 | r20 global route |
-| Detailed routing violations | 0 | 0 after seven iterations (67 minutes); sign-off routing, DRC and LVS pass | r20 route and sign-off |
+| Global routing overflow | 0 | 0 | r23 global route |
+| Detailed routing violations | 0 | 0 after the stubborn-tile passes (2 h 9 min); sign-off routing, DRC and LVS pass in r20 | r23 route; r20 sign-off |
 | Clock-pin slew at TT | <= 60 ps | 48.1 ps, no pin over (r19: 121.1 ps on 21 pins) | r20 sign-off |
 | Port-register skew (plan) | <= 30 ps | 79.7 ps (seg), 76.8 ps (pw), 93.6 ps (hw), 5.6 ps (ahb) at SS; sign-off's bound: 56.5 ps against 47.05 ps, 10 of 2,322 registers over (segment input registers early) | r20 final database (own check); r20 sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.307 ns at SS (r19: 98 pins at SS) | r20 sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r20 sign-off |
-| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass, 21 comparisons | s20-compare |
+| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | ci23, ci24 |
 | Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (25 passed; electrical failed on a stale pending row; open slack, clocks); storage SIGNOFF FAIL (not placed at that commit) | r20 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
@@ -153,9 +153,9 @@ On run r20's final database the four-state check, the SLVT
 share (0.0%), the scan shift through all 16 chains (17,517 flops), the
 floorplan check (44.2% starting utilization) and the LEF check passed, and
 the port-register skew check failed (79.7 ps seg, 76.8 ps pw, 93.6 ps hw,
-5.6 ps ahb at SS, against 30 ps). On the placed storage revision (run
-s20-place) the floorplan check fails on its starting utilization (64.0%) and
-the comparison with the base's placed database passes.
+5.6 ps ahb at SS, against 30 ps). On the placed storage revision (CI run
+ci24) the floorplan check fails on its starting utilization (64.2%) and the
+comparison with the base's placed database passes.
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
