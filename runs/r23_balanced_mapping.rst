@@ -92,10 +92,25 @@ Byte-enable mask                        +114.6 ps    +123.6 ps
 4. State of the run
 ===================
 
-The ECO stage routes the whole block again from its guides. That route had
-33,615 violations after its first iteration, as many as the first detailed
-route, and ran at the same pace, so the final stage, the views and the
-sign-off had not been reached when this record was written. No sign-off
-figure of r23 is given here, and the storage part of the run (placement,
-floorplan check, storage sign-off and the two comparisons) had not started.
-The storage figures of commit ``d242315`` are those of CI run ci23.
+The ECO stage routes the whole block again from its guides. That route went
+through 33,615, 5,480, 4,081 and 156 violations in its first four iterations,
+as many as the first detailed route had, and then held between 4 and 8 in
+each of the next fourteen repair passes, 3 hours 10 minutes after it
+started. r20's ECO route (eco20b) had needed 28 iterations to reach 0. The
+run was still in those passes when the session ended, so the final stage,
+the views, the sign-off and the project's own checks of r23 were not run,
+and no sign-off figure of r23 exists. The storage part of the run had not
+started either. The storage figures of commit ``d242315`` are those of CI
+run ci23.
+
+5. What follows
+===============
+
+The routed and repaired figures point at the next changes. The header
+rotator and the staging buffer's pair gate enables are the worst routed
+groups, and the ECO repair reached +21.7 ps on them, so the next recorded
+run is expected to close setup if the ECO route keeps that margin, as
+eco20b lost 13 ps to its new routes. The ECO route of the whole block now
+takes as long as the first route, which puts a recorded run at about eight
+hours. A route of the changed nets only, or a smaller rip-up around them,
+is the change that would make a recorded run fit in one working session.
