@@ -61,8 +61,9 @@ with its figure and cause.
 
 A recorded run of commit `d242315`, r23, was routed to 0 violations and
 repaired by the ECO stage (-67.7 ps to +21.7 ps on the routed extraction),
-but its ECO route, final stage and sign-off had not ended when this was
-written; its stages are in
+but its ECO route still held 4 to 8 violations after eighteen iterations
+when the session ended, so r23 has no final database and no sign-off; its
+stages are in
 [runs/r23_balanced_mapping.rst](runs/r23_balanced_mapping.rst).
 
 The table gives every target with its latest measured figure and the run
@@ -115,7 +116,9 @@ beside the base from the base's floorplan, and gets the same sign-off checks of
 function, the comparison of its placed database with the base's (with its
 planted faults) and the early sign-off. Its own floorplan check is left out
 of CI, because it fails on the revision's starting utilization (a listed
-miss); `make signoff` runs it.
+miss); `make signoff` runs it. CI took 72 and 82 minutes in runs ci23 and
+ci24, each beside a recorded run, against an aim of 20 minutes; the storage
+revision's global placement at 98.6% of the free area is most of it.
 
 | Command | What it does |
 |---|---|
