@@ -39,24 +39,29 @@ met (run eco20b, on the routed parasitics), and then routes the whole block
 again in a process of its own, because routing only the changed nets held
 more than 38 GB. That route ended at 0 violations, and the flow's extracted
 report read -10.0 ps of setup (TNS -25.9 ps) and +8.9 ps of hold. The sign-off
-command has not been run on it, and the ECO is not yet in the sign-off path.
+command has not been run on it. The ECO stage has been in the sign-off path
+since commit `8b12de9`, and no recorded run with it has reached the sign-off
+yet. r20's two open checks (slack and clocks) were taken out of
+signoff/pending at that commit, in expectation of the next recorded run, and
+are open here.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
 with its specification, reference model and bench. It synthesizes to
 105,553 cells (+44.7% over the base where about 8% was planned) and is placed
-in the base floorplan, at 64.0% starting utilization against the 48% planned
-(98.9% of the free area with the placement padding) and -604.0 ps of setup at
-placement (CI run ci23 on commit `d242315`). The comparison of the two placed
+in the base floorplan, at 64.2% starting utilization against the 48% planned
+(98.6% of the free area with the placement padding) and -704.2 ps of setup at
+placement (CI run ci24 on commit `3bbce35`). The comparison of the two placed
 databases passes. Its function checks pass: lock, design, the bench's 12
 storage runs with a largest latency of 18 cycles and 539.1 Gb/s, coverage
 (lines 99.3%, branches 98.7%) and mutants (run chk25, commit `68f2db7`). The
-base's 11 runs pass on the storage RTL outside the bench (run s24-bench). Runs with vector seeds 2 to 9 outside the bench pass every
+base's 11 runs pass on the storage RTL outside the bench (run s24-bench).
+Runs with vector seeds 2 to 9 outside the bench pass every
 storage run but one, which the bench's latency check holds to 18 cycles where
 the specification allows 20; that case and a segment behind one whose last
 beat holds two PDU header starts are listed in the verification plan,
 section 7.5. The revision is not taken into the tree and routing, because it
 does not fit the base's outline at its present size.
-Every miss of both revisions stands in [signoff/pending](signoff/pending)
+Every other miss of both revisions stands in [signoff/pending](signoff/pending)
 with its figure and cause.
 
 A recorded run of commit `d242315`, r23, was routed to 0 violations and
