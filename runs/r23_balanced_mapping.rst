@@ -94,10 +94,10 @@ Byte-enable mask                        +114.6 ps    +123.6 ps
 
 The ECO stage routes the whole block again from its guides. That route went
 through 33,615, 5,480, 4,081 and 156 violations in its first four iterations,
-as many as the first detailed route had, and then held between 4 and 8 in
-each of the next fourteen repair passes, 3 hours 10 minutes after it
-started. r20's ECO route (eco20b) had needed 28 iterations to reach 0. The
-run was still in those passes when the session ended, so the final stage,
+as many as the first detailed route had, and then held between 4 and 12 in
+each of the next 29 repair passes without converging. r20's ECO route
+(eco20b) had needed 28 iterations to reach 0. The run was stopped after 3
+hours 32 minutes of ECO route, before the session ended, so the final stage,
 the views, the sign-off and the project's own checks of r23 were not run,
 and no sign-off figure of r23 exists. The storage part of the run had not
 started either. The storage figures of commit ``d242315`` are those of CI

@@ -150,4 +150,4 @@ r23-cts,d242315,clock tree repair,-0.0016,-0.0018,0.0049,,,,,recorded run r23: 3
 r23-groute,d242315,global route,-0.0309,-0.736,0.0082,0,,,,recorded run r23: 1308 hold buffers; context loop +29.8; seg in +8.2; rotators +1.6; gate enables -13.9; M2 42.9% M3 49.3% M4 38.1% of resources
 r23-route,d242315,detailed route,-0.0677,-5.55,-0.0013,,0,,,recorded run r23: 33761/5605/4052 violations in the first three iterations and 0 after the stubborn-tile passes; 2 h 9 min at 8 threads; peak 34.5 GB; extracted (ECO input): 822 setup endpoints; rotators -31.3; gate enables -28.7; seg in -1.0; context loop +33.1; bank select +126.6; prediction +285.1; byte enables +114.6
 r23-eco-repair,d242315,ECO repair,0.0217,,0.0100,,,,,recorded run r23: flow/eco.tcl with 25 ps of setup margin on the routed extraction: -67.7 to +21.7 ps (129 buffers, 17 pin swaps, 3 clones); 333 hold buffers; 928 nets changed
-r23-eco-route,d242315,ECO route,,,,,,,,recorded run r23: flow/eco_route.tcl on the repaired database (every signal wire destroyed; 8 threads): 33615/5480/4081/156 violations and then 4 to 8 in each of fourteen repair passes after 3 h 10 min; still running when the session ended; no final stage views or sign-off
+r23-eco-route,d242315,ECO route,,,,,,,,recorded run r23: flow/eco_route.tcl on the repaired database (every signal wire destroyed; 8 threads): 33615/5480/4081/156 violations and then 4 to 12 in each of 29 repair passes without converging; stopped after 3 h 32 min; no final stage views or sign-off

@@ -66,8 +66,8 @@ with its figure and cause.
 
 A recorded run of commit `d242315`, r23, was routed to 0 violations and
 repaired by the ECO stage (-67.7 ps to +21.7 ps on the routed extraction),
-but its ECO route still held 4 to 8 violations after eighteen iterations
-when the session ended, so r23 has no final database and no sign-off; its
+but its ECO route still held 4 to 12 violations after 33 iterations and
+was stopped, so r23 has no final database and no sign-off; its
 stages are in
 [runs/r23_balanced_mapping.rst](runs/r23_balanced_mapping.rst).
 
