@@ -13,7 +13,7 @@ SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
 # The final stage reads the ECO stage's database: setup and hold repaired on the routed parasitics,
-# and the whole block routed again in a process of its own. FINAL_SOURCE=6_route leaves it out.
+# and the changed nets routed again in a process of its own. FINAL_SOURCE=6_route leaves it out.
 FINAL_SOURCE ?= 6_eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -63,7 +63,7 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 $(FLOW_DIR)/6_eco_repair.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_eco_repair.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb flow/eco_route.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb $(FLOW_DIR)/6_eco_repair.cells flow/eco_route.py flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
@@ -123,7 +123,7 @@ $(FLOW_DIR)/6_eco_repair.odb: $(FLOW_DIR)/6_eco_repair.stamp
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco_repair.log
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
-	STAGE=6_eco $(OPENROAD) flow/eco_route.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
+	STAGE=6_eco $(OPENROAD) -python flow/eco_route.py > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
@@ -312,7 +312,7 @@ $(STORAGE_DIR)/6_route.stamp: $(STORAGE_DIR)/5_groute.odb FORCE
 $(STORAGE_DIR)/6_eco_repair.stamp: $(STORAGE_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_route.odb $(S)flow/eco.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_eco_repair.odb FORCE
-	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(S)flow/eco_route.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(STORAGE_DIR)/6_eco_repair.cells $(S)flow/eco_route.py $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
@@ -354,7 +354,7 @@ $(STORAGE_DIR)/6_eco_repair.odb: $(STORAGE_DIR)/6_eco_repair.stamp
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco_repair.log
 
 $(STORAGE_DIR)/6_eco.odb: $(STORAGE_DIR)/6_eco.stamp
-	$(call storage_stage,STAGE=6_eco,flow/eco_route.tcl,6_eco)
+	$(call storage_stage,STAGE=6_eco,-python flow/eco_route.py,6_eco)
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco.log
 
 $(STORAGE_DIR)/6_final.odb: $(STORAGE_DIR)/6_final.stamp

@@ -48,7 +48,19 @@ foreach clock_port {core_clk ahb_clk} {
 # The constraints count port budgets from the mean register arrival once the tree is built.
 set ::clock_tree_built $tree_built
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+
+# A routed database is measured on its extracted parasitics, given in SKEW_SPEF, and a placed
+# one on the placement estimate.
+if {[info exists ::env(SKEW_SPEF)]} {
+    if {![file exists $::env(SKEW_SPEF)]} {
+        puts "PORT SKEW FAIL: missing parasitics $::env(SKEW_SPEF)"
+        exit 1
+    }
+    read_spef -corner slow $::env(SKEW_SPEF)
+    read_spef -corner fast $::env(SKEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Registers on port paths

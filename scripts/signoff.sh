@@ -52,7 +52,7 @@ step "unknown control outputs after reset (netlist)" \
     python3 scripts/xprop_check.py --netlist "$database" --out build/checks/xprop_final
 step "SLVT share" openroad -no_init -python -exit scripts/slvt_share.py "$database"
 step "port-register skew and insertion delay" \
-    env SKEW_DATABASE="$database" openroad -no_init -exit scripts/port_skew.tcl
+    env SKEW_DATABASE="$database" SKEW_SPEF="$flow_dir/6_final.spef" openroad -no_init -exit scripts/port_skew.tcl
 step "scan shift through every chain" python3 scripts/scan_shift.py "$database"
 step "floorplan, pins, M7 groups and scan chains" \
     openroad -no_init -python -exit scripts/check_floorplan.py "$database" --placed "$flow_dir/3_place.odb"
