@@ -151,3 +151,7 @@ r23-groute,d242315,global route,-0.0309,-0.736,0.0082,0,,,,recorded run r23: 130
 r23-route,d242315,detailed route,-0.0677,-5.55,-0.0013,,0,,,recorded run r23: 33761/5605/4052 violations in the first three iterations and 0 after the stubborn-tile passes; 2 h 9 min at 8 threads; peak 34.5 GB; extracted (ECO input): 822 setup endpoints; rotators -31.3; gate enables -28.7; seg in -1.0; context loop +33.1; bank select +126.6; prediction +285.1; byte enables +114.6
 r23-eco-repair,d242315,ECO repair,0.0217,,0.0100,,,,,recorded run r23: flow/eco.tcl with 25 ps of setup margin on the routed extraction: -67.7 to +21.7 ps (129 buffers, 17 pin swaps, 3 clones); 333 hold buffers; 928 nets changed
 r23-eco-route,d242315,ECO route,,,,,,,,recorded run r23: flow/eco_route.tcl on the repaired database (every signal wire destroyed; 8 threads): 33615/5480/4081/156 violations and then 4 to 12 in each of 29 repair passes without converging; stopped after 3 h 32 min; no final stage views or sign-off
+eco26a-route,bfa9da9,ECO route,,,,,58,,,first form of flow/eco_route.py on r23's repaired database (928 nets changed; 8 threads): 87430 wires held as special metal and 930 nets routed; pin access 10 min; 1929/287/177/67/58/58 violations; 27.6 GB peak; stopped after 58 min; an earlier try stopped on the held nets' guides (DRT-0218) and the stage's check failed on 930 unrouted nets
+eco26b-route,bfa9da9,ECO route,,,,,,,,as eco26a with the wires over every pin of the routed nets freed (6446 wires; 7376 nets routed): 18413 violations after a 26 min first pass; stopped during the second
+eco26-repair,bfa9da9,ECO repair,0.0217,,0.0100,,,,,flow/eco.tcl with the port-register step on r23's routed database (4 threads): 253 groups around a mean of 374.2 ps; 78 delay buffers and 40 groups up a level; expected spreads at SS seg 20.7 pw 25.6 hw 24.9 ps (routed seg 31.4 pw 56.0 hw 69.0 ps by the own check on the extraction); setup repaired to +21.7 ps; 374 hold buffers; 1156 nets and 594 cells changed
+eco26c-route,bfa9da9,ECO route,,,,,8,,,flow/eco_route.py on eco26-repair's database with the wires over the 594 changed cells' pins freed (1270 wires; 2426 nets routed; 8 threads): 7847/1326/784/66/30/26/26/10/10 then 7 or 8 for eight passes; 82 min; 32.3 GB peak; 7 of the 8 on M1 between abutting pins; a second pass freeing 2747 wires near them stopped on their guides (DRT-0218); no routed database written

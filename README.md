@@ -71,6 +71,16 @@ was stopped, so r23 has no final database and no sign-off; its
 stages are in
 [runs/r23_balanced_mapping.rst](runs/r23_balanced_mapping.rst).
 
+Since commit `bfa9da9` the ECO stage routes only the changed nets, with every
+other wire held as fixed metal, and first moves the port registers' clock
+gates and leaves towards their common mean on the routed parasitics. On r23's
+routed database the new route reached 7 or 8 violations in 82 minutes, where
+the whole-block route had held 4 to 12 after 3 h 32 min, but not zero: 7 of
+the 8 lie on M1 between abutting cells' pins, which routing alone cannot
+remove (runs eco26a to eco26c,
+[runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst)). No run
+of the new stage has reached a final database or the sign-off.
+
 The table gives every target with its latest measured figure and the run
 that made it.
 
@@ -93,7 +103,7 @@ that made it.
 | Global routing overflow | 0 | 0 | r23 global route |
 | Detailed routing violations | 0 | 0 after the stubborn-tile passes (2 h 9 min); sign-off routing, DRC and LVS pass in r20 | r23 route; r20 sign-off |
 | Clock-pin slew at TT | <= 60 ps | 48.1 ps, no pin over (r19: 121.1 ps on 21 pins) | r20 sign-off |
-| Port-register skew (plan) | <= 30 ps | 79.7 ps (seg), 76.8 ps (pw), 93.6 ps (hw), 5.6 ps (ahb) at SS; sign-off's bound: 56.5 ps against 47.05 ps, 10 of 2,322 registers over (segment input registers early) | r20 final database (own check); r20 sign-off |
+| Port-register skew (plan) | <= 30 ps | 31.4 ps (seg), 56.0 ps (pw), 69.0 ps (hw), 6.6 ps (ahb) at SS on the routed extraction before the ECO stage's port-register step, about 21 to 26 ps expected after it (not routed); r20's final database read 79.7, 76.8, 93.6 and 5.6 ps on the placement estimate; sign-off's bound: 56.5 ps against 47.05 ps, 10 of 2,322 registers over | own check on r23's routed database (run eco26-repair); r20 final database and sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.307 ns at SS (r19: 98 pins at SS) | r20 sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r20 sign-off |
 | Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | ci23, ci24 |
@@ -157,7 +167,8 @@ the final database. Each was seen to fail once on the bad input listed.
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
-On run r20's final database the four-state check, the SLVT
+The port-register check reads the final extraction since commit `bfa9da9`
+(before, the placement estimate). On run r20's final database the four-state check, the SLVT
 share (0.0%), the scan shift through all 16 chains (17,517 flops), the
 floorplan check (44.2% starting utilization) and the LEF check passed, and
 the port-register skew check failed (79.7 ps seg, 76.8 ps pw, 93.6 ps hw,
