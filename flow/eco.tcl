@@ -225,15 +225,22 @@ if {[catch {repair_timing -hold -hold_margin 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
 
+# Only cells that kept their master and place are locked. A resized cell that stayed locked kept
+# its place at its new width and overlapped its neighbour by a site or more (23 overlaps on r23's
+# database, run eco26-repair), and the router then left M1 shorts between the two cells' pins.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+# An illegal placement stops the stage here, before any wire is destroyed (DPL-0033).
+check_placement -verbose
 
 # Nets on a new, moved or resized cell lose their wires, so that the router draws them again
 # from the new guides. So do nets whose pins changed on cells that stayed, because after pin
