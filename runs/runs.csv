@@ -156,3 +156,4 @@ eco26b-route,bfa9da9,ECO route,,,,,,,,as eco26a with the wires over every pin of
 eco26-repair,bfa9da9,ECO repair,0.0217,,0.0100,,,,,flow/eco.tcl with the port-register step on r23's routed database (4 threads): 253 groups around a mean of 374.2 ps; 78 delay buffers and 40 groups up a level; expected spreads at SS seg 20.7 pw 25.6 hw 24.9 ps (routed seg 31.4 pw 56.0 hw 69.0 ps by the own check on the extraction); setup repaired to +21.7 ps; 374 hold buffers; 1156 nets and 594 cells changed
 eco26c-route,bfa9da9,ECO route,,,,,8,,,flow/eco_route.py on eco26-repair's database with the wires over the 594 changed cells' pins freed (1270 wires; 2426 nets routed; 8 threads): 7847/1326/784/66/30/26/26/10/10 then 7 or 8 for eight passes; 82 min; 32.3 GB peak; 7 of the 8 on M1 between abutting pins; a second pass freeing 2747 wires near them stopped on their guides (DRT-0218); no routed database written
 eco27-repair,18abd5e,ECO repair,0.0217,,,,,,,flow/eco.tcl with only unchanged cells locked on r23's routed database (8 threads; 8 min 16 s; 3.8 GB): 77 delay buffers and 40 groups up a level; setup repaired to +21.7 ps; 374 hold buffers; 1153 nets and 593 cells changed; check_placement passes (max displacement 10.2 um) where eco26-repair's database had 23 overlaps and 1 cell outside its row (the resized cells had been locked at their new width)
+s27-units,02396b9,synthesis,,,,,,14825.6,105208,storage revision unit by unit (flat syntheses of each unit with the unit-size mapping; variants in a working folder, not committed): additions 4658.2 um2 (PDU tracker 1725.5 compaction 1114.5 header splitter 952.4 cut table 632.0); structures that keep the function save about 873 um2 (60.4%); with changes of function about 2381 um2 (53.9%); 48% needs 11135 um2; no bench run on any variant
