@@ -138,8 +138,10 @@ def routable(net):
 # 58 violations after six passes, 35 of them M2 shorts beside those pins (run eco26a). Freeing the
 # wires over every pin of the nets to route as well (6,446 nets) started from 18,413 violations,
 # which took 25 minutes a pass (run eco26b). With only the wires over the new, moved and resized
-# cells freed, 2,426 nets routed to 7 or 8 violations in 17 passes, all but one on M1 between
-# abutting cells' pins (run eco26c); those are left to the router's later passes and sign-off.
+# cells freed, 2,426 nets routed to 7 or 8 violations (run eco26c), which came from resized
+# cells that overlapped their neighbours. Clock nets are released too: a held leaf net of a
+# clock gate kept one M2 short against the pin of a hold buffer beside the gate for 40 passes
+# (recorded run r27).
 with open(f"{out}/6_eco_repair.cells") as listing:
     changed = [block.findInst(name) for name in listing.read().split()]
 pins = Areas()
@@ -156,8 +158,7 @@ released = 0
 for net in list(block.getNets()):
     if net.isSpecial() or net.getWire() is None:
         continue
-    if net.getSigType() != "CLOCK" and any(
-            box is not None and pins.hit(box) for box in map(lambda shape: lower_box(shape, 2), held_shapes(net.getWire()))):
+    if any(box is not None and pins.hit(box) for box in map(lambda shape: lower_box(shape, 2), held_shapes(net.getWire()))):
         odb.dbWire_destroy(net.getWire())
         released += 1
     else:

@@ -157,3 +157,6 @@ eco26-repair,bfa9da9,ECO repair,0.0217,,0.0100,,,,,flow/eco.tcl with the port-re
 eco26c-route,bfa9da9,ECO route,,,,,8,,,flow/eco_route.py on eco26-repair's database with the wires over the 594 changed cells' pins freed (1270 wires; 2426 nets routed; 8 threads): 7847/1326/784/66/30/26/26/10/10 then 7 or 8 for eight passes; 82 min; 32.3 GB peak; 7 of the 8 on M1 between abutting pins; a second pass freeing 2747 wires near them stopped on their guides (DRT-0218); no routed database written
 eco27-repair,18abd5e,ECO repair,0.0217,,,,,,,flow/eco.tcl with only unchanged cells locked on r23's routed database (8 threads; 8 min 16 s; 3.8 GB): 77 delay buffers and 40 groups up a level; setup repaired to +21.7 ps; 374 hold buffers; 1153 nets and 593 cells changed; check_placement passes (max displacement 10.2 um) where eco26-repair's database had 23 overlaps and 1 cell outside its row (the resized cells had been locked at their new width)
 s27-units,02396b9,synthesis,,,,,,14825.6,105208,storage revision unit by unit (flat syntheses of each unit with the unit-size mapping; variants in a working folder, not committed): additions 4658.2 um2 (PDU tracker 1725.5 compaction 1114.5 header splitter 952.4 cut table 632.0); structures that keep the function save about 873 um2 (60.4%); with changes of function about 2381 um2 (53.9%); 48% needs 11135 um2; no bench run on any variant
+r27-route,02396b9,detailed route,-0.0677,-5.5473,-0.0013,0,0,,,recorded run r27 (make signoff RECORD=1 THREADS=12 in a clean clone): every stage to the route as r23; route 87 min at 12 threads to 0 violations; peak 36.0 GB; routed and extracted timing read by the ECO stage
+r27-eco-repair,02396b9,ECO repair,0.0217,,,,,,,recorded run r27: only unchanged cells locked; legal placement; 77 delay buffers and 40 groups up a level; 374 hold buffers; 1154 nets changed; 6 min
+r27-eco-route,02396b9,ECO route,,,,,1,,,recorded run r27: 2428 nets routed and 86054 held; 7802/1384/769/88/48/30/30 then 1 up to the 64th pass (an M2 short between a held clock gate leaf net and a hold buffer beside the gate); the router then crashed writing access points (signal 11 in dbITerm::setAccessPoint); 56 min; no database; run ended after 3 h 29 min with no final stage views or sign-off

@@ -64,22 +64,17 @@ does not fit the base's outline at its present size.
 Every other miss of both revisions stands in [signoff/pending](signoff/pending)
 with its figure and cause.
 
-A recorded run of commit `d242315`, r23, was routed to 0 violations and
-repaired by the ECO stage (-67.7 ps to +21.7 ps on the routed extraction),
-but its ECO route still held 4 to 12 violations after 33 iterations and
-was stopped, so r23 has no final database and no sign-off; its
-stages are in
-[runs/r23_balanced_mapping.rst](runs/r23_balanced_mapping.rst).
-
-Since commit `bfa9da9` the ECO stage routes only the changed nets, with every
-other wire held as fixed metal, and first moves the port registers' clock
-gates and leaves towards their common mean on the routed parasitics. On r23's
-routed database the new route reached 7 or 8 violations in 82 minutes, where
-the whole-block route had held 4 to 12 after 3 h 32 min, but not zero: 7 of
-the 8 lie on M1 between abutting cells' pins, which routing alone cannot
-remove (runs eco26a to eco26c,
-[runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst)). No run
-of the new stage has reached a final database or the sign-off.
+The latest recorded run, r27, is `make signoff RECORD=1 THREADS=12` in a
+clean clone of commit `02396b9`. It repeated r23 exactly up to the route
+(0 violations in 87 minutes at 12 threads) and the ECO repair (-67.7 ps to
++21.7 ps on the routed extraction, now with a legal placement). Its ECO route,
+which routes only the changed nets with every other wire held as fixed metal,
+came down to one violation, an M2 short beside a held clock net, and the
+router then crashed while writing the result (signal 11), so r27 has no final
+database and no sign-off ([runs/r27_recorded_eco_route.rst](runs/r27_recorded_eco_route.rst)).
+The ECO stage now releases clock wires over the changed cells' pins too.
+The earlier ECO route runs are in
+[runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst).
 
 The table gives every target with its latest measured figure and the run
 that made it.
