@@ -72,7 +72,10 @@ which routes only the changed nets with every other wire held as fixed metal,
 came down to one violation, an M2 short beside a held clock net, and the
 router then crashed while writing the result (signal 11), so r27 has no final
 database and no sign-off ([runs/r27_recorded_eco_route.rst](runs/r27_recorded_eco_route.rst)).
-The ECO stage now releases clock wires over the changed cells' pins too.
+The ECO stage now releases clock wires over the changed cells' pins too. On
+r27's repaired database that route (run eco27c, in a working folder) came
+down to 3 violations by its 12th pass and held 3 to 7 through its 47th, so
+the ECO route still does not converge to zero.
 The earlier ECO route runs are in
 [runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst).
 
@@ -96,7 +99,7 @@ that made it.
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r20 sign-off |
 | Static IR drop per rail | <= 3% | 1.109% VDD (7.76 mV), 0.839% VSS | r20 sign-off |
 | Global routing overflow | 0 | 0 | r23 global route |
-| Detailed routing violations | 0 | 0 after the stubborn-tile passes (2 h 9 min); sign-off routing, DRC and LVS pass in r20 | r23 route; r20 sign-off |
+| Detailed routing violations | 0 | 0 after the stubborn-tile passes (87 min at 12 threads); sign-off routing, DRC and LVS pass in r20; the ECO route of the repaired database left 1 (r27) and 3 (eco27c) | r27 route; r20 sign-off |
 | Clock-pin slew at TT | <= 60 ps | 48.1 ps, no pin over (r19: 121.1 ps on 21 pins) | r20 sign-off |
 | Port-register skew (plan) | <= 30 ps | 31.4 ps (seg), 56.0 ps (pw), 69.0 ps (hw), 6.6 ps (ahb) at SS on the routed extraction before the ECO stage's port-register step, about 21 to 26 ps expected after it (not routed); r20's final database read 79.7, 76.8, 93.6 and 5.6 ps on the placement estimate; sign-off's bound: 56.5 ps against 47.05 ps, 10 of 2,322 registers over | own check on r23's routed database (run eco26-repair); r20 final database and sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.307 ns at SS (r19: 98 pins at SS) | r20 sign-off |
