@@ -88,6 +88,16 @@ clock wire over the pins of a new or moved cell is routed again. On r27's
 repaired database the rule releases the gate's leaf net and the hold
 buffer's nets (1,406 wires in all).
 
+That route (run eco27c, 12 threads, in a working folder from r27's repaired
+database) went as follows, and did not reach zero.
+
+::
+
+    8467  1442  785  81  34  32  32  6  5  4  4  3  3 ...  3 to 7 through the 47th pass
+
+Its violations are written only when the router ends, which it had not done
+at the end of the stop, so their places were not read.
+
 4. Not checked
 ==============
 
