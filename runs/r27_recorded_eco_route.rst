@@ -96,7 +96,8 @@ database) went as follows, and did not reach zero.
     8467  1442  785  81  34  32  32  6  5  4  4  3  3 ...  3 to 7 through the 47th pass
 
 Its violations are written only when the router ends, which it had not done
-at the end of the stop, so their places were not read.
+at the end of the stop. It was stopped during its 48th pass, after 1 h 45 min,
+so their places were not read.
 
 4. Not checked
 ==============

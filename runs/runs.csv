@@ -160,4 +160,4 @@ s27-units,02396b9,synthesis,,,,,,14825.6,105208,storage revision unit by unit (f
 r27-route,02396b9,detailed route,-0.0677,-5.5473,-0.0013,0,0,,,recorded run r27 (make signoff RECORD=1 THREADS=12 in a clean clone): every stage to the route as r23; route 87 min at 12 threads to 0 violations; peak 36.0 GB; routed and extracted timing read by the ECO stage
 r27-eco-repair,02396b9,ECO repair,0.0217,,,,,,,recorded run r27: only unchanged cells locked; legal placement; 77 delay buffers and 40 groups up a level; 374 hold buffers; 1154 nets changed; 6 min
 r27-eco-route,02396b9,ECO route,,,,,1,,,recorded run r27: 2428 nets routed and 86054 held; 7802/1384/769/88/48/30/30 then 1 up to the 64th pass (an M2 short between a held clock gate leaf net and a hold buffer beside the gate); the router then crashed writing access points (signal 11 in dbITerm::setAccessPoint); 56 min; no database; run ended after 3 h 29 min with no final stage views or sign-off
-eco27c-route,85faa46,ECO route,,,,,3,,,flow/eco_route.py releasing clock wires too on r27's repaired database (working folder; 12 threads): 2560 nets routed (1406 released) and 85922 held; 8467/1442/785/81/34/32/32/6/5/4/4 then 3 to 7 through the 47th pass; about 29 GB; still running at the end of the stop (figures from its log at 21:11)
+eco27c-route,85faa46,ECO route,,,,,3,,,flow/eco_route.py releasing clock wires too on r27's repaired database (working folder; 12 threads): 2560 nets routed (1406 released) and 85922 held; 8467/1442/785/81/34/32/32/6/5/4/4 then 3 to 7 through the 47th pass; about 29 GB; stopped during its 48th pass at the end of the stop (1 h 45 min), so no violation report was written
