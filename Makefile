@@ -13,7 +13,8 @@ SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
 # The final stage reads the ECO stage's database: setup and hold repaired on the routed parasitics,
-# and the changed nets routed again in a process of its own. FINAL_SOURCE=6_route leaves it out.
+# and the block routed again from its guides in a process of its own. FINAL_SOURCE=6_route leaves
+# it out.
 FINAL_SOURCE ?= 6_eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -63,7 +64,7 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_groute.odb FORCE
 $(FLOW_DIR)/6_eco_repair.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_eco_repair.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb $(FLOW_DIR)/6_eco_repair.cells flow/eco_route.py flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb flow/eco_route.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
@@ -123,7 +124,7 @@ $(FLOW_DIR)/6_eco_repair.odb: $(FLOW_DIR)/6_eco_repair.stamp
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco_repair.log
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
-	STAGE=6_eco $(OPENROAD) -python flow/eco_route.py > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
+	STAGE=6_eco $(OPENROAD) flow/eco_route.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
@@ -227,19 +228,27 @@ ci:
 # ----------------------------------------------------------------------------
 
 # The command judges the final database and the project's own scripts cover the rest. The base is
-# judged first, and then the storage revision is built and judged, so that the base's figures do
-# not wait hours for the storage flow. Every step runs even when an earlier one fails, and the
-# target fails if any did. If the storage build stops, its steps fail on the missing files.
+# judged first, and then the storage revision, which is placed while the base's later stages run.
+# Every step runs even when an earlier one fails, and the target fails if any did. If the storage build stops, its steps fail on the missing files.
 # A placed revision that fails its floorplan check (starting utilization above 48%) is not taken
 # into the tree and routing here, because its routed figures could not sign it off and its route
 # would hold the machine for hours; make storage-final still builds it.
-signoff: $(FLOW_DIR)/6_final.odb views
+signoff:
+	$(MAKE) -j2 signoff-inputs
 	@mkdir -p build/signoff
 	-PART=base VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh; \
 	    echo $$? > build/signoff/base.status
 	-$(MAKE) storage-check-floorplan && $(MAKE) storage-final
 	PART=storage VARIANT=$(VARIANT) FLOW_DIR=$(FLOW_DIR) RECORD=$(RECORD) bash scripts/signoff.sh; \
 	    status=$$?; test "$$(cat build/signoff/base.status)" = 0 && test $$status = 0
+
+# The storage revision is synthesized and placed beside the base's later stages, once the base
+# floorplan exists. A failure there must not stop the base, so it is ignored here and met again
+# by the storage steps below.
+.PHONY: signoff-inputs signoff-storage-place
+signoff-inputs: $(FLOW_DIR)/6_final.odb views signoff-storage-place
+signoff-storage-place: $(FLOW_DIR)/2_floorplan.odb
+	-$(MAKE) storage-place
 
 include flow/views.mk
 
@@ -312,7 +321,8 @@ $(STORAGE_DIR)/6_route.stamp: $(STORAGE_DIR)/5_groute.odb FORCE
 $(STORAGE_DIR)/6_eco_repair.stamp: $(STORAGE_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_route.odb $(S)flow/eco.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_eco_repair.odb FORCE
-	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(STORAGE_DIR)/6_eco_repair.cells $(S)flow/eco_route.py $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(S)flow/eco_route.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) \
+	    $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
@@ -354,7 +364,7 @@ $(STORAGE_DIR)/6_eco_repair.odb: $(STORAGE_DIR)/6_eco_repair.stamp
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco_repair.log
 
 $(STORAGE_DIR)/6_eco.odb: $(STORAGE_DIR)/6_eco.stamp
-	$(call storage_stage,STAGE=6_eco,-python flow/eco_route.py,6_eco)
+	$(call storage_stage,STAGE=6_eco,flow/eco_route.tcl,6_eco)
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco.log
 
 $(STORAGE_DIR)/6_final.odb: $(STORAGE_DIR)/6_final.stamp

@@ -266,7 +266,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] nets changed, [llength $changed_cells] cells new, moved or resized"
 
-# The router stage frees the wires over these cells' pins.
+# Changed cells, for the run record
 set listing [open $out/6_eco_repair.cells w]
 puts $listing [join $changed_cells \n]
 close $listing
@@ -281,6 +281,6 @@ foreach net [dict values $touched] {
 # left to the detailed router.
 global_route -end_incremental -allow_congestion
 
-# The detailed router runs in a process of its own (flow/eco_route.py), which holds every wire
-# that is kept and routes only the nets without one.
+# The detailed router runs in a process of its own (flow/eco_route.tcl) and routes the whole
+# block again on these guides.
 write_db $out/6_eco_repair.odb

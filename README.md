@@ -138,7 +138,7 @@ revision's global placement at 98.6% of the free area is most of it.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics (`flow/eco.tcl`), then only the changed nets routed again, with every other wire held as fixed metal, in a process of its own (`flow/eco_route.py`); the final stage reads its database (`FINAL_SOURCE=6_route` leaves it out) |
+| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics (`flow/eco.tcl`), then the whole block routed again from its guides in a process of its own (`flow/eco_route.tcl`); the final stage reads its database (`FINAL_SOURCE=6_route` leaves it out) |
 | `make unit-sizes` | cells, flops and area of each unit for the base and the storage revision, from a synthesis that keeps the hierarchy |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
 | `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
