@@ -161,3 +161,10 @@ r27-route,02396b9,detailed route,-0.0677,-5.5473,-0.0013,0,0,,,recorded run r27 
 r27-eco-repair,02396b9,ECO repair,0.0217,,,,,,,recorded run r27: only unchanged cells locked; legal placement; 77 delay buffers and 40 groups up a level; 374 hold buffers; 1154 nets changed; 6 min
 r27-eco-route,02396b9,ECO route,,,,,1,,,recorded run r27: 2428 nets routed and 86054 held; 7802/1384/769/88/48/30/30 then 1 up to the 64th pass (an M2 short between a held clock gate leaf net and a hold buffer beside the gate); the router then crashed writing access points (signal 11 in dbITerm::setAccessPoint); 56 min; no database; run ended after 3 h 29 min with no final stage views or sign-off
 eco27c-route,85faa46,ECO route,,,,,3,,,flow/eco_route.py releasing clock wires too on r27's repaired database (working folder; 12 threads): 2560 nets routed (1406 released) and 85922 held; 8467/1442/785/81/34/32/32/6/5/4/4 then 3 to 7 through the 47th pass; about 29 GB; stopped during its 48th pass at the end of the stop (1 h 45 min), so no violation report was written
+r28-place,57b4274,placement,0.0051,0,0.0024,,,10178.8,73557,recorded run r28: make signoff RECORD=1 THREADS=12 STORAGE_THREADS=3 in an untouched clean clone of 57b4274; every stage to the route repeats r23 and r27; 17 min
+r28-route,57b4274,detailed route,-0.0677,-5.5473,-0.0013,0,0,,,recorded run r28: global route overflow 0 (23 min); route 33761/5605/4052/133/1/1/0 in 83 min at 12 threads; peak 36.0 GB
+r28-eco-repair,57b4274,ECO repair,0.0217,,0.0100,,,,,recorded run r28: 77 delay buffers and 40 groups up a level (pw expected 361.4 to 386.9 ps); 376 hold buffers; 170 cells resized; 1157 nets and 595 cells changed; legal placement; 5 min (r27: 374 hold buffers and 1154 nets at the same thread count)
+r28-eco-route,57b4274,ECO route,-0.0128,-0.0808,-0.0047,,0,,,recorded run r28: flow/eco_route.tcl routes the whole block again from its guides (87326 wires removed); 33683/5446/4313/170/0 in 80 min at 12 threads; peak 36.5 GB; extracted setup lost 34.5 ps and hold 14.7 ps against the repair's estimate
+r28-signoff,57b4274,sign-off,-0.0128,-0.0808,-0.0047,,0,13227.5,73557,recorded run r28: SIGNOFF FAIL with 27 checks passed; only slack fails (setup -12.8 ps on 14 of 39060 endpoints from u_staging_buffer.stored_q to g_out_slot entries; hold -4.7 ps at FF on 3 scan inputs behind current_address_next); clocks pass (port skew 41.8 ps against 47.05; TT clock-pin slew 49.9 ps); routing drc lvs ir (1.09% VDD 0.79% VSS) electrical pass; own checks: port skew fails (pw 71.2 ps and hw 69.3 ps at SS); xprop on the netlist fails (hw_valid and hw_last unknown after reset); scan shift SLVT floorplan and LEF pass
+r28-storage,57b4274,placement,-0.7042,-959.3821,0.0025,,,14855.5,105368,recorded run r28: storage revision synthesized and placed beside the base at 3 threads (51 min); floorplan check fails on 64.2% starting utilization so no tree or route; placed databases compare equal; SIGNOFF FAIL (6 passed: lock design size bench coverage mutants; bench latency 16 cycles and 539.1 Gb/s)
+xp28,57b4274,own check,,,,,,,,xprop_check.py on r28's final netlist with the 77 port delay buffers taken out (loads wired to the buffers' sources): the same 949 failures, so the unknown outputs do not come from the delay buffers' place in the clock path; probes of the next-state cone found u_header_splitter.assembled_q[4] and predicted_q[4] unknown at the end of reset, their synchronous reset folded into logic that reads their own output

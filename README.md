@@ -9,9 +9,9 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r20 final database](doc/layout.png)
+![Base revision, run r28 final database](doc/layout.png)
 
-*Base revision, run r20 final database (cells only, drawn by `flow/image.py`
+*Base revision, run r28 final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
 staging macros near the east edge with their pin channel and the output
 stage's strip beside the pw\_ pins, header staging macro at the north-east
@@ -21,91 +21,77 @@ corner, and the six reserved M7 track groups hatched.*
 
 The design is **not signed off**, and no release has been declared.
 
-The recorded run is r20: `make signoff RECORD=1 THREADS=8` in an untouched
-clean clone of commit `b6e8a51`. For the base it built every stage to GDS and
-gave **SIGNOFF FAIL** with 25 checks passed. Routing, DRC, LVS, IR drop,
-equivalence, crossings, gate-level simulation, bench, coverage and mutants
-pass, and so do hold at every corner, slew and capacitance at every corner
-and the clock-pin slew at TT (48.1 ps). The `electrical` check failed only
-because its pending row was still listed while nothing failed under it; the
-row has been removed since. Two checks stay open: setup misses by 64.4 ps on
-186 endpoints (the staging buffer's wide selects), and the port-register skew
-reads 56.5 ps against 47.05 ps (the segment input registers early). Its
-figures are in `runs/signoff.csv`, and the record is
-[runs/r20_slew_hold_tree_and_eco.rst](runs/r20_slew_hold_tree_and_eco.rst).
-
-The ECO stage repairs r20's routed database to +2.95 ps of setup with hold
-met (run eco20b, on the routed parasitics), and then routes the whole block
-again in a process of its own, because routing only the changed nets held
-more than 38 GB. That route ended at 0 violations, and the flow's extracted
-report read -10.0 ps of setup (TNS -25.9 ps) and +8.9 ps of hold. The sign-off
-command has not been run on it. The ECO stage has been in the sign-off path
-since commit `8b12de9`, and no recorded run with it has reached the sign-off
-yet. r20's two open checks (slack and clocks) were taken out of
-signoff/pending at that commit, in expectation of the next recorded run, and
-are open here.
+The recorded run is r28: `make signoff RECORD=1 THREADS=12 STORAGE_THREADS=3`
+in an untouched clean clone of commit `57b4274`. It built both revisions
+and the base's views in 4 h 41 min, and gave **SIGNOFF FAIL** for the base
+with 27 checks passed and one failed. Routing, DRC, LVS, IR drop, electrical,
+clocks (port skew 41.8 ps against 47.05 ps), equivalence, crossings,
+gate-level simulation, bench, coverage and mutants pass. The slack check
+fails by 12.8 ps of setup at SS on 14 endpoints behind the staging buffer's
+`stored_q` select, and by 4.7 ps of hold at FF on 3 scan inputs. The ECO
+repair had left +21.7 ps and +10.0 ps on the first route's parasitics, and
+the ECO route, which now routes the whole block again from its guides and
+converged to 0 violations in 5 passes, took that back. Two of the project's
+own checks fail on the final database: the port-register skew against the
+plan's 30 ps (pw 71.2 ps, hw 69.3 ps at SS) and the four-state reset check on
+the netlist (two header splitter registers whose folded synchronous reset
+never clears an unknown start value). The record is
+[runs/r28_recorded_signoff.rst](runs/r28_recorded_signoff.rst), and the
+sign-off figures are in `runs/signoff.csv`.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
-with its specification, reference model and bench. It synthesizes to
-105,553 cells (+44.7% over the base where about 8% was planned) and is placed
-in the base floorplan, at 64.2% starting utilization against the 48% planned
-(98.6% of the free area with the placement padding) and -704.2 ps of setup at
-placement (CI run ci24 on commit `3bbce35`). The comparison of the two placed
-databases passes. Its function checks pass: lock, design, the bench's 12
-storage runs with a largest latency of 18 cycles and 539.1 Gb/s, coverage
-(lines 99.3%, branches 98.7%) and mutants (run chk25, commit `68f2db7`). The
-base's 11 runs pass on the storage RTL outside the bench (run s24-bench).
-Runs with vector seeds 2 to 9 outside the bench pass every
-storage run but one, which the bench's latency check holds to 18 cycles where
-the specification allows 20; that case and a segment behind one whose last
-beat holds two PDU header starts are listed in the verification plan,
-section 7.5. The revision is not taken into the tree and routing, because it
-does not fit the base's outline at its present size.
-Every other miss of both revisions stands in [signoff/pending](signoff/pending)
+with its specification, reference model and bench. In r28 it synthesized to
+105,368 cells (+43.2% over the base where about 8% was planned) and was
+placed in the base floorplan at 64.2% starting utilization against the 48%
+planned, with -704.2 ps of setup at placement. The comparison of the two
+placed databases passes. Its function checks pass in its sign-off: lock,
+design, size, the bench's 16 runs (largest latency 16 cycles,
+539.1 Gb/s), coverage and mutants. The base's 11 runs pass on the storage RTL
+outside the bench (run s24-bench). Runs with vector seeds 2 to 9 outside the
+bench pass every storage run but one, which the bench's latency check holds
+to 18 cycles where the specification allows 20; that case and a segment
+behind one whose last beat holds two PDU header starts are listed in the
+verification plan, section 7.5. The revision is not taken into the tree and
+routing, because it does not fit the base's outline at its present size:
+smaller structures that keep the function of the specification's section 11
+reach about 60.4% (run s27), so 48% needs a decision on the requirement.
+It therefore has no routed sign-off, final netlist or views.
+Every miss of both revisions stands in [signoff/pending](signoff/pending)
 with its figure and cause.
 
-The latest recorded run, r27, is `make signoff RECORD=1 THREADS=12` in a
-clean clone of commit `02396b9`. It repeated r23 exactly up to the route
-(0 violations in 87 minutes at 12 threads) and the ECO repair (-67.7 ps to
-+21.7 ps on the routed extraction, now with a legal placement). Its ECO route,
-which routes only the changed nets with every other wire held as fixed metal,
-came down to one violation, an M2 short beside a held clock net, and the
-router then crashed while writing the result (signal 11), so r27 has no final
-database and no sign-off ([runs/r27_recorded_eco_route.rst](runs/r27_recorded_eco_route.rst)).
-The ECO stage now releases clock wires over the changed cells' pins too. On
-r27's repaired database that route (run eco27c, in a working folder) came
-down to 3 violations by its 12th pass and held 3 to 7 through its 47th, so
-the ECO route still does not converge to zero.
-The earlier ECO route runs are in
-[runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst).
+The earlier ECO route runs, which routed only the changed nets and did not
+converge, are in [runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst)
+and [runs/r27_recorded_eco_route.rst](runs/r27_recorded_eco_route.rst). The
+last sign-off before r28 was r20's (setup -64.4 ps, port skew 56.5 ps), in
+[runs/r20_slew_hold_tree_and_eco.rst](runs/r20_slew_hold_tree_and_eco.rst).
 
 The table gives every target with its latest measured figure and the run
-that made it.
+that made it. Runs r23, r27 and r28 share every stage up to the route.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | +5.1 ps (TNS 0) | r23 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -1.6 ps (TNS -1.8 ps), hold +4.9 ps | r23 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | -64.4 ps (186 of 39,067 endpoints, -2.92 ns) in the last sign-off, worst u_staging_buffer.stored_q to g_out_slot[0].entry_q[301]; every output budget met. r23 routed: -67.7 ps (822 endpoints, -5.55 ns), worst the header rotator and the pair gate enables, +21.7 ps after the ECO repair, not yet routed again | r20 sign-off (recorded); r23 route and ECO repair |
-| Hold at every corner | >= 0 | passes: +3.5 ps at FF, +13.4 ps at TT, +10.9 ps at SS | r20 sign-off |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s | bench `workload`, r20 sign-off |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles | bench, all runs, r20 sign-off |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.1 ps placed, +63.0 ps after the tree, +29.8 ps at global routing, +33.1 ps routed (the figures up to r20 were the bank select's) | r23 |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +341.7 ps placed, +285.1 ps routed | r23 placement and route |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +208.4 ps placed, +114.6 ps routed | r23 placement and route |
-| SLVT share of instances | <= 28% | 0.0% | r20 final database (own check) |
-| Starting utilization (plan's definition) | 44% base, 48% storage | 44.2% base (r20); 64.2% storage | floorplan check on r20's final database; on ci24's storage placement |
-| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,557 synthesized (17,521 flops), 53% over; storage 105,553 | r23 synthesis; s22-synth |
-| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r20 sign-off |
-| Static IR drop per rail | <= 3% | 1.109% VDD (7.76 mV), 0.839% VSS | r20 sign-off |
-| Global routing overflow | 0 | 0 | r23 global route |
-| Detailed routing violations | 0 | 0 after the stubborn-tile passes (87 min at 12 threads); sign-off routing, DRC and LVS pass in r20; the ECO route of the repaired database left 1 (r27) and 3 (eco27c) | r27 route; r20 sign-off |
-| Clock-pin slew at TT | <= 60 ps | 48.1 ps, no pin over (r19: 121.1 ps on 21 pins) | r20 sign-off |
-| Port-register skew (plan) | <= 30 ps | 31.4 ps (seg), 56.0 ps (pw), 69.0 ps (hw), 6.6 ps (ahb) at SS on the routed extraction before the ECO stage's port-register step, about 21 to 26 ps expected after it (not routed); r20's final database read 79.7, 76.8, 93.6 and 5.6 ps on the placement estimate; sign-off's bound: 56.5 ps against 47.05 ps, 10 of 2,322 registers over | own check on r23's routed database (run eco26-repair); r20 final database and sign-off |
-| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.307 ns at SS (r19: 98 pins at SS) | r20 sign-off |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass; one equivalent mutant survives (listed in the verification plan) | r20 sign-off |
-| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | ci23, ci24 |
-| Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (25 passed; electrical failed on a stale pending row; open slack, clocks); storage SIGNOFF FAIL (not placed at that commit) | r20 sign-off |
+| Core clock at SS, placed setup WNS | 0.941 ns | +5.1 ps (TNS 0) | r28 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -1.6 ps (TNS -1.8 ps), hold +4.9 ps | r28 clock tree repair |
+| Setup at SS, routed and extracted | >= 0 | -12.8 ps (14 of 39,060 endpoints, -80.8 ps), all from u_staging_buffer.stored_q to g_out_slot[1] entries; every output budget met (+24.0 ps at pw_data[26]); first route -67.7 ps, +21.7 ps after the ECO repair, lost again in the ECO route | r28 sign-off (recorded) |
+| Hold at every corner | >= 0 | -4.7 ps at FF on 3 scan inputs (spare_q behind current_address_next), +4.1 ps at TT, +17.6 ps at SS | r28 sign-off |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage | bench `workload`, r28 sign-off |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 16 storage | bench, all runs, r28 sign-off |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.1 ps placed, +63.0 ps after the tree, +33.1 ps routed, +28.9 ps after the ECO route | r28 |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +341.7 ps placed, +281.8 ps after the ECO route | r28 |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +208.4 ps placed, +125.4 ps after the ECO route | r28 |
+| SLVT share of instances | <= 28% | 0.0% | r28 final database (own check) |
+| Starting utilization (plan's definition) | 44% base, 48% storage | 44.2% base; 64.2% storage | floorplan check on r28's placed databases |
+| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,557 synthesized (17,521 flops), 53% over; storage 105,368 | r28 synthesis |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r28 sign-off |
+| Static IR drop per rail | <= 3% | 1.087% VDD (7.61 mV), 0.786% VSS | r28 sign-off |
+| Global routing overflow | 0 | 0 | r28 global route |
+| Detailed routing violations | 0 | 0 (first route 7 passes in 83 min, ECO route 5 passes in 80 min at 12 threads); sign-off routing, DRC and LVS pass | r28 route, ECO route and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 49.9 ps, no pin over | r28 sign-off |
+| Port-register skew (plan) | <= 30 ps | 19.4 ps (seg), 71.2 ps (pw), 69.3 ps (hw), 6.6 ps (ahb) at SS on the final extraction; sign-off's own bound passes: 41.8 ps against 47.05 ps, 0 of 2,321 registers over | r28 final database (own check) and sign-off |
+| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.279 ns at SS | r28 sign-off |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; one equivalent mutant survives (listed in the verification plan) | r28 sign-off |
+| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r28 |
+| Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (27 passed; slack open); storage SIGNOFF FAIL (placed only) | r28 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -166,13 +152,17 @@ the final database. Each was seen to fail once on the bad input listed.
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 
 The port-register check reads the final extraction since commit `bfa9da9`
-(before, the placement estimate). On run r20's final database the four-state check, the SLVT
-share (0.0%), the scan shift through all 16 chains (17,517 flops), the
-floorplan check (44.2% starting utilization) and the LEF check passed, and
-the port-register skew check failed (79.7 ps seg, 76.8 ps pw, 93.6 ps hw,
-5.6 ps ahb at SS, against 30 ps). On the placed storage revision (CI run
-ci24) the floorplan check fails on its starting utilization (64.2%) and the
-comparison with the base's placed database passes.
+(before, the placement estimate). On run r28's final database the SLVT share
+(0.0%), the scan shift through all 16 chains (17,517 flops), the floorplan
+check (44.2% starting utilization) and the LEF check passed. Two failed: the
+port-register skew (19.4 ps seg, 71.2 ps pw, 69.3 ps hw, 6.6 ps ahb at SS,
+against 30 ps), and the four-state check on the netlist, where hw_valid and
+hw_last stay unknown after reset because two header splitter registers
+(`assembled_q[4]`, `predicted_q[4]`) have their synchronous reset folded into
+logic that reads their own output (run xp28). The four-state check passed on
+r20's netlist, before the balanced logic mapping. On the placed storage
+revision the floorplan check fails on its starting utilization (64.2%) and
+the comparison with the base's placed database passes (r28).
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
