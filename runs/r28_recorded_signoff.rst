@@ -145,13 +145,23 @@ a final database, with lock, design, size, bench (16 runs, latency 16 cycles,
 6. Next
 =======
 
-The re-route loss is the ECO stage's remaining fault. A second repair on the
-re-routed database stopped in ``repair_timing`` with RSZ-0074 (a net's global
-route reaches 1 of its 5 pins), and the port-register step, run a second
-time, stops on a missing net (``invalid command name "NULL"``), both in a
-working folder (w28b), so a second round needs guides rebuilt from the
-routed wires first. Holding the clock wires through the ECO route would keep
-the port-register step's result.
+The re-route loss is the ECO stage's remaining fault. A second round of the
+ECO stage on r28's ECO-routed database was tried in a working folder (run
+w28b, 6 and 12 threads). The port-register step, run a second time, stopped
+on a missing net (``invalid command name "NULL"``), and with that step
+skipped the setup repair stopped at once.
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_115826_/Y'
+    and net '_061626_' at grid (96045, 129675): found route to 1 pins, expected 5
+
+A full ``global_route`` on the routed database first, to rebuild the guides,
+routed no net (``GRT-0014 Routed nets: 0``), and the repair stopped the same
+way. A second round therefore needs the guides of the routed nets rebuilt
+another way, or the repair run without the incremental global route. Holding
+the clock wires through the ECO route would keep the port-register step's
+result.
 
 7. Not checked
 ==============
