@@ -168,4 +168,4 @@ r28-eco-route,57b4274,ECO route,-0.0128,-0.0808,-0.0047,,0,,,recorded run r28: f
 r28-signoff,57b4274,sign-off,-0.0128,-0.0808,-0.0047,,0,13227.5,73557,recorded run r28: SIGNOFF FAIL with 27 checks passed; only slack fails (setup -12.8 ps on 14 of 39060 endpoints from u_staging_buffer.stored_q to g_out_slot entries; hold -4.7 ps at FF on 3 scan inputs behind current_address_next); clocks pass (port skew 41.8 ps against 47.05; TT clock-pin slew 49.9 ps); routing drc lvs ir (1.09% VDD 0.79% VSS) electrical pass; own checks: port skew fails (pw 71.2 ps and hw 69.3 ps at SS); xprop on the netlist fails (hw_valid and hw_last unknown after reset); scan shift SLVT floorplan and LEF pass
 r28-storage,57b4274,placement,-0.7042,-959.3821,0.0025,,,14855.5,105368,recorded run r28: storage revision synthesized and placed beside the base at 3 threads (51 min); floorplan check fails on 64.2% starting utilization so no tree or route; placed databases compare equal; SIGNOFF FAIL (6 passed: lock design size bench coverage mutants; bench latency 16 cycles and 539.1 Gb/s)
 xp28,57b4274,own check,,,,,,,,xprop_check.py on r28's final netlist with the 77 port delay buffers taken out (loads wired to the buffers' sources): the same 949 failures, so the unknown outputs do not come from the delay buffers' place in the clock path; probes of the next-state cone found u_header_splitter.assembled_q[4] and predicted_q[4] unknown at the end of reset, their synchronous reset folded into logic that reads their own output
-w28b,5b4492e,ECO repair,,,,,,,,second ECO round on r28's ECO-routed database (working folder; 6 and 12 threads): the port-register step stopped on a missing net (invalid command name NULL); with it skipped repair_timing stopped with RSZ-0074 (net _061626_: global route reaches 1 of 5 pins) at -12.8 ps; a full global_route first routed 0 nets and the repair stopped the same way
+w28b,57b4274,ECO repair,,,,,,,,second ECO round on r28's ECO-routed database (working folder; 6 and 12 threads): the port-register step stopped on a missing net (invalid command name NULL); with it skipped repair_timing stopped with RSZ-0074 (net _061626_: global route reaches 1 of 5 pins) at -12.8 ps; a full global_route first routed 0 nets and the repair stopped the same way
