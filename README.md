@@ -45,7 +45,7 @@ with its specification, reference model and bench. In r28 it synthesized to
 placed in the base floorplan at 64.2% starting utilization against the 48%
 planned, with -704.2 ps of setup at placement. The comparison of the two
 placed databases passes. Its function checks pass in its sign-off: lock,
-design, size, the bench's 16 runs (largest latency 16 cycles,
+design, size, the bench (16 items, largest latency 16 cycles,
 539.1 Gb/s), coverage and mutants. The base's 11 runs pass on the storage RTL
 outside the bench (run s24-bench). Runs with vector seeds 2 to 9 outside the
 bench pass every storage run but one, which the bench's latency check holds
