@@ -15,7 +15,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 
 # Extraction is read per corner, because one set of parasitics for both left fast-corner hold
-# a few picoseconds off the sign-off figure.
+# a few picoseconds off the sign-off figure. The placement estimate goes first, so that nets which
+# the repair changes are estimated as placed. Without it they were timed as wires of no length
+# (EST-0027), and in r28 the route took back 34.5 ps of the repaired setup and 14.7 ps of hold.
+estimate_parasitics -placement
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $out/6_route.spef
@@ -52,166 +55,6 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Port-register skew
-# ----------------------------------------------------------------------------
-
-# The tree stage balances the port registers on placement estimates, and the routed clock
-# spreads wider: r23's routed port registers arrived from 349 to 381 ps (seg), 356 to 412 ps (pw)
-# and 343 to 412 ps (hw) at SS, against the plan's 30 ps. Here each clock gate that drives port
-# registers, and each leaf net that drives ungated ones, is moved towards their common mean on
-# the routed parasitics. An early group gets delay buffers ahead of it, about 25 ps each. A late
-# one moves to the net that feeds its driving buffer, which saves that buffer's delay, and gets
-# delay buffers again where the saving is larger than its lag.
-proc port_registers {patterns} {
-    set cells {}
-    set inputs  [get_ports -quiet $patterns -filter "direction == input"]
-    set outputs [get_ports -quiet $patterns -filter "direction == output"]
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
-        if {![get_property $pin is_port]} { lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] }
-    }
-    foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled] {
-        if {[get_property $pin is_register_clock]} { lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] }
-    }
-    return [lsort -unique $cells]
-}
-
-proc clock_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-set interface_of [dict create]
-set arrival [dict create]
-foreach {interface patterns} {seg seg_* pw pw_* hw hw_*} {
-    foreach cell [port_registers $patterns] {
-        if {![string match *DF* [[$cell getMaster] getName]]} continue
-        dict set interface_of $cell $interface
-        dict set arrival $cell [clock_arrival "[$cell getName]/CLK"]
-    }
-}
-set port_target [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
-
-# Groups: a clock gate with the port registers behind it, or a leaf net with its ungated ones
-set groups [dict create]
-foreach cell [dict keys $arrival] {
-    set net    [[$cell findITerm CLK] getNet]
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} continue
-    set driver [$output getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-        dict lappend groups [list gate $driver] $cell
-    } else {
-        dict lappend groups [list net $net] $cell
-    }
-}
-
-# Delay buffers in series ahead of the given clock pins, placed at (x, y)
-proc delay_pins {pins count x y} {
-    global block delay_buffer port_buffers
-    set feed [[lindex $pins 0] getNet]
-    for {set index 0} {$index < $count} {incr index} {
-        set buffer  [odb::dbInst_create $block $delay_buffer eco_port_delay_buffer_$port_buffers]
-        set delayed [odb::dbNet_create $block eco_port_delay_$port_buffers]
-        $delayed setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $delayed
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set feed $delayed
-        incr port_buffers
-    }
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $feed
-    }
-}
-
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set step_ps      25.0
-set window_ps    8.0
-set port_buffers 0
-set moved        0
-set shift [dict create]
-dict for {key members} $groups {
-    lassign $key kind object
-    set mean [expr {[tcl::mathop::+ {*}[lmap cell $members { dict get $arrival $cell }]] / [llength $members]}]
-    set lead [expr {$port_target - $mean}]
-    if {abs($lead) <= $window_ps} continue
-    if {$kind eq "gate"} {
-        set pins [list [$object findITerm CLK]]
-        lassign [$object getLocation] x y
-    } else {
-        set pins [lmap cell $members { $cell findITerm CLK }]
-        lassign [[lindex $members 0] getLocation] x y
-    }
-
-    # Early: delay buffers ahead of the gate or the registers
-    if {$lead > 0} {
-        set count [expr {min(3, round($lead / $step_ps))}]
-        if {$count < 1} continue
-        delay_pins $pins $count $x $y
-        foreach cell $members { dict set shift $cell [expr {$count * $step_ps}] }
-        continue
-    }
-
-    # Late: up one level, where the driving buffer's input arrives earlier, with delay buffers
-    # ahead of the pins again where that alone would overshoot
-    set output [[[lindex $pins 0] getNet] getFirstOutput]
-    if {$output eq "NULL"} continue
-    set parent [$output getInst]
-    if {![string match BUF* [[$parent getMaster] getName]]} continue
-    set saved [expr {[clock_arrival "[[[lindex $pins 0] getInst] getName]/CLK"] - \
-                     [clock_arrival "[$parent getName]/A"]}]
-    set count [expr {max(0, min(2, round(($lead + $saved) / $step_ps)))}]
-    set change [expr {$count * $step_ps - $saved}]
-    if {abs($lead - $change) >= abs($lead)} continue
-    set upper [[$parent findITerm A] getNet]
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $upper
-    }
-    if {$count > 0} {
-        delay_pins $pins $count $x $y
-    }
-    foreach cell $members { dict set shift $cell $change }
-    incr moved
-}
-
-# Expected spread by interface, from the routed arrivals and the estimated shifts
-foreach interface {seg pw hw} {
-    set now      {}
-    set expected {}
-    dict for {cell value} $arrival {
-        if {[dict get $interface_of $cell] ne $interface} continue
-        set delta 0.0
-        if {[dict exists $shift $cell]} { set delta [dict get $shift $cell] }
-        lappend now $value
-        lappend expected [expr {$value + $delta}]
-    }
-    puts [format "eco: %s port registers %.1f to %.1f ps, about %.1f to %.1f ps expected" $interface \
-              [tcl::mathfunc::min {*}$now] [tcl::mathfunc::max {*}$now] \
-              [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected]]
-}
-# Groups still more than 15 ps from the mean after their shift
-set outside 0
-dict for {key members} $groups {
-    set expected [lmap cell $members {
-        expr {[dict get $arrival $cell] + ([dict exists $shift $cell] ? [dict get $shift $cell] : 0.0)}
-    }]
-    set low  [tcl::mathfunc::min {*}$expected]
-    set high [tcl::mathfunc::max {*}$expected]
-    if {$low >= $port_target - 15.0 && $high <= $port_target + 15.0} continue
-    incr outside
-    if {$outside <= 12} {
-        lassign $key kind object
-        puts [format "eco: %s %s, %d registers, about %.1f to %.1f ps expected" $kind [$object getName] \
-                  [llength $members] $low $high]
-    }
-}
-puts [format "eco: port registers' mean %.1f ps, %d groups, %d delay buffers, %d moved up a level" \
-          $port_target [dict size $groups] $port_buffers $moved]
-
-
-# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -219,11 +62,14 @@ puts [format "eco: port registers' mean %.1f ps, %d groups, %d delay buffers, %d
 # inserted stands, the stage goes on, and the misses are left to the reports and sign-off.
 repair_design -slew_margin 10 -cap_margin 10
 # The new routes differ from the old ones, and on r20's database they took up to 20 ps from the
-# repaired paths (run eco20b), so setup is repaired with 25 ps to spare.
-repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10
+# repaired paths (run eco20b), so setup is repaired with 30 ps to spare.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
     puts "eco: hold repair stopped: $message"
 }
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Only cells that kept their master and place are locked. A resized cell that stayed locked kept
 # its place at its new width and overlapped its neighbour by a site or more (23 overlaps on r23's
