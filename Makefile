@@ -48,7 +48,7 @@ PLATFORM_TCL := flow/platform.tcl
 FUNC_SDC     := constraints/func.sdc
 
 $(FLOW_DIR)/1_synth.stamp: FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script)
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/reset_last.v flow/abc_delay.script)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$@,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
@@ -300,7 +300,7 @@ $(STORAGE_SRC)/design.json: $(STORAGE_SRC)/patch.stamp
 
 # Stamps
 $(STORAGE_DIR)/1_synth.stamp: $(STORAGE_SRC)/design.json FORCE
-	$(call stamp,$@,$(STORAGE_SRC)/design.json $(STORAGE_RTL) $(S)flow/synth.tcl $(S)flow/abc_delay.script)
+	$(call stamp,$@,$(STORAGE_SRC)/design.json $(STORAGE_RTL) $(S)flow/synth.tcl $(S)flow/reset_last.v $(S)flow/abc_delay.script)
 $(STORAGE_DIR)/2_floorplan.stamp: $(STORAGE_DIR)/1_synth.v FORCE
 	$(call need_base,$(BASE_FLOORPLAN))
 	$(call stamp,$@,$(STORAGE_DIR)/1_synth.v $(BASE_FLOORPLAN) $(S)flow/floorplan_from_base.tcl \

@@ -66,6 +66,11 @@ renames -wire {t:$_*DFF*}
 # Flops
 # ----------------------------------------------------------------------------
 
+# The library has no flop with a synchronous reset. Left to ABC, the reset gate was folded into
+# logic that also reads the flop's own output, so that an unknown start value never cleared in a
+# four-state simulation of the netlist (run xp28). The reset is therefore a library AND or OR cell
+# right ahead of each such flop, which ABC cannot restructure.
+techmap -map flow/reset_last.v
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 

@@ -169,3 +169,6 @@ r28-signoff,57b4274,sign-off,-0.0128,-0.0808,-0.0047,,0,13227.5,73557,recorded r
 r28-storage,57b4274,placement,-0.7042,-959.3821,0.0025,,,14855.5,105368,recorded run r28: storage revision synthesized and placed beside the base at 3 threads (51 min); floorplan check fails on 64.2% starting utilization so no tree or route; placed databases compare equal; SIGNOFF FAIL (6 passed: lock design size bench coverage mutants; bench latency 16 cycles and 539.1 Gb/s)
 xp28,57b4274,own check,,,,,,,,xprop_check.py on r28's final netlist with the 77 port delay buffers taken out (loads wired to the buffers' sources): the same 949 failures, so the unknown outputs do not come from the delay buffers' place in the clock path; probes of the next-state cone found u_header_splitter.assembled_q[4] and predicted_q[4] unknown at the end of reset, their synchronous reset folded into logic that reads their own output
 w28b,57b4274,ECO repair,,,,,,,,second ECO round on r28's ECO-routed database (working folder; 6 and 12 threads): the port-register step stopped on a missing net (invalid command name NULL); with it skipped repair_timing stopped with RSZ-0074 (net _061626_: global route reaches 1 of 5 pins) at -12.8 ps; a full global_route first routed 0 nets and the repair stopped the same way
+e29,15c571a,ECO repair,0.0305,,0.0100,,,,,ECO repair of flow/eco.tcl at 15c571a on r28's routed database (working folder; 8 threads): placement estimate under the extraction so that changed nets are estimated as placed; no port-register step; setup repaired from -67.7 to +30.5 ps (margin 30) and hold to +10.0 ps with 330 hold buffers; 919 nets and 438 cells changed; legal placement. Before it the same database with the port-register step and the estimate stopped in repair_design (EST-0104 inconsistent parasitics state); with the step's nets estimated from a SPEF copy without them the step put pw at 329.8 to 380.9 ps where it expected 361.0 to 386.9 and the repair reached only -2.2 ps
+x29-synth,15c571a,synthesis,,,,,,10218.6,73659,synthesis of 15c571a with the synchronous reset kept as a library AND or OR cell ahead of each of the 728 flops that have one (flow/reset_last.v; working folder); +102 cells and +39.8 um2 against r28 (73557 and 10178.8); ABC delay 613.0 ps against 657.4; xprop_check.py on the synthesized netlist passes (control outputs known for 400 cycles after reset) where r28's synthesized netlist fails with the same 949 failures as its final one
+x29-place,15c571a,placement,-0.0035,-0.0054,0.0019,,,,,placement of x29's netlist at 3 threads (working folder): worst -3.5 ps at u_staging_buffer.g_out_slot[1].entry_q[374] (r28 +5.1 ps); context loop +77.9 ps (r28 +77.1); sign-off equiv on the placed database passes (6 of 6 items)

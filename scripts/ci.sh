@@ -62,6 +62,8 @@ storage_place=$!
 
 # Flow through placement
 step "placement" make place VARIANT="$variant" THREADS="$threads"
+step "unknown control outputs after reset (synthesized netlist)" \
+    python3 scripts/xprop_check.py --netlist "$flow_dir/1_synth.v" --out build/ci/xprop_netlist
 step "constraints match the netlist" make check-sdc VARIANT="$variant" THREADS="$threads"
 step "floorplan and scan targets" make ci-flow VARIANT="$variant" THREADS="$threads"
 step "early sign-off on the placed database" \

@@ -107,8 +107,8 @@ the repository; run-time copies go under `build/`.
 ## Use
 
 The test command is `make ci`. It runs the sign-off's lock, design, bench,
-coverage and mutants checks, the four-state check of the control outputs, the
-flow through placement with its constraint and floorplan checks, the early
+coverage and mutants checks, the four-state check of the control outputs on
+the RTL and on the synthesized netlist, the flow through placement with its constraint and floorplan checks, the early
 sign-off on the placed database, the scan shift check and the SLVT share, and
 ends with a line of passed and failed steps. The storage revision is placed
 beside the base from the base's floorplan, and gets the same sign-off checks of
@@ -124,7 +124,7 @@ revision's global placement at 98.6% of the free area is most of it.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics (`flow/eco.tcl`), then the whole block routed again from its guides in a process of its own (`flow/eco_route.tcl`); the final stage reads its database (`FINAL_SOURCE=6_route` leaves it out) |
+| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics, with the nets that it changes estimated as placed (`flow/eco.tcl`), then the whole block routed again from its guides in a process of its own (`flow/eco_route.tcl`); the final stage reads its database (`FINAL_SOURCE=6_route` leaves it out) |
 | `make unit-sizes` | cells, flops and area of each unit for the base and the storage revision, from a synthesis that keeps the hierarchy |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
 | `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
@@ -160,7 +160,10 @@ against 30 ps), and the four-state check on the netlist, where hw_valid and
 hw_last stay unknown after reset because two header splitter registers
 (`assembled_q[4]`, `predicted_q[4]`) have their synchronous reset folded into
 logic that reads their own output (run xp28). The four-state check passed on
-r20's netlist, before the balanced logic mapping. On the placed storage
+r20's netlist, before the balanced logic mapping. Synthesis now keeps each
+synchronous reset as a library AND or OR cell right ahead of its flop
+(`flow/reset_last.v`), and that synthesized netlist passes the check (run
+x29), which CI now also runs; no recorded run has taken the change yet. On the placed storage
 revision the floorplan check fails on its starting utilization (64.2%) and
 the comparison with the base's placed database passes (r28).
 
