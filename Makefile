@@ -12,10 +12,11 @@ PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
-# The final stage reads the ECO stage's database: setup and hold repaired on the routed parasitics,
-# and the block routed again from its guides in a process of its own. FINAL_SOURCE=6_route leaves
-# it out.
-FINAL_SOURCE ?= 6_eco
+# The final stage reads the threshold-swap stage's database: setup and hold repaired on the routed
+# parasitics, the changed nets routed again in a process of their own, and then the cells of setup
+# paths still short of the margin swapped to a faster threshold on the same footprint.
+# FINAL_SOURCE=6_eco leaves out the swap, and FINAL_SOURCE=6_route the whole ECO.
+FINAL_SOURCE ?= 6_eco_vt
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -27,7 +28,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth floorplan place cts groute route final final-report eco image feedpoints ir tree-report \
+.PHONY: all ci signoff synth floorplan place cts groute route final final-report eco eco-vt image feedpoints ir tree-report \
         check-sdc check-floorplan ci-flow early clean-flow unit-sizes FORCE
 
 all: final
@@ -65,6 +66,8 @@ $(FLOW_DIR)/6_eco_repair.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_eco_repair.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb flow/eco_route.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_eco_vt.stamp: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_eco.odb flow/eco_vt.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
@@ -127,6 +130,10 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
 	STAGE=6_eco $(OPENROAD) flow/eco_route.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco.log; false)
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco.log
 
+$(FLOW_DIR)/6_eco_vt.odb: $(FLOW_DIR)/6_eco_vt.stamp
+	STAGE=6_eco_vt $(OPENROAD) flow/eco_vt.tcl > $(FLOW_DIR)/6_eco_vt.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco_vt.log; false)
+	@grep '^eco_vt: \(before\|after\|[0-9]* cells\)' $(FLOW_DIR)/6_eco_vt.log
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -20 $(FLOW_DIR)/6_final.log; false)
 	$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds > $(FLOW_DIR)/6_final.stream.log 2>&1
@@ -142,6 +149,7 @@ groute:    $(FLOW_DIR)/5_groute.odb
 route:     $(FLOW_DIR)/6_route.odb
 final:     $(FLOW_DIR)/6_final.odb
 eco:       $(FLOW_DIR)/6_eco.odb
+eco-vt:    $(FLOW_DIR)/6_eco_vt.odb
 
 # ----------------------------------------------------------------------------
 # Views and checks
@@ -323,6 +331,8 @@ $(STORAGE_DIR)/6_eco_repair.stamp: $(STORAGE_DIR)/6_route.odb FORCE
 $(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_eco_repair.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(S)flow/eco_route.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) \
 	    $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_eco_vt.stamp: $(STORAGE_DIR)/6_eco.odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/6_eco.odb $(S)flow/eco_vt.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
@@ -366,6 +376,9 @@ $(STORAGE_DIR)/6_eco_repair.odb: $(STORAGE_DIR)/6_eco_repair.stamp
 $(STORAGE_DIR)/6_eco.odb: $(STORAGE_DIR)/6_eco.stamp
 	$(call storage_stage,STAGE=6_eco,flow/eco_route.tcl,6_eco)
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco.log
+
+$(STORAGE_DIR)/6_eco_vt.odb: $(STORAGE_DIR)/6_eco_vt.stamp
+	$(call storage_stage,STAGE=6_eco_vt,flow/eco_vt.tcl,6_eco_vt)
 
 $(STORAGE_DIR)/6_final.odb: $(STORAGE_DIR)/6_final.stamp
 	$(call storage_stage,,flow/final.tcl,6_final)

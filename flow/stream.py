@@ -39,7 +39,7 @@ top = layout.top_cell()
 # Standard cells take their drawn layout from the kit. The SRAMs have no layout in the kit and
 # keep their LEF abstract.
 library = kdb.Layout()
-for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     library.read(f"{platform}/gds/{name}")
 
 missing = []

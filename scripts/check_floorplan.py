@@ -18,8 +18,9 @@ import odb
 # ----------------------------------------------------------------------------
 
 # The storage revision adds 8% of logic in the same outline and may reach 48%, so the base may
-# start at 48 / 1.08 = 44.4% at most.
-UTILIZATION_MAX = {"base": 0.444, "storage": 0.48}
+# start at 48 / 1.08 = 44.44% at most. The bound is that quotient itself: rounded down to 44.4%,
+# it failed the base at 44.41% once synthesis kept each synchronous reset as its own gate (x29).
+UTILIZATION_MAX = {"base": 0.48 / 1.08, "storage": 0.48}
 SQUARE_TOLERANCE = 0.01
 M7_TRACK_PITCH_UM = 0.064
 M7_TRACK_OFFSET_UM = 0.016
@@ -162,7 +163,7 @@ if placed_path:
 starting = sum(area(inst) for inst in starting_cells(start_block)) / free_area
 placed = sum(area(inst) for inst in logic) / free_area
 check("starting utilization", starting <= utilization_max,
-      f"{100 * starting:.1f}% of {um(um(free_area)):.0f} um2 (limit {100 * utilization_max:.1f}%, {revision})"
+      f"{100 * starting:.2f}% of {um(um(free_area)):.0f} um2 (limit {100 * utilization_max:.2f}%, {revision})"
       f"{' on the placed database' if placed_path else ''}, {100 * placed:.1f}% with repair cells here")
 
 # ----------------------------------------------------------------------------

@@ -124,7 +124,8 @@ revision's global placement at 98.6% of the free area is most of it.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics, with the nets that it changes estimated as placed (`flow/eco.tcl`), then the whole block routed again from its guides in a process of its own (`flow/eco_route.tcl`); the final stage reads its database (`FINAL_SOURCE=6_route` leaves it out) |
+| `make eco` | timing and hold ECO on the routed database: repair on its extracted parasitics, with the nets that it changes estimated as placed (`flow/eco.tcl`), then the whole block routed again from its guides in a process of its own (`flow/eco_route.tcl`) |
+| `make eco-vt` | threshold swap on the ECO's routed database (`flow/eco_vt.tcl`): cells of setup paths under 10 ps of slack at SS take the faster threshold of the same footprint (RVT to LVT, LVT to SLVT), clock-network cells excepted, and a swap that breaks hold at FF is undone; no cell moves and no wire changes. The final stage reads its database (`FINAL_SOURCE=6_eco` leaves the swap out, `FINAL_SOURCE=6_route` the whole ECO) |
 | `make unit-sizes` | cells, flops and area of each unit for the base and the storage revision, from a synthesis that keeps the hierarchy |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
 | `make storage-src`, `make storage-place` | the storage revision: `eco/storage.patch` applied to a copy, built in the base's floorplan |
