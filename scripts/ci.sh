@@ -71,6 +71,12 @@ step "early sign-off on the placed database" \
 step "scan shift through every chain" python3 scripts/scan_shift.py "$flow_dir/3_place.odb"
 step "SLVT share" openroad -no_init -python -exit scripts/slvt_share.py "$flow_dir/3_place.odb"
 step "LEF check fails on each bad case" make check-lef-cases VARIANT="$variant"
+step "stream refuses a master that no LEF names" \
+    bash -c 'if PLATFORM_DIR="$FLOW_HOME/platforms/asap7" python3 flow/stream.py \
+                 tests/cases/stream_unknown_master.def build/ci/stream_bad.gds > build/ci/stream_bad.log 2>&1; then
+                 exit 1
+             fi
+             grep "masters without LEF: INVx1_ASAP7_75t_XX" build/ci/stream_bad.log'
 
 # Storage revision
 step "storage sign-off lock, design, bench, coverage, mutants" \
