@@ -17,16 +17,8 @@ set max_passes 12
 read_db $out/$source.odb
 source flow/platform.tcl
 
-# The SLVT cells: their layouts join the database, and their timing both corners. The flow reads
-# them only here, so every earlier stage maps and repairs with LVT and RVT alone.
+# The SLVT layouts join the database here; flow/platform.tcl reads their timing at both corners.
 read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach {corner tag} {slow SS fast FF} {
-    foreach lib [list AO_SLVT_${tag}_nldm_211120.lib.gz OA_SLVT_${tag}_nldm_211120.lib.gz \
-                     SIMPLE_SLVT_${tag}_nldm_211120.lib.gz INVBUF_SLVT_${tag}_nldm_220122.lib.gz \
-                     SEQ_SLVT_${tag}_nldm_220123.lib] {
-        read_liberty -corner $corner $nldm/asap7sc7p5t_$lib
-    }
-}
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

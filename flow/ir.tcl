@@ -85,7 +85,7 @@ if {$power ne ""} {
         $power $matched $missing [expr {$total * 1e3}]]
 } else {
     puts "No power file: toggle-rate estimate at an input activity of 0.2"
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach lib [list AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
                          SIMPLE_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
                          SEQ_${vt}_TT_nldm_220123.lib] {

@@ -29,6 +29,15 @@ foreach {corner tag} $corners {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
         read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
+    # SLVT timing is read at every stage, so that the cells of the threshold swap (flow/eco_vt.tcl)
+    # are timed wherever its database is read again: without it, paths through them were cut in
+    # the final report and the views (run v30). Their layouts join the database only in that stage,
+    # and they are barred from repair below.
+    foreach lib [list AO_SLVT_${tag}_nldm_211120.lib.gz OA_SLVT_${tag}_nldm_211120.lib.gz \
+                     SIMPLE_SLVT_${tag}_nldm_211120.lib.gz INVBUF_SLVT_${tag}_nldm_220122.lib.gz \
+                     SEQ_SLVT_${tag}_nldm_220123.lib] {
+        read_liberty -corner $corner $nldm/asap7sc7p5t_$lib
+    }
 }
 
 # The SRAMs have a typical view only, used at every corner. The second corner reads a copy under
@@ -64,4 +73,5 @@ set_wire_rc -clock -layer M5
 
 # DFFHQx4 has no scan twin, and the platform bars the weakest sizes. Scan flops stay free so
 # that repair can size them.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+# SLVT is left to the threshold swap, which chooses its cells itself.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
