@@ -172,3 +172,11 @@ w28b,57b4274,ECO repair,,,,,,,,second ECO round on r28's ECO-routed database (wo
 e29,15c571a,ECO repair,0.0305,,0.0100,,,,,ECO repair of flow/eco.tcl at 15c571a on r28's routed database (working folder; 8 threads): placement estimate under the extraction so that changed nets are estimated as placed; no port-register step; setup repaired from -67.7 to +30.5 ps (margin 30) and hold to +10.0 ps with 330 hold buffers; 919 nets and 438 cells changed; legal placement. Before it the same database with the port-register step and the estimate stopped in repair_design (EST-0104 inconsistent parasitics state); with the step's nets estimated from a SPEF copy without them the step put pw at 329.8 to 380.9 ps where it expected 361.0 to 386.9 and the repair reached only -2.2 ps
 x29-synth,15c571a,synthesis,,,,,,10218.6,73659,synthesis of 15c571a with the synchronous reset kept as a library AND or OR cell ahead of each of the 728 flops that have one (flow/reset_last.v; working folder); +102 cells and +39.8 um2 against r28 (73557 and 10178.8); ABC delay 613.0 ps against 657.4; xprop_check.py on the synthesized netlist passes (control outputs known for 400 cycles after reset) where r28's synthesized netlist fails with the same 949 failures as its final one
 x29-place,15c571a,placement,-0.0035,-0.0054,0.0019,,,,,placement of x29's netlist at 3 threads (working folder): worst -3.5 ps at u_staging_buffer.g_out_slot[1].entry_q[374] (r28 +5.1 ps); context loop +77.9 ps (r28 +77.1); sign-off equiv on the placed database passes (6 of 6 items)
+x29b-storage,d643a30,synthesis,,,,,,14943.2,106036,storage revision synthesized at d643a30 with the reset kept last (working folder): 106036 cells and 14943.2 um2 (r28 105368 and 14855.5); xprop_check.py passes on this netlist and on r28's storage netlist (the storage revision keeps yosys's default mapping script)
+r29-place,15c571a,placement,0.0051,0,0.0024,,,10178.8,73557,recorded run r29: make signoff RECORD=1 THREADS=12 STORAGE_THREADS=3 in an untouched clean clone of 15c571a; synthesis placement tree and global route repeat r28 (tree -1.6 ps; global route -30.9 ps with overflow 0)
+r29-route,15c571a,detailed route,-0.0677,-5.5473,-0.0013,0,0,,,recorded run r29: route 33761/5605/4052/133/1/1/0 as in r28; 84 min at 12 threads; peak 36.1 GB
+r29-eco-repair,15c571a,ECO repair,0.0305,,0.0100,,,,,recorded run r29: flow/eco.tcl with the placement estimate under the extraction and no port-register step; the same result as e29 (330 hold buffers; 108 cells resized of which 57 by threshold; 919 nets and 438 cells changed)
+r29-eco-route,15c571a,ECO route,-0.0083,-0.0274,0.0056,,0,,,recorded run r29: the whole block routed again from its guides (87436 wires removed); 33814/5616/4311/156/1/1/0 in 85 min at 12 threads; peak 36.0 GB; the route took 38.8 ps of the repaired setup and 4.4 ps of hold
+r29-signoff,15c571a,sign-off,-0.0083,-0.0274,0.0056,,0,13218.4,73557,recorded run r29: SIGNOFF FAIL with 27 checks passed; only slack fails: setup -8.3 ps at SS on 5 of 39060 endpoints (TNS -27.4 ps) from u_header_splitter.send_slot_q[1] to hw_data[12]; hold passes (+5.6 ps) so its pending row failed as stale; clocks pass (port skew 34.0 ps against 47.05; TT clock-pin slew 49.7 ps); drc lvs routing ir (VDD 1.09% VSS 0.79%) electrical and power (177.0 mW) pass. The make log ended after the slack check when the session stopped; the sign-off and own checks were run again on the same build in a clone of 15c571a (RECORD=1; same verdict). Own checks: xprop on the final netlist fails (949 failures as r28); SLVT 0.0%; scan shift; floorplan (44.2%); LEF pass
+r29-storage,15c571a,placement,-0.7042,-959.3821,0.0025,,,14855.5,105368,recorded run r29: storage revision placed beside the base at 3 threads as in r28; floorplan check fails on 64.2% starting utilization so no tree or route; its sign-off did not run before the session stopped
+v30-vt,9831812,threshold swap,0.0236,0,0.0056,,,,,flow/eco_vt.tcl on r29's ECO database (working folder; 4 threads): one pass over the 23 paths under 10 ps swapped 132 cells (24 RVT to LVT and 108 LVT to SLVT); setup -8.3 to +23.6 ps at SS; hold +5.6 ps unchanged at FF; legal placement; 3 min and 3.0 GB. The same result with every stage reading SLVT timing (v30b at 3d7d0df)

@@ -151,6 +151,7 @@ the final database. Each was seen to fail once on the bad input listed.
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
+| Every cell of the final DEF has a LEF before the GDS is streamed | `flow/stream.py` | `tests/cases/stream_unknown_master.def` |
 
 The port-register check reads the final extraction since commit `bfa9da9`
 (before, the placement estimate). On run r28's final database the SLVT share
