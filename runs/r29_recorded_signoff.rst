@@ -156,6 +156,13 @@ Two faults showed there, and both were fixed before the next recorded run:
   the same 132 cells and +23.6 ps with it (v30b), and the path through
   ``_066873_`` is timed (+338.9 ps).
 
+The sign-off of v30's final database, with the GDS streamed again, reads
++24.2 ps of setup at SS and +5.6 ps of hold at FF. Its slack check failed
+only on the two pending rows under which nothing failed any longer; clocks,
+routing, ir, electrical, power, gatesim and equiv pass. The port-register
+spread is unchanged by the swap (seg 34.3, pw 56.1, hw 69.7, ahb 6.9 ps at
+SS, own check run by hand on r29's and v30's final databases).
+
 The pending rows of the base's setup and hold left ``signoff/pending``,
 since sign-off fails a row under which nothing fails.
 
@@ -189,7 +196,7 @@ therefore 3.59 points, not the 4 that the plan keeps.
 - v30 is a working-folder result, not a recorded run: its final stage ran
   from a flow commit later than r29's, by hand, and its own checks ran
   without ``PLATFORM_DIR`` in the environment, so the port-register check
-  did not run there (r29's did not run either in the repeated own checks;
-  both were run again by hand, section 7).
+  did not run there (nor in r29's repeated own checks); it was run again by
+  hand on both with the variable set (section 4).
 - No recorded run has yet taken the threshold swap or the reset gates
   together; the next one (r30, commit ``3d7d0df``) does.

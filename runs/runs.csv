@@ -180,3 +180,4 @@ r29-eco-route,15c571a,ECO route,-0.0083,-0.0274,0.0056,,0,,,recorded run r29: th
 r29-signoff,15c571a,sign-off,-0.0083,-0.0274,0.0056,,0,13218.4,73557,recorded run r29: SIGNOFF FAIL with 27 checks passed; only slack fails: setup -8.3 ps at SS on 5 of 39060 endpoints (TNS -27.4 ps) from u_header_splitter.send_slot_q[1] to hw_data[12]; hold passes (+5.6 ps) so its pending row failed as stale; clocks pass (port skew 34.0 ps against 47.05; TT clock-pin slew 49.7 ps); drc lvs routing ir (VDD 1.09% VSS 0.79%) electrical and power (177.0 mW) pass. The make log ended after the slack check when the session stopped; the sign-off and own checks were run again on the same build in a clone of 15c571a (RECORD=1; same verdict). Own checks: xprop on the final netlist fails (949 failures as r28); SLVT 0.0%; scan shift; floorplan (44.2%); LEF pass
 r29-storage,15c571a,placement,-0.7042,-959.3821,0.0025,,,14855.5,105368,recorded run r29: storage revision placed beside the base at 3 threads as in r28; floorplan check fails on 64.2% starting utilization so no tree or route; its sign-off did not run before the session stopped
 v30-vt,9831812,threshold swap,0.0236,0,0.0056,,,,,flow/eco_vt.tcl on r29's ECO database (working folder; 4 threads): one pass over the 23 paths under 10 ps swapped 132 cells (24 RVT to LVT and 108 LVT to SLVT); setup -8.3 to +23.6 ps at SS; hold +5.6 ps unchanged at FF; legal placement; 3 min and 3.0 GB. The same result with every stage reading SLVT timing (v30b at 3d7d0df)
+v30-signoff,9831812,sign-off,0.0242,0,0.0056,,0,13218,73557,r29's ECO database through the threshold swap then the final stage stream final report and views by hand in a working clone of 9831812 and scripts/signoff.sh (not a recorded run): setup +24.2 ps at SS and hold +5.6 ps at FF in sign-off; slack failed only on the two stale pending rows; clocks routing ir electrical power gatesim equiv pass; lvs and drc failed on 212 SLVT cells that the stream had left as dummies and passed (7 of 7 and 3 of 3) on the GDS streamed again with the SLVT LEF; record failed only on setup against r28's figure. Own checks: SLVT 0.1%; port skew seg 34.3 pw 56.1 hw 69.7 ahb 6.9 ps at SS (fails; run by hand with PLATFORM_DIR; r29 the same); xprop netlist fails as r29
