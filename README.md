@@ -9,9 +9,9 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r28 final database](doc/layout.png)
+![Base revision, run r29 final database](doc/layout.png)
 
-*Base revision, run r28 final database (cells only, drawn by `flow/image.py`
+*Base revision, run r29 final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
 staging macros near the east edge with their pin channel and the output
 stage's strip beside the pw\_ pins, header staging macro at the north-east
@@ -21,26 +21,38 @@ corner, and the six reserved M7 track groups hatched.*
 
 The design is **not signed off**, and no release has been declared.
 
-The recorded run is r28: `make signoff RECORD=1 THREADS=12 STORAGE_THREADS=3`
-in an untouched clean clone of commit `57b4274`. It built both revisions
-and the base's views in 4 h 41 min, and gave **SIGNOFF FAIL** for the base
-with 27 checks passed and one failed. Routing, DRC, LVS, IR drop, electrical,
-clocks (port skew 41.8 ps against 47.05 ps), equivalence, crossings,
-gate-level simulation, bench, coverage and mutants pass. The slack check
-fails by 12.8 ps of setup at SS on 14 endpoints behind the staging buffer's
-`stored_q` select, and by 4.7 ps of hold at FF on 3 scan inputs. The ECO
-repair had left +21.7 ps and +10.0 ps on the first route's parasitics, and
-the ECO route, which now routes the whole block again from its guides and
-converged to 0 violations in 5 passes, took that back. Two of the project's
-own checks fail on the final database: the port-register skew against the
-plan's 30 ps (pw 71.2 ps, hw 69.3 ps at SS) and the four-state reset check on
-the netlist (two header splitter registers whose folded synchronous reset
-never clears an unknown start value). The record is
-[runs/r28_recorded_signoff.rst](runs/r28_recorded_signoff.rst), and the
-sign-off figures are in `runs/signoff.csv`.
+The latest complete recorded run is r29: `make signoff RECORD=1 THREADS=12
+STORAGE_THREADS=3` in an untouched clean clone of commit `15c571a`. It gave
+**SIGNOFF FAIL** for the base with 27 checks passed and only slack failing:
+setup missed by 8.3 ps at SS on 5 of 39,060 endpoints (TNS -27.4 ps), from
+`u_header_splitter.send_slot_q[1]` to `hw_data[12]`; hold passed (+5.6 ps at
+FF) and its pending row, left from r28, failed as stale. Clocks (port skew
+34.0 ps against sign-off's 47.05 ps, clock-pin slew 49.7 ps at TT), routing,
+DRC, LVS, IR drop (1.09% VDD, 0.79% VSS), electrical, power (177.0 mW),
+equivalence, crossings, gate-level simulation, bench, coverage and mutants
+pass. The session stopped during that sign-off; the sign-off and own checks
+were run again on the same build from a clone of the same commit. The ECO
+repair now estimates the nets that it changes as placed, and the route after
+it took 38.8 ps of its +30.5 ps.
+
+Two changes followed. A threshold-swap stage (`flow/eco_vt.tcl`) now runs on
+the ECO's routed database: cells of setup paths under 10 ps take the faster
+threshold of the same footprint, so no wire changes. On r29's database
+(working run v30, not a recorded run) it swapped 132 cells and sign-off read
++24.2 ps of setup and +5.6 ps of hold; LVS and DRC pass once the stream reads
+the SLVT LEF, which it now does. Synthesis keeps each synchronous reset as its
+own gate ahead of the flop (`flow/reset_last.v`), so that the four-state check
+passes on the netlist. Recorded run r30 of commit `3d7d0df` takes both; it
+had not ended when this was written. Two of the project's own checks fail on
+r29's final database: the port-register skew against the plan's 30 ps
+(34.3 ps seg, 56.1 ps pw, 69.7 ps hw at SS) and the four-state reset check on
+the netlist (which predates the reset gates). The records are
+[runs/r29_recorded_signoff.rst](runs/r29_recorded_signoff.rst) and
+[runs/r28_recorded_signoff.rst](runs/r28_recorded_signoff.rst); the sign-off
+figures are in `runs/signoff.csv`.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
-with its specification, reference model and bench. In r28 it synthesized to
+with its specification, reference model and bench. In r28 and r29 it synthesized to
 105,368 cells (+43.2% over the base where about 8% was planned) and was
 placed in the base floorplan at 64.2% starting utilization against the 48%
 planned, with -704.2 ps of setup at placement. The comparison of the two
@@ -66,32 +78,32 @@ last sign-off before r28 was r20's (setup -64.4 ps, port skew 56.5 ps), in
 [runs/r20_slew_hold_tree_and_eco.rst](runs/r20_slew_hold_tree_and_eco.rst).
 
 The table gives every target with its latest measured figure and the run
-that made it. Runs r23, r27 and r28 share every stage up to the route.
+that made it. Runs r23, r27, r28 and r29 share every stage up to the route; r30 differs from placement on (reset gates).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | +5.1 ps (TNS 0) | r28 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -1.6 ps (TNS -1.8 ps), hold +4.9 ps | r28 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | -12.8 ps (14 of 39,060 endpoints, -80.8 ps), all from u_staging_buffer.stored_q to g_out_slot[1] entries; every output budget met (+24.0 ps at pw_data[26]); first route -67.7 ps, +21.7 ps after the ECO repair, lost again in the ECO route | r28 sign-off (recorded) |
-| Hold at every corner | >= 0 | -4.7 ps at FF on 3 scan inputs (spare_q behind current_address_next), +4.1 ps at TT, +17.6 ps at SS | r28 sign-off |
+| Core clock at SS, placed setup WNS | 0.941 ns | +5.1 ps (TNS 0); -3.5 ps (TNS -5.4 ps) with the reset gates | r29 placement; r30 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | -1.6 ps (TNS -1.8 ps), hold +4.9 ps; +0.3 ps, hold +4.0 ps with the reset gates | r29 clock tree repair; r30 |
+| Setup at SS, routed and extracted | >= 0 | -8.3 ps (5 of 39,060 endpoints, TNS -27.4 ps), u_header_splitter.send_slot_q[1] to hw_data[12]; first route -67.7 ps, +30.5 ps after the ECO repair, -8.3 ps after the ECO route; +24.2 ps after the threshold swap on the same database (not recorded) | r29 sign-off (recorded); v30 sign-off |
+| Hold at every corner | >= 0 | +5.6 ps at FF | r29 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage | bench `workload`, r28 sign-off |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 16 storage | bench, all runs, r28 sign-off |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.1 ps placed, +63.0 ps after the tree, +33.1 ps routed, +28.9 ps after the ECO route | r28 |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +341.7 ps placed, +281.8 ps after the ECO route | r28 |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +208.4 ps placed, +125.4 ps after the ECO route | r28 |
-| SLVT share of instances | <= 28% | 0.0% | r28 final database (own check) |
-| Starting utilization (plan's definition) | 44% base, 48% storage | 44.2% base; 64.2% storage | floorplan check on r28's placed databases |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.1 ps placed, +28.7 ps after the ECO route; +77.9 ps placed and +25.6 ps at global route with the reset gates | r29; r30 |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +341.7 ps placed, +284.5 ps after the ECO route | r29 |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +208.4 ps placed, +118.5 ps after the ECO route | r29 |
+| SLVT share of instances | <= 28% | 0.0% without the swap; 0.1% with it | r29 final database; v30 (own check) |
+| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.2% base, 44.41% with the reset gates; 64.2% storage | floorplan check on r29's and r30's placed databases |
 | Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,557 synthesized (17,521 flops), 53% over; storage 105,368 | r28 synthesis |
-| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r28 sign-off |
-| Static IR drop per rail | <= 3% | 1.087% VDD (7.61 mV), 0.786% VSS | r28 sign-off |
-| Global routing overflow | 0 | 0 | r28 global route |
-| Detailed routing violations | 0 | 0 (first route 7 passes in 83 min, ECO route 5 passes in 80 min at 12 threads); sign-off routing, DRC and LVS pass | r28 route, ECO route and sign-off |
-| Clock-pin slew at TT | <= 60 ps | 49.9 ps, no pin over | r28 sign-off |
-| Port-register skew (plan) | <= 30 ps | 19.4 ps (seg), 71.2 ps (pw), 69.3 ps (hw), 6.6 ps (ahb) at SS on the final extraction; sign-off's own bound passes: 41.8 ps against 47.05 ps, 0 of 2,321 registers over | r28 final database (own check) and sign-off |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r29 sign-off |
+| Static IR drop per rail | <= 3% | 1.088% VDD (7.61 mV), 0.786% VSS | r29 sign-off |
+| Global routing overflow | 0 | 0 | r29 and r30 global route |
+| Detailed routing violations | 0 | 0 (first route 7 passes in 84 min, ECO route 7 passes in 85 min at 12 threads); sign-off routing, DRC and LVS pass | r29 route, ECO route and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps, no pin over | r29 sign-off |
+| Port-register skew (plan) | <= 30 ps | 34.3 ps (seg), 56.1 ps (pw), 69.7 ps (hw), 6.9 ps (ahb) at SS on the final extraction; sign-off's own bound passes: 34.0 ps against 47.05 ps, 0 of 2,321 registers over | r29 final database (own check, run by hand) and sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.279 ns at SS | r28 sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; one equivalent mutant survives (listed in the verification plan) | r28 sign-off |
 | Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r28 |
-| Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (27 passed; slack open); storage SIGNOFF FAIL (placed only) | r28 sign-off |
+| Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (27 passed; slack open); storage placed only, its sign-off not run in r29 (SIGNOFF FAIL in r28) | r29 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -146,7 +158,7 @@ the final database. Each was seen to fail once on the bad input listed.
 |---|---|---|
 | No control output unknown after reset, four-state (Icarus) | `scripts/xprop_check.py` | `tests/cases/xprop_unreset_top.v` |
 | Utilization, macros, pin sides and order, M7 groups and strap reach, chains | `scripts/check_floorplan.py` | `tests/cases/check_floorplan_bad.tcl` |
-| SLVT share of instances | `scripts/slvt_share.py` | `tests/cases/slvt_share_bad.def` |
+| SLVT share of instances | <= 28% | 0.0% without the swap; 0.1% with it | r29 final database; v30 (own check) |
 | Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
