@@ -33,30 +33,29 @@ ahb_clk, ahb_rst_n          none         south
 ==========================  ===========  ==========  ==================================
 
 The budgets count from the mean clock arrival at the block's port registers,
-which the plan balances within 30 ps. In the recorded run r28 they spread
-by 19.4 ps (seg), 71.2 ps (pw) and 69.3 ps (hw) at SS on the final
+which the plan balances within 30 ps. In the recorded run r30 they spread
+by 35.4 ps (seg), 68.4 ps (pw) and 45.8 ps (hw) at SS on the final
 extraction, so the timing views, not the budgets alone, must be used at the
 top. Every data port is registered inside the
 block except ``seg_ready``, ``pw_valid``, ``hw_valid`` (each gated by the core
 reset), and the AHB outputs (gated by ``ahb_rst_n``).
 
-The slack of each interface on the final database of the recorded run r28
+The slack of each interface on the final database of the recorded run r30
 is listed below, at SS in functional mode with extracted parasitics (the
-flow's final report with the extraction read back). The base is not yet
-signed off.
+flow's final report with the extraction read back). The base is signed off
+by that run (SIGNOFF PASS).
 
 ============================  ==========  ==========
 Interface                     In (ps)     Out (ps)
 ============================  ==========  ==========
-Segment input                 +23.2       +208.9
-Payload write stream          +81.7       +12.7
-Header write stream           +190.6      +25.1
-AHB-Lite slave, interrupt     +875.3      +1,132.5
+Segment input                 +17.7       +172.4
+Payload write stream          +46.7       +21.5
+Header write stream           +155.4      +38.5
+AHB-Lite slave, interrupt     +853.6      +1,132.2
 ============================  ==========  ==========
 
-The sign-off of the same database found every output budget met (worst
-+24.0 ps, at ``pw_data[26]``). Its input paths are reported with the internal
-paths, whose worst is the staging buffer's output slot select (-12.8 ps).
+Sign-off of the same database met setup at every corner (worst +11.4 ps at
+SS, inside the block's context update loop) and hold (worst +8.7 ps at FF).
 
 A segment's first payload write leaves 14 core cycles after its first input
 beat in the base and 14 to 18 in the storage revision, and segments of
@@ -126,7 +125,7 @@ that load and feed the sign-off's static drop on r12's final database was
 1.51% on VDD (10.6 mV) and 1.02% on VSS, on r16c's it was 1.18% on VDD
 (8.27 mV) and 0.94% on VSS, on r18's it was 1.185% on VDD (8.29 mV) and
 0.79% on VSS, on r20's it was 1.109% on VDD (7.76 mV) and 0.839% on
-VSS, and on r28's it was 1.087% on VDD (7.61 mV) and 0.786% on VSS. The SRAMs' Liberty is typical only,
+VSS, and on r30's it was 1.08% on VDD (7.55 mV) and 0.91% on VSS (6.39 mV). The SRAMs' Liberty is typical only,
 so their timing and power figures, and the drop, are estimates. The block's
 own limit is 3% per rail, and the drop across the chip's grid to the bumps
 comes on top of it.

@@ -181,3 +181,9 @@ r29-signoff,15c571a,sign-off,-0.0083,-0.0274,0.0056,,0,13218.4,73557,recorded ru
 r29-storage,15c571a,placement,-0.7042,-959.3821,0.0025,,,14855.5,105368,recorded run r29: storage revision placed beside the base at 3 threads as in r28; floorplan check fails on 64.2% starting utilization so no tree or route; its sign-off did not run before the session stopped
 v30-vt,9831812,threshold swap,0.0236,0,0.0056,,,,,flow/eco_vt.tcl on r29's ECO database (working folder; 4 threads): one pass over the 23 paths under 10 ps swapped 132 cells (24 RVT to LVT and 108 LVT to SLVT); setup -8.3 to +23.6 ps at SS; hold +5.6 ps unchanged at FF; legal placement; 3 min and 3.0 GB. The same result with every stage reading SLVT timing (v30b at 3d7d0df)
 v30-signoff,9831812,sign-off,0.0242,0,0.0056,,0,13218,73557,r29's ECO database through the threshold swap then the final stage stream final report and views by hand in a working clone of 9831812 and scripts/signoff.sh (not a recorded run): setup +24.2 ps at SS and hold +5.6 ps at FF in sign-off; slack failed only on the two stale pending rows; clocks routing ir electrical power gatesim equiv pass; lvs and drc failed on 212 SLVT cells that the stream had left as dummies and passed (7 of 7 and 3 of 3) on the GDS streamed again with the SLVT LEF; record failed only on setup against r28's figure. Own checks: SLVT 0.1%; port skew seg 34.3 pw 56.1 hw 69.7 ahb 6.9 ps at SS (fails; run by hand with PLATFORM_DIR; r29 the same); xprop netlist fails as r29
+r30-place,3d7d0df,placement,-0.0035,-0.0054,0.0019,,,10218.6,73659,recorded run r30: make signoff RECORD=1 THREADS=14 STORAGE_THREADS=1 in an untouched clean clone of 3d7d0df (reset gates and threshold swap); placement as x29 (-3.5 ps at g_out_slot[1].entry_q; context loop +77.9 ps); 37 min; floorplan check 44.41% against 44.44%; four-state check passes on the synthesized netlist
+r30-groute,3d7d0df,global route,-0.0087,-0.0110,0.0075,0,,,,recorded run r30: tree +0.3 ps (TNS 0) hold +4.0 ps; global route -8.7 ps at a pair-gate enable with overflow 0; context loop +25.6 ps
+r30-route,3d7d0df,detailed route,-0.0617,-2.8718,0.0039,0,0,,,recorded run r30: route 35476/5671/4383/114/2/2/0 in 94 min at 14 threads; peak 37.5 GB
+r30-eco-repair,3d7d0df,ECO repair,-0.0205,,0.0100,,,,,recorded run r30: setup repair stopped at -20.5 ps on 69 endpoints (u_staging_buffer.write_head) short of its 30 ps margin; 256 hold buffers; 185 cells resized (91 by threshold); 840 nets and 414 cells changed
+r30-eco-route,3d7d0df,ECO route,-0.0420,-1.1384,0.0087,,0,,,recorded run r30: whole block routed again from its guides (88007 wires removed); 35221/5801/4390/89/7/7/0 in 91 min at 14 threads; peak 37.4 GB; the route took 21.5 ps of setup
+r30-eco-vt,3d7d0df,threshold swap,0.0114,0,0.0087,,,,,recorded run r30: flow/eco_vt.tcl swapped 290 cells on 109 paths in one pass (282 SLVT in the block); setup -42.0 to +11.4 ps at SS; hold +8.7 ps unchanged; context loop now the worst group (+11.4 ps)

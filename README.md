@@ -9,9 +9,9 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r29 final database](doc/layout.png)
+![Base revision, run r30 final database](doc/layout.png)
 
-*Base revision, run r29 final database (cells only, drawn by `flow/image.py`
+*Base revision, run r30 final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
 staging macros near the east edge with their pin channel and the output
 stage's strip beside the pw\_ pins, header staging macro at the north-east
@@ -19,43 +19,28 @@ corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The design is **not signed off**, and no release has been declared.
+The base revision is **signed off** by recorded run r30 (SIGNOFF PASS). The storage revision is **not signed off**, and no release has been declared.
 
-The latest complete recorded run is r29: `make signoff RECORD=1 THREADS=12
-STORAGE_THREADS=3` in an untouched clean clone of commit `15c571a`. It gave
-**SIGNOFF FAIL** for the base with 27 checks passed and only slack failing:
-setup missed by 8.3 ps at SS on 5 of 39,060 endpoints (TNS -27.4 ps), from
-`u_header_splitter.send_slot_q[1]` to `hw_data[12]`; hold passed (+5.6 ps at
-FF) and its pending row, left from r28, failed as stale. Clocks (port skew
-34.0 ps against sign-off's 47.05 ps, clock-pin slew 49.7 ps at TT), routing,
-DRC, LVS, IR drop (1.09% VDD, 0.79% VSS), electrical, power (177.0 mW),
-equivalence, crossings, gate-level simulation, bench, coverage and mutants
-pass. The session stopped during that sign-off; the sign-off and own checks
-were run again on the same build from a clone of the same commit. The ECO
-repair now estimates the nets that it changes as placed, and the route after
-it took 38.8 ps of its +30.5 ps.
-
-Two changes followed. A threshold-swap stage (`flow/eco_vt.tcl`) now runs on
-the ECO's routed database: cells of setup paths under 10 ps take the faster
-threshold of the same footprint, so no wire changes. On r29's database
-(working run v30, not a recorded run) it swapped 132 cells and sign-off read
-+24.2 ps of setup and +5.6 ps of hold; LVS and DRC pass once the stream reads
-the SLVT LEF, which it now does. Synthesis keeps each synchronous reset as its
-own gate ahead of the flop (`flow/reset_last.v`), so that the four-state check
-passes on the netlist. Recorded run r30 of commit `3d7d0df` takes both; it
-had not ended when this was written. Two of the project's own checks fail on
-r29's final database: the port-register skew against the plan's 30 ps
-(34.3 ps seg, 56.1 ps pw, 69.7 ps hw at SS) and the four-state reset check on
-the netlist (which predates the reset gates). The records are
-[runs/r29_recorded_signoff.rst](runs/r29_recorded_signoff.rst) and
-[runs/r28_recorded_signoff.rst](runs/r28_recorded_signoff.rst); the sign-off
+The recorded run is r30: `make signoff RECORD=1 THREADS=14 STORAGE_THREADS=1`
+in an untouched clean clone of commit `3d7d0df`. It built both revisions and
+the base's views, and gave **SIGNOFF PASS** for the base. All 28 checks that apply passed: lock, size, placement, structure, design, bench, coverage, crossings, equiv, mutants, rtl, grid, gatesim, lvs, drc, macros, power (177.5 mW), parasitics, electrical, corners, slack, ir (1.08% VDD, 0.91% VSS), routing, clocks, sdc, constrained, exceptions and goals.
+Setup at SS is met after the threshold swap on the ECO's routed database
+(+11.4 ps at SS, worst into the context update loop); the ECO repair had stopped at -20.5 ps and the route after it
+read -42.0 ps, and the swap of 290 cells to the faster threshold of the same
+footprint took that to +11.4 ps with no wire changed. Hold is met at every
+corner (+8.7 ps at FF). Clocks pass with a port-register skew of 37.9 ps against sign-off's 47.05 ps and a clock-pin slew of 55.8 ps at TT against 60 ps. The project's own checks on the final
+database: the four-state reset check on the netlist now passes, as do the SLVT share (0.3%) and the scan shift, floorplan and LEF checks; the port-register skew against the plan's 30 ps fails (35.4 ps seg, 68.4 ps pw, 45.8 ps hw, 6.6 ps ahb at SS), a listed miss, and so does the 100 ps setup margin that the plan keeps on the context update loop for the storage revision (+11.4 ps). The record is
+[runs/r30_recorded_signoff.rst](runs/r30_recorded_signoff.rst); the run before
+it, r29 (SIGNOFF FAIL, setup -8.3 ps), and the working run v30 that tried the
+swap on r29's database are in
+[runs/r29_recorded_signoff.rst](runs/r29_recorded_signoff.rst). The sign-off
 figures are in `runs/signoff.csv`.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
 with its specification, reference model and bench. In r28 and r29 it synthesized to
-105,368 cells (+43.2% over the base where about 8% was planned) and was
-placed in the base floorplan at 64.2% starting utilization against the 48%
-planned, with -704.2 ps of setup at placement. The comparison of the two
+105,368 cells, in r30 106,036 (+44% over the base where about 8% was planned) and was
+placed in the base floorplan at 64.56% starting utilization against the 48%
+planned (r30; 64.2% in r28 and r29), with -636.5 ps of setup at placement (r30). The comparison of the two
 placed databases passes. Its function checks pass in its sign-off: lock,
 design, size, the bench (16 items, largest latency 16 cycles,
 539.1 Gb/s), coverage and mutants. The base's 11 runs pass on the storage RTL
@@ -78,32 +63,32 @@ last sign-off before r28 was r20's (setup -64.4 ps, port skew 56.5 ps), in
 [runs/r20_slew_hold_tree_and_eco.rst](runs/r20_slew_hold_tree_and_eco.rst).
 
 The table gives every target with its latest measured figure and the run
-that made it. Runs r23, r27, r28 and r29 share every stage up to the route; r30 differs from placement on (reset gates).
+that made it. Runs r23, r27, r28 and r29 share every stage up to the route; r30 carries the reset gates from synthesis on.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | +5.1 ps (TNS 0); -3.5 ps (TNS -5.4 ps) with the reset gates | r29 placement; r30 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | -1.6 ps (TNS -1.8 ps), hold +4.9 ps; +0.3 ps, hold +4.0 ps with the reset gates | r29 clock tree repair; r30 |
-| Setup at SS, routed and extracted | >= 0 | -8.3 ps (5 of 39,060 endpoints, TNS -27.4 ps), u_header_splitter.send_slot_q[1] to hw_data[12]; first route -67.7 ps, +30.5 ps after the ECO repair, -8.3 ps after the ECO route; +24.2 ps after the threshold swap on the same database (not recorded) | r29 sign-off (recorded); v30 sign-off |
-| Hold at every corner | >= 0 | +5.6 ps at FF | r29 sign-off |
+| Core clock at SS, placed setup WNS | 0.941 ns | -3.5 ps (TNS -5.4 ps) | r30 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | +0.3 ps (TNS 0), hold +4.0 ps | r30 clock tree repair |
+| Setup at SS, routed and extracted | >= 0 | +11.4 ps at SS (TNS 0), every corner and both modes met; first route -61.7 ps, ECO repair -20.5 ps, ECO route -42.0 ps, threshold swap of 290 cells +11.4 ps | r30 sign-off (recorded) |
+| Hold at every corner | >= 0 | +8.7 ps at FF, every corner and both modes met | r30 sign-off |
 | Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage | bench `workload`, r28 sign-off |
 | First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 16 storage | bench, all runs, r28 sign-off |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.1 ps placed, +28.7 ps after the ECO route; +77.9 ps placed and +25.6 ps at global route with the reset gates | r29; r30 |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +341.7 ps placed, +284.5 ps after the ECO route | r29 |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +208.4 ps placed, +118.5 ps after the ECO route | r29 |
-| SLVT share of instances | <= 28% | 0.0% without the swap; 0.1% with it | r29 final database; v30 (own check) |
-| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.2% base, 44.41% with the reset gates; 64.2% storage | floorplan check on r29's and r30's placed databases |
-| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,557 synthesized (17,521 flops), 53% over; storage 105,368 | r28 synthesis |
-| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r29 sign-off |
-| Static IR drop per rail | <= 3% | 1.088% VDD (7.61 mV), 0.786% VSS | r29 sign-off |
-| Global routing overflow | 0 | 0 | r29 and r30 global route |
-| Detailed routing violations | 0 | 0 (first route 7 passes in 84 min, ECO route 7 passes in 85 min at 12 threads); sign-off routing, DRC and LVS pass | r29 route, ECO route and sign-off |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps, no pin over | r29 sign-off |
-| Port-register skew (plan) | <= 30 ps | 34.3 ps (seg), 56.1 ps (pw), 69.7 ps (hw), 6.9 ps (ahb) at SS on the final extraction; sign-off's own bound passes: 34.0 ps against 47.05 ps, 0 of 2,321 registers over | r29 final database (own check, run by hand) and sign-off |
-| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.279 ns at SS | r28 sign-off |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | +77.9 ps placed, +25.6 ps at global route, +11.4 ps final (the block's worst path) | r30 |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +294.4 ps placed, +218.7 ps final | r30 |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +223.6 ps placed, +141.0 ps final | r30 |
+| SLVT share of instances | <= 28% | 0.3% (282 cells of the threshold swap) | r30 final database (own check) |
+| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.41% base; 64.2% storage (r28, r29) | floorplan check on r30's and r29's placed databases |
+| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,659 synthesized (17,521 flops), 53% over; storage 106,036 | r30 synthesis |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r30 sign-off |
+| Static IR drop per rail | <= 3% | 1.08% VDD (7.55 mV), 0.91% VSS (6.39 mV) | r30 sign-off |
+| Global routing overflow | 0 | 0 | r30 global route |
+| Detailed routing violations | 0 | 0 (first route 7 passes in 94 min, ECO route 7 passes in 91 min at 14 threads); sign-off routing, DRC and LVS pass | r30 route, ECO route and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 55.8 ps, no pin over | r30 sign-off |
+| Port-register skew (plan) | <= 30 ps | 35.4 ps (seg), 68.4 ps (pw), 45.8 ps (hw), 6.6 ps (ahb) at SS on the final extraction (fails, listed); sign-off's own bound passes: 37.9 ps against 47.05 ps, 0 of 2,322 registers over | r30 final database (own check) and sign-off |
+| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner, worst 0.287 ns at SS | r30 sign-off |
 | Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; one equivalent mutant survives (listed in the verification plan) | r28 sign-off |
 | Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r28 |
-| Full sign-off | SIGNOFF PASS | base SIGNOFF FAIL (27 passed; slack open); storage placed only, its sign-off not run in r29 (SIGNOFF FAIL in r28) | r29 sign-off |
+| Full sign-off | SIGNOFF PASS | base **SIGNOFF PASS** (28 passed); storage not signed off (placed only) | r30 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -120,7 +105,8 @@ the repository; run-time copies go under `build/`.
 
 The test command is `make ci`. It runs the sign-off's lock, design, bench,
 coverage and mutants checks, the four-state check of the control outputs on
-the RTL and on the synthesized netlist, the flow through placement with its constraint and floorplan checks, the early
+the RTL and on the synthesized netlist, the flow through placement with its
+constraint and floorplan checks, the stream's refusal of a cell without LEF, the early
 sign-off on the placed database, the scan shift check and the SLVT share, and
 ends with a line of passed and failed steps. The storage revision is placed
 beside the base from the base's floorplan, and gets the same sign-off checks of
@@ -158,7 +144,7 @@ the final database. Each was seen to fail once on the bad input listed.
 |---|---|---|
 | No control output unknown after reset, four-state (Icarus) | `scripts/xprop_check.py` | `tests/cases/xprop_unreset_top.v` |
 | Utilization, macros, pin sides and order, M7 groups and strap reach, chains | `scripts/check_floorplan.py` | `tests/cases/check_floorplan_bad.tcl` |
-| SLVT share of instances | <= 28% | 0.0% without the swap; 0.1% with it | r29 final database; v30 (own check) |
+| SLVT share of instances | <= 28% | 0.3% (282 cells of the threshold swap) | r30 final database (own check) |
 | Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
@@ -166,20 +152,19 @@ the final database. Each was seen to fail once on the bad input listed.
 | Every cell of the final DEF has a LEF before the GDS is streamed | `flow/stream.py` | `tests/cases/stream_unknown_master.def` |
 
 The port-register check reads the final extraction since commit `bfa9da9`
-(before, the placement estimate). On run r28's final database the SLVT share
-(0.0%), the scan shift through all 16 chains (17,517 flops), the floorplan
-check (44.2% starting utilization) and the LEF check passed. Two failed: the
-port-register skew (19.4 ps seg, 71.2 ps pw, 69.3 ps hw, 6.6 ps ahb at SS,
-against 30 ps), and the four-state check on the netlist, where hw_valid and
-hw_last stay unknown after reset because two header splitter registers
-(`assembled_q[4]`, `predicted_q[4]`) have their synchronous reset folded into
-logic that reads their own output (run xp28). The four-state check passed on
-r20's netlist, before the balanced logic mapping. Synthesis now keeps each
-synchronous reset as a library AND or OR cell right ahead of its flop
-(`flow/reset_last.v`), and that synthesized netlist passes the check (run
-x29), which CI now also runs; no recorded run has taken the change yet. On the placed storage
-revision the floorplan check fails on its starting utilization (64.2%) and
-the comparison with the base's placed database passes (r28).
+(before, the placement estimate). On run r30's final database the four-state
+check on the netlist, the SLVT share (0.3%), the scan shift through all 16
+chains (17,517 flops), the floorplan check (44.41% starting utilization
+against 44.44%) and the LEF check passed. The port-register skew failed
+(35.4 ps seg, 68.4 ps pw, 45.8 ps hw, 6.6 ps ahb at SS, against 30 ps); it is
+listed in `signoff/pending` with its attempts. The four-state check had failed
+on r28's and r29's netlists, where ABC folded two header splitter registers'
+synchronous reset into logic that reads their own output (run xp28);
+synthesis now keeps each synchronous reset as a library AND or OR cell right
+ahead of its flop (`flow/reset_last.v`), and CI runs the check on the
+synthesized netlist too. On the placed storage revision the floorplan check
+fails on its starting utilization (64.56% in r30) and the comparison with the
+base's placed database passes.
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
