@@ -90,3 +90,17 @@ netlist to pass since r20. The port-register skew fails against the plan's
 It stands in ``signoff/pending`` with its three earlier attempts. The context
 update loop keeps +11.4 ps of the 100 ps that the plan keeps for the storage
 revision, also listed there.
+
+4. Storage revision
+===================
+
+The storage revision was synthesized with the reset gates (106,036 cells,
+14,943.2 um2) and placed in the base's floorplan at 1 thread beside the
+base's later stages: -636.5 ps at SS at placement, 64.56% starting
+utilization against 48%, so ``make signoff`` did not take it into the tree
+and routing. Its sign-off gave SIGNOFF FAIL with 6 checks passed (lock,
+design, size, bench with 16 cycles and 539.1 Gb/s, coverage, mutants),
+placement and slack open under their pending rows, and every check that
+needs a routed database failing on the missing files. The comparison of the
+two placed databases passed; its comparison with the base's final database
+failed on the missing revision database.
