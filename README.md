@@ -53,8 +53,12 @@ routing, because it does not fit the base's outline at its present size:
 smaller structures that keep the function of the specification's section 11
 reach about 60.4% (run s27), so 48% needs a decision on the requirement.
 It therefore has no routed sign-off, final netlist or views.
-Every miss of both revisions stands in [signoff/pending](signoff/pending)
-with its figure and cause.
+The storage revision's placement and slack misses stand in
+[signoff/pending](signoff/pending) with their figures and causes; its checks
+that need a routed database fail on the missing files and are not listed
+there (r30 storage sign-off: SIGNOFF FAIL, 6 passed). The base's remaining
+misses are the project's own: the port-register skew and the context-loop
+margin, both listed.
 
 The earlier ECO route runs, which routed only the changed nets and did not
 converge, are in [runs/eco26_incremental_route.rst](runs/eco26_incremental_route.rst)
