@@ -210,6 +210,10 @@ foreach port [all_inputs] {
 report_checks -path_delay max -to [get_ports {pw_data[0]}] -format full_clock_expanded \
     -fields {input_pin slew cap} -digits 1
 
+# seg_ready, pw_valid and hw_valid fall with core_rst_n through the clear arcs of the reset
+# synchronizer, and paths through clear arcs are searched only when this is set.
+set sta_preset_clear_arcs_enabled 1
+
 set model $views/witten_rpa_$corner.lib
 write_timing_model -scene $corner -library_name witten_rpa_$corner -cell_name witten_rpa $model
 
@@ -228,6 +232,30 @@ foreach {pin type} {VDD primary_power VSS primary_ground} {
         error "no signal pin $pin in $model to make a supply pin"
     }
 }
+
+# Asynchronous arcs that the chip's timing needs
+proc pin_group {liberty pin} {
+    set start [string first "pin(\"$pin\")" $liberty]
+    if {$start < 0} {
+        return ""
+    }
+    set end [string first "pin(" $liberty [expr {$start + 1}]]
+    if {$end < 0} {
+        set end end
+    }
+    return [string range $liberty $start $end]
+}
+foreach {from outputs} {
+    core_rst_n {seg_ready pw_valid hw_valid}
+    ahb_rst_n  {ahb_hreadyout ahb_hresp irq}
+} {
+    foreach output $outputs {
+        if {[string first "related_pin : \"$from\";" [pin_group $liberty $output]] < 0} {
+            error "$model holds no arc from $from to $output"
+        }
+    }
+}
+
 set liberty [string map [list $line "$line  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n"] $liberty]
 set file [open $model w]
 puts -nonewline $file $liberty

@@ -99,7 +99,15 @@ module ahb_bridge (
       // The master may start in the first cycle after the pin releases,
       // while the synchronizer still holds this side in reset.
       request_q <= 1'b0;
-      if (start && (malformed || !ready_synced)) begin
+      if (state_q == DATA && !ahb_hready) begin
+        // An access whose data phase began after the pin released is kept
+        // until this side leaves reset. One in flight at the assertion sees
+        // HREADY forced high and is dropped.
+        state_q <= DATA;
+      end else if (state_q == ERROR_FIRST && !ahb_hready) begin
+        state_q     <= ERROR_SECOND;
+        hreadyout_q <= 1'b1;
+      end else if (start && (malformed || !ready_synced)) begin
         state_q     <= ERROR_FIRST;
         hreadyout_q <= 1'b0;
         hresp_q     <= 1'b1;

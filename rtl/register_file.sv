@@ -294,11 +294,13 @@ module register_file #(
   end
 
   // No reset, so a core reset cannot change a response that is on its way.
+  // The reset clears acknowledge_q while the bridge may still hold its request,
+  // so take is qualified here by reset_n.
   logic [31:0] response_data_q;
   logic        response_error_q;
 
   always_ff @(posedge clock) begin
-    if (take) begin
+    if (take && reset_n) begin
       response_data_q  <= read_value;
       response_error_q <= ~table_ready;
     end
