@@ -93,8 +93,10 @@ S5    Storage: a 65,560-byte PDU wraps the 16-bit PDU    medium    PDUs of up to
       count to 24, and data bytes are taken as the                 full 32-bit length is checked, and a longer
       next PDU header.                                             PDU is reported and ends split for that flow.
 S6    core_rst_n falls while the AHB side is capturing   medium    The core half's read data and response          bench ``core_reset``
-      read data after the acknowledge: cleared or                  registers have no reset and change only when a
-      mixed data returns with OKAY.                                request is taken.
+      read data after the acknowledge: cleared or                  registers have no reset and are loaded only
+      mixed data returns with OKAY.                                when a request is taken outside core reset,
+                                                                   so the reset cannot reload a response whose
+                                                                   acknowledge has been sent.
 ====  =================================================  ========  ==============================================  ==================================
 
 4. Third review

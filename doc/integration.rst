@@ -64,8 +64,8 @@ storage revision, as the testbench measures them without backpressure on the
 write streams. The storage revision has two known exceptions to 18 cycles,
 both rare in traffic. A beat up to the first write's last input beat that
 holds three PDU header starts can take up to 20 cycles (section 11.9 of
-the block specification allows it), and a segment taken right behind
-one of its flow whose last beat holds two PDU header starts waited 19 to 21
+the block specification allows it), and a segment of any flow taken right
+behind one whose last beat holds two PDU header starts waited 19 to 21
 cycles in runs outside the testbench.
 
 3. Clocks and resets
@@ -206,12 +206,22 @@ Outputs                       clock-to-output against output load
 ``ahb_rst_n``                 combinational to ``ahb_hreadyout``,
                               ``ahb_hresp`` and ``irq``, and setup to
                               ``ahb_clk``
-``core_rst_n``                setup to ``core_clk``
+``core_rst_n``                combinational to ``seg_ready``, ``pw_valid``
+                              and ``hw_valid`` (through the clear of the
+                              reset synchronizer), and setup to ``core_clk``
 ============================  ================================================
 
+The writer follows clear arcs only when ``sta_preset_clear_arcs_enabled`` is
+set, and the view flow sets it. It stops with an error if the model lacks an
+arc from ``core_rst_n`` or ``ahb_rst_n`` to any output that the pin gates.
+
 No arc is written for ``scan_en`` and ``scan_mode``, for ``ahb_htrans[0]``,
-which no register samples, or for ``hw_address[4:0]``, ``hw_byte_enable[0]``
-and ``pw_byte_enable[0]``, which tie cells drive.
+which no register samples, or for ``hw_address[4:0]``. Their header line
+flops have a constant data input and no reset, so synthesis replaced them by
+the constant, and a tie cell drives the five pins through buffers.
+``hw_byte_enable[0]`` is driven by a flop of the header output register and
+``pw_byte_enable[0]`` by the staging buffer's output multiplexer, and both
+have clock-to-output arcs like the other bits.
 
 The effect of clearing the drives and of loading one corner is shown below
 for the clock tree database of run r05, with parasitics estimated from

@@ -62,7 +62,8 @@ first beat, so segment byte ``j`` is in beat ``(s + j) / 64``, lane
 one-beat segment). ``seg_byte_valid`` is one contiguous run of lanes. Only the
 first beat may start above lane 0 and only the last may end below lane 63.
 The descriptor fields are read on the first beat only. A sender may hold
-``seg_valid`` low between any two beats.
+``seg_valid`` low between any two beats. Once ``seg_valid`` is high, it stays
+high, with the beat unchanged, until the beat is taken.
 
 A segment whose count of valid lanes differs from ``H + L`` has a length
 error. It is counted (``LENGTH_ERROR_COUNT``) and sets ``LENGTH_ERROR`` in
@@ -275,7 +276,9 @@ its payload writes is free, because the two streams are independent.
 --------------
 
 ``seg_ready`` is low while core reset is asserted, while the context table is
-being cleared after it, and while ``CONTROL.ENABLE`` is 0. Beyond that, the
+being cleared after it, and while ``CONTROL.ENABLE`` is 0. ``CONTROL.ENABLE``
+at 0 holds first beats only, and a segment whose first beat has been taken
+completes. Beyond that, the
 block holds ``seg_ready`` low before a segment's first beat until the
 segment's header staging slot, ring slot, context read slot and payload
 queue space are all reserved. A segment that waits does so before its first
@@ -286,8 +289,8 @@ so it can fall inside a later segment, and the drops inside segments never
 outnumber the page boundaries of the segments taken so far. The exact cycles of ``seg_ready`` are not specified beyond the
 latency and throughput of section 3.6.
 
-The ring is full when the records reserved and not yet consumed,
-``reserved - RING_CONSUMER`` (mod 2^16), equal ``2^RING_SIZE``. A segment
+The ring is full when the segments taken and not yet consumed,
+``taken - RING_CONSUMER`` (mod 2^16), equal ``2^RING_SIZE``. A segment
 then waits for the host to advance ``RING_CONSUMER``, and ``RING_FULL`` is
 set in the interrupt status.
 
@@ -334,7 +337,9 @@ A PDU record reports one PDU header or header part, or the end of PDU header
 split for a flow. It takes the next ring slot like a segment record and is a
 status line followed by ``ceil((a + Dp) / 32)`` header lines for status SPLIT
 and CUT, or by none for the other codes. ``Dp`` is the number of delivered
-header bytes in this segment and ``a`` the lane of the first of them in line 1.
+header bytes in this segment and ``a`` the lane of the first of them in line 1,
+so a record with ``Dp = 0`` has one line when ``a > 0`` and none when
+``a = 0``.
 Header line ``t`` (from 1) carries the input lanes of 32-byte half
 ``u + t - 1`` of the segment's beats, unrotated, where
 ``u = (s + H + max(q, 0)) / 32`` and ``a = (s + H + max(q, 0)) mod 32``. Every
@@ -385,13 +390,20 @@ Code  Name         Meaning
 6     UNSPLIT      a segment with H > HEADER_BYTES on a flow with split on
 ====  ===========  ================================================================
 
+An UNSPLIT record has no header lines. Its sequence is ``seg_sequence``,
+``first_lane`` ``(s + H) mod 32``, ``part_bytes`` and ``removed_bytes`` 0, and
+``payload_address`` that of payload byte 0 (offset + H). ``continued`` and
+``common_header`` describe a pending cut header, and the record frees its
+entry.
+
 4. Registers
 ============
 
 Registers are 32 bits wide and are reached by aligned 32-bit AHB accesses.
 Any other size or alignment, and any address not listed, gets an ERROR
 response and has no effect. Writes to read-only registers are ignored with an
-OKAY response. All registers are in the core clock domain and are reset by
+OKAY response. Bits outside a register's fields read 0, and writes to them are
+ignored. All registers are in the core clock domain and are reset by
 core reset alone.
 
 =======  =====================  ====  ============  ============================================
@@ -401,6 +413,9 @@ Offset   Name                   Type  Reset         Fields
                                                     [7:0] HEADER_BYTES
 0x004    CONTROL                RW    0x0000_0001   [0] ENABLE: segments are accepted
 0x008    STATUS                 RO    0x0000_0000   [0] ring full, [1] a segment is in flight
+                                                    from its first beat until its last beat
+                                                    has been taken and all its writes and
+                                                    records have been sent
 0x010    PAYLOAD_BASE_LOW       RW    0             [31:28] address bits 31:28; [27:0] read 0
 0x014    PAYLOAD_BASE_HIGH      RW    0             address bits 63:32
 0x018    RING_BASE_LOW          RW    0             [31:23] address bits 31:23; [22:0] read 0
@@ -535,7 +550,8 @@ traffic. A request issued before the reset may still take effect. After the
 reset, the bridge raises no request until the core has released the previous
 one, so the first access after an AHB reset waits for that and then proceeds
 normally. ``ahb_rst_n`` is the fabric's HRESETn, under which the master
-drives IDLE transfers.
+drives IDLE transfers. The master may start its first transfer in the first
+``ahb_clk`` cycle after ``ahb_rst_n`` rises.
 
 6.3 Both resets
 ---------------

@@ -214,8 +214,8 @@ request and acknowledge handshake, with address, write flag and data held
 stable until the acknowledge returns (a qualified crossing). The held fields
 have no reset, so a reset of the AHB side alone cannot change a request that
 the core may be sampling. The response data of the core half has no reset and
-changes only when a request is taken, so a core reset cannot change data that
-the AHB side is capturing. The core half returns its acknowledge as a busy
+changes only when a request is taken outside core reset, so a core reset
+cannot change data that the AHB side is capturing. The core half returns its acknowledge as a busy
 level through a ``bit_sync``, and after its own reset the bridge raises no
 request until busy is low. A core-ready level (core out of reset and table
 clear ended) reaches the AHB side through a ``bit_sync``. The interrupt is a
@@ -241,6 +241,13 @@ two-flop synchronizers that carry the core-ready and acknowledge levels to
 The AHB reset needs two ``ahb_clk`` edges for its synchronizer and one to
 clear the bridge, and eight cycles leave room for a request that is being
 raised when it starts.
+
+The master may start an access in the first ``ahb_clk`` cycle after the pin
+rises, while the synchronizer still holds the bridge in reset. The bridge
+takes that address phase in reset and keeps the access in its data phase,
+with ``ahb_hreadyout`` low, until it leaves reset and can raise the request.
+A data phase that is in flight when the pin falls sees ``ahb_hreadyout``
+forced high and is dropped.
 
 7. Floorplan
 ============
@@ -636,11 +643,13 @@ context again.
 Every header or header part of section 11.3 writes one PDU record, and so
 does an UNSPLIT segment. A record is a status line followed by header lines.
 A SPLIT or CUT record carries the ``Dp`` bytes of the header's delivered part
-that lie in this segment (``Dp`` may be 0). Its lines are the aligned 32-byte halves of
-the input beats that hold those bytes, unrotated, so line ``t`` (from 1) holds
-the input lanes of half ``u + t - 1``, where ``u = (s + H + max(q, 0)) / 32``
-and segment byte ``j`` lies in half ``(s + j) / 32``. The status line gives the
-lane of the first delivered byte in line 1. Every line has all 32 byte enables
+that lie in this segment (``Dp`` may be 0). It has ``ceil((a + Dp) / 32)``
+lines, where ``a = (s + H + max(q, 0)) mod 32`` is the lane of the first
+delivered byte in line 1, so a record with ``Dp = 0`` has one line when
+``a > 0`` and none when ``a = 0``. The lines are unrotated, and line ``t``
+(from 1) holds the input lanes of half ``u + t - 1``, where
+``u = (s + H + max(q, 0)) / 32`` and segment byte ``j`` lies in half
+``(s + j) / 32``. The status line gives ``a``. Every line has all 32 byte enables
 set, and lanes that lie outside the segment carry unspecified data. A record
 with another status has no header lines. The status line also carries the
 eight common header bytes as far as they have been seen.
@@ -743,8 +752,8 @@ The rules below cover the other cases.
   increased, and each part gets a CUT record.
 * A check that fails once the header is complete ends split. The earlier
   parts stay removed and delivered, and the rest is placed.
-* A context write to the flow and a write of 0 to ``PDU_CONTROL.ENABLE``
-  free entries. A flow that is closed with a cut header pending must be
+* A context write to the flow, a write of 0 to ``PDU_CONTROL.ENABLE``, an
+  UNSPLIT record of the flow and a failed check free entries. A flow that is closed with a cut header pending must be
   written, or its entry stays taken.
 
 11.6 Context updates and ordering
@@ -965,7 +974,9 @@ cycle for each beat past ``k1 + 1`` that holds only removed bytes. Beat
 ``k1`` is counted in the cycle in which it is taken, so a page bubble of the
 segment before that falls on it moves the first write with it. The bound of 18 cycles
 therefore needs, besides ``s + H + R <= 319``, one header start per beat up
-to beat ``k1``, or the slack of a smaller ``k1``.
+to beat ``k1``, or the slack of a smaller ``k1``. These additions do not take
+a segment with ``s + H + R <= 319`` and one header start per beat up to beat
+``k1`` above 18 cycles.
 
 A segment that comes right behind a split-active segment whose last header
 is left for the head is held before its first beat (section 11.6), so the

@@ -97,7 +97,7 @@ reason = "held by the AHB side from before the request rises until the acknowled
 [[crossing]]
 scheme = "qualified"
 from   = ["core_error", "core_read_data"]
-reason = "response registers without reset, loaded only when a request is taken and read after the synchronized acknowledge"
+reason = "response registers without reset, loaded only when a request is taken outside core reset and read after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
