@@ -67,6 +67,8 @@ when the write streams have not been held
 ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY outside a data phase of   5
 the block, ERROR exactly two cycles with the first one not ready
 Response (OKAY or ERROR) and read data of every access                  4, 5
+An access in its data phase when ``core_rst_n`` falls ends OKAY, or     6.1
+ERROR only after the release
 ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq`` low in AHB       6.2
 reset
 ``irq`` low until the third ``ahb_clk`` edge after the release of       6, 6.2
@@ -123,13 +125,19 @@ pages              segments of 4,000 to 9,000 bytes across several pages,       
 core_reset         ``core_rst_n`` in each of beats 0 to 3 of a segment and in      prefix before the reset, cleared state     6.1, 6.3
                    its first three cycles, at five phases, 16 cycles and longer,   after it, ERROR while in reset or
                    from random traffic and backpressure, and in each of the        clearing, OKAY or ERROR for an access
-                   first 8 cycles of an AHB access, then both resets together      in flight, reset register values
-                   at 16 and 8 cycles. A segment is offered from the first cycle
-                   after each release
+                   first 8 cycles of an AHB access, then both resets together      in flight, reset register values, a read
+                   at 16 and 8 cycles. A segment is offered from the first cycle   met by the reset ends OKAY with the
+                   after each release. Then reads of ``PLACED_BYTE_COUNT`` and of  value held or ERROR after the release,
+                   ``INTERRUPT_ENABLE`` (written 0xF) met by resets of 16 and 200  and each sweep sees both
+                   cycles that fall after edges 1 to 6 of the access, at eight
+                   phases each
 ahb_reset          ``ahb_rst_n`` in each of the first 14 cycles of a register      outputs idle in reset, a cut write is      6.2
                    write, a register read, a context write and a context read,     old or new value, the next access
-                   at 8 cycles and longer, with traffic running. An access         completes, traffic and ``irq`` kept
-                   starts in the first cycle after each release
+                   at 8 cycles and longer, with traffic running. An access         completes, traffic and ``irq`` kept, an
+                   starts in the first cycle after each release. Then a write, a   access driven with the release takes
+                   read and a malformed write driven together with the release,    effect, returns fresh data or gets a
+                   so that the first edge after it samples them, at five release   two-cycle ERROR
+                   phases, one of them just after an edge
 context            context reads and writes of a flow issued 0 to 23 cycles        both orders accepted, each atomic and      4.1
                    before and after a segment of that flow, completed writes       consistent over record, payload,
                    followed at once by segments, accesses to other flows of the    counters and the entry read back

@@ -42,6 +42,7 @@ OP_SNAPSHOT = 0x11
 OP_THROUGHPUT = 0x12
 OP_QUIET = 0x13
 OP_STALL_LIMIT = 0x14
+OP_RESET_MET = 0x15
 
 RESPONSE_OKAY = 0
 RESPONSE_ERROR = 1
@@ -259,8 +260,8 @@ class Run:
                 (release_phase << 8) | extra)
         self.model.core_reset()
 
-    def ahb_reset(self, trigger, position=0, phase=128, length=8):
-        self.op(OP_AHB_RESET, trigger, 0, position, phase, length)
+    def ahb_reset(self, trigger, position=0, phase=128, length=8, early=False):
+        self.op(OP_AHB_RESET, trigger, int(early), position, phase, length)
 
     # ------------------------------------------------------------------------
     # Closing checks
@@ -686,6 +687,26 @@ def run_core_reset(run):
     after_core_reset(run, flows, False)
     run.setup()
     traffic(run, flows, 3)
+
+    # A read acknowledged just before the reset must end OKAY with the value taken. The reset
+    # falls after ahb_clk edges 1 to 6 of the access (edge 1 samples its address phase) at eight
+    # phases each, which spans the data phase in steps of 0.31 ns.
+    for address in (PLACED_BYTE_COUNT, INTERRUPT_ENABLE):
+        for length in (16, 200):
+            for position in range(1, 7):
+                for phase in range(16, 256, 32):
+                    if address == PLACED_BYTE_COUNT:
+                        traffic(run, flows, 1, 40, 400)
+                        run.drain()
+                    else:
+                        run.write(INTERRUPT_ENABLE, 0xF)
+                    value = run.model.registers[address]
+                    run.core_reset(TRIGGER_ACCESS, 0, position, phase, length, 0,
+                                   phases[position % len(phases)])
+                    run.ahb(address, False, data=value, response=RESPONSE_EITHER)
+                    run.op(OP_CORE_RESET_WAIT, 1)
+                    run.poll_okay()
+            run.op(OP_RESET_MET, 1, 1)
     run.finish(flows)
 
 
@@ -749,6 +770,40 @@ def run_ahb_reset(run):
     run.drain()
     run.write(INTERRUPT_STATUS, 0xF)
     run.op(OP_IRQ, 0)
+
+    # The master drives its first address phase with the release, so the first edge after it
+    # samples the access while the bridge is still held by its synchronizer. Phase 4 releases
+    # just after an edge, for a synchronizer whose first stage took the release one edge after
+    # the master did.
+    malformed = [(INTERRUPT_ENABLE, 1), (INTERRUPT_ENABLE + 1, 2), (0x00C, 2), (0x800, 2)]
+    for number, phase in enumerate((4, 64, 128, 200, 250)):
+        length = 8 if number % 2 == 0 else 13
+
+        # write, then read back
+        value = run.model.registers[INTERRUPT_ENABLE] ^ run.random.randint(1, 0xF)
+        run.ahb_reset(TRIGGER_NOW, 0, phase, length, early=True)
+        run.op(OP_AHB_RESET_WAIT, 1)
+        run.write(INTERRUPT_ENABLE, value, nowait=True)
+        run.op(OP_AHB_RESET_WAIT)
+        run.read(INTERRUPT_ENABLE)
+
+        # read, after a read of other data
+        run.write(INTERRUPT_ENABLE, run.model.registers[INTERRUPT_ENABLE] ^ 0x5)
+        run.read(IDENTIFICATION)
+        run.ahb_reset(TRIGGER_NOW, 0, phase, length, early=True)
+        run.op(OP_AHB_RESET_WAIT, 1)
+        run.read(INTERRUPT_ENABLE, nowait=True)
+        run.op(OP_AHB_RESET_WAIT)
+        run.read(IDENTIFICATION)
+
+        # malformed write
+        address, size = malformed[number % len(malformed)]
+        run.ahb_reset(TRIGGER_NOW, 0, phase, length, early=True)
+        run.op(OP_AHB_RESET_WAIT, 1)
+        run.write(address, 0xA, size=size, nowait=True)
+        run.op(OP_AHB_RESET_WAIT)
+        run.read(INTERRUPT_ENABLE)
+    run.write(INTERRUPT_ENABLE, 0)
     run.finish(flows + [quiet_flow])
 
 

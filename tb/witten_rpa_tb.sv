@@ -48,6 +48,7 @@ module witten_rpa_tb;
   localparam logic [7:0] OP_THROUGHPUT      = 8'h12;
   localparam logic [7:0] OP_QUIET           = 8'h13;
   localparam logic [7:0] OP_STALL_LIMIT     = 8'h14;
+  localparam logic [7:0] OP_RESET_MET       = 8'h15;
 
   // access expectations
   localparam int RESPONSE_OKAY      = 0;
@@ -243,8 +244,16 @@ module witten_rpa_tb;
   int core_reset_trigger, core_reset_target, core_reset_position, core_reset_phase;
   int core_reset_length, core_reset_extra, core_reset_release;
   int ahb_reset_trigger, ahb_reset_position, ahb_reset_phase, ahb_reset_length;
+  bit ahb_reset_early = 1'b0;
   bit enable_low_known = 1'b0;
   event access_start;
+
+  // accesses met by a core reset
+  realtime core_reset_time = 0;
+  int met_okay = 0;
+  int met_error = 0;
+  int met_okay_mark = 0;
+  int met_error_mark = 0;
 
   // AHB requests
   logic [11:0] request_address [REQUEST_DEPTH];
@@ -258,6 +267,7 @@ module witten_rpa_tb;
   bit          request_aborted [REQUEST_DEPTH];
   logic        request_error   [REQUEST_DEPTH];
   logic [31:0] request_rdata   [REQUEST_DEPTH];
+  realtime     request_started [REQUEST_DEPTH];
   int          request_queue [$];
   int          requests_issued = 0;
   int          accesses_done = 0;
@@ -712,6 +722,7 @@ module witten_rpa_tb;
   logic other_ready     = 1'b1;
   int   other_count     = 0;
   bit   error_first     = 1'b0;
+  realtime error_time   = 0;
 
   assign ahb_hready = (bus_owner == OWNER_DUT) ? ahb_hreadyout :
                       (bus_owner == OWNER_OTHER) ? other_ready : 1'b1;
@@ -784,7 +795,30 @@ module witten_rpa_tb;
         request_size[id] == 3'd2 && !request_error[id]) begin
       enable_low_known = !request_wdata[id][0];
     end
+    if (!aborted && request_hsel[id] && core_reset_time > request_started[id]) check_reset_met(id);
     if (request_op[id] >= 0 && request_hsel[id]) check_access(id);
+  endtask
+
+  // An access that was in its data phase when core_rst_n fell may end OKAY, or ERROR once the
+  // reset is released. An ERROR that began before the reset and malformed accesses, which the
+  // AHB side answers alone, are left out.
+  task automatic check_reset_met(input int id);
+    logic [31:0] control;
+    string kind;
+    if (!request_error[id]) begin
+      met_okay++;
+      return;
+    end
+    met_error++;
+    if (request_op[id] >= 0) begin
+      control = field(program_table[request_op[id]], 0);
+      if (int'(control[17:16]) == RESPONSE_ERROR) return;
+    end
+    kind = request_write[id] ? "write" : "read";
+    if (!core_rst_n && error_time > core_reset_time) begin
+      fail($sformatf("ERROR in core reset to the %s of %h, which was waiting when the reset started",
+                     kind, request_address[id]));
+    end
   endtask
 
   always @(posedge ahb_clk) begin : ahb_master
@@ -811,6 +845,7 @@ module witten_rpa_tb;
       end else if (ahb_hresp && !ahb_hreadyout) begin
         if (error_first) fail("ERROR response longer than two cycles");
         error_first = 1'b1;
+        error_time  = $realtime;
       end else if (ahb_hresp) begin
         if (!error_first) fail("ERROR response without its first cycle");
       end else if (error_first) begin
@@ -828,6 +863,7 @@ module witten_rpa_tb;
         // address phase becomes data phase
         data_request = address_request;
         if (data_request >= 0) begin
+          request_started[data_request] = $realtime;
           data_owner  = request_hsel[data_request] ? OWNER_DUT : OWNER_OTHER;
           ahb_hwdata <= #(DRIVE_DELAY) request_wdata[data_request];
           if (data_owner == OWNER_OTHER) begin
@@ -906,6 +942,7 @@ module witten_rpa_tb;
 
       // assertion
       core_rst_n = 1'b0;
+      core_reset_time = $realtime;
       core_resets++;
       enable_low_known = 1'b0;
       payload_pointer = pending_payload_pointer;
@@ -946,6 +983,25 @@ module witten_rpa_tb;
       if (!ahb_hreadyout || ahb_hresp || irq) fail("hreadyout low, hresp or irq high after AHB reset assertion");
       repeat (ahb_reset_length) @(posedge ahb_clk);
       #(AHB_PERIOD * ahb_reset_phase / 256.0);
+
+      // An early master drives its first address phase with the release, so the first edge
+      // after it samples that phase while the bridge's synchronizer still holds it in reset.
+      // The phase must come after the master's own drive of the last reset edge (DRIVE_DELAY),
+      // which would otherwise put IDLE back on the bus.
+      if (ahb_reset_early && request_queue.size() == 0) begin
+        fail("no access queued for the release of ahb_rst_n");
+      end else if (ahb_reset_early) begin
+        address_request = request_queue.pop_front();
+        master_hsel     = request_hsel[address_request];
+        master_haddr    = request_address[address_request];
+        master_hwrite   = request_write[address_request];
+        master_hsize    = request_size[address_request];
+        master_htrans   = 2'b10;
+        if (request_address[address_request] == 12'h004 && request_write[address_request]) begin
+          enable_low_known = 1'b0;
+        end
+      end
+      ahb_reset_early = 1'b0;
       ahb_rst_n = 1'b1;
       ahb_reset_active = 1'b0;
     end
@@ -1077,11 +1133,13 @@ module witten_rpa_tb;
         ahb_reset_position = int'(c);
         ahb_reset_phase    = int'(d);
         ahb_reset_length   = int'(e);
+        ahb_reset_early    = b[0];
         ahb_reset_armed    = 1'b1;
         ahb_reset_active   = 1'b1;
       end
       OP_AHB_RESET_WAIT: begin
-        wait (!ahb_reset_active);
+        if (a[0]) wait (!ahb_rst_n);
+        else wait (!ahb_reset_active);
       end
       OP_IGNORE: begin
         ignore_outputs = a[0];
@@ -1121,6 +1179,14 @@ module witten_rpa_tb;
                          stalls_taken - stall_mark, b));
         end
         stall_mark = stalls_taken;
+      end
+      OP_RESET_MET: begin
+        if (met_okay - met_okay_mark < int'(a) || met_error - met_error_mark < int'(b)) begin
+          fail($sformatf("core resets met %0d accesses that ended OKAY and %0d that ended ERROR, fewer than %0d and %0d",
+                         met_okay - met_okay_mark, met_error - met_error_mark, a, b));
+        end
+        met_okay_mark  = met_okay;
+        met_error_mark = met_error;
       end
       default: begin
         fail($sformatf("unknown opcode %h", op[7:0]));
@@ -1201,6 +1267,9 @@ module witten_rpa_tb;
                beats_taken, payload_pointer, record_pointer, accesses_done, core_cycle);
       $display("%0d core resets, %0d AHB resets, free orders resolved %0d first and %0d second",
                core_resets, ahb_resets, orders[0], orders[1]);
+      if (met_okay + met_error > 0) begin
+        $display("accesses met by a core reset ended %0d OKAY and %0d ERROR", met_okay, met_error);
+      end
       $display("BENCH PASS");
     end
     $finish;
