@@ -362,7 +362,15 @@ module flow_context #(
   logic [15:0] next_offset;
   logic [63:0] next_context;
 
-  assign in_order      = late_sequence_q == current[31:0];
+  // The read data and the bypassed result are compared apart, so the sequence
+  // compare in the loop starts at context_q and not behind the source select.
+  // An AHB access leaves in_order unused.
+  logic in_order_bypass;
+  logic in_order_read;
+
+  assign in_order_bypass = late_sequence_q == context_q[31:0];
+  assign in_order_read   = late_sequence_q == read_data_q[31:0];
+  assign in_order        = bypass_q ? in_order_bypass : in_order_read;
   assign update        = in_order & ~late_ahb_q;
   assign next_expected = current[31:0] + {16'd0, late_payload_length_q};
   assign next_offset   = current[47:32] + late_placed_bytes_q[15:0];

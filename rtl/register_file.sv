@@ -104,7 +104,10 @@ module register_file #(
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      acknowledge_q     <= 1'b0;
+      // An acknowledge already raised stays up until the bridge drops its
+      // request, because a pulse cut short by the reset can be missed by the
+      // bridge's synchronizer and the taken access would then end ERROR.
+      acknowledge_q     <= acknowledge_q & request_synced;
       context_request_q <= 1'b0;
     end else begin
       if (context_start) begin
@@ -294,8 +297,7 @@ module register_file #(
   end
 
   // No reset, so a core reset cannot change a response that is on its way.
-  // The reset clears acknowledge_q while the bridge may still hold its request,
-  // so take is qualified here by reset_n.
+  // take can be high in reset, so the load is qualified by reset_n.
   logic [31:0] response_data_q;
   logic        response_error_q;
 
