@@ -96,7 +96,9 @@ S6    core_rst_n falls while the AHB side is capturing   medium    The core half
       read data after the acknowledge: cleared or                  registers have no reset and are loaded only
       mixed data returns with OKAY.                                when a request is taken outside core reset,
                                                                    so the reset cannot reload a response whose
-                                                                   acknowledge has been sent.
+                                                                   acknowledge has been sent. An acknowledge
+                                                                   raised before the reset stays up until the
+                                                                   bridge drops its request.
 ====  =================================================  ========  ==============================================  ==================================
 
 4. Third review

@@ -215,7 +215,9 @@ stable until the acknowledge returns (a qualified crossing). The held fields
 have no reset, so a reset of the AHB side alone cannot change a request that
 the core may be sampling. The response data of the core half has no reset and
 changes only when a request is taken outside core reset, so a core reset
-cannot change data that the AHB side is capturing. The core half returns its acknowledge as a busy
+cannot change data that the AHB side is capturing. An acknowledge raised
+before a core reset stays up until the bridge drops its request, so the
+bridge cannot miss it and an access that the core has taken ends OKAY. The core half returns its acknowledge as a busy
 level through a ``bit_sync``, and after its own reset the bridge raises no
 request until busy is low. A core-ready level (core out of reset and table
 clear ended) reaches the AHB side through a ``bit_sync``. The interrupt is a
