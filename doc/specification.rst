@@ -818,7 +818,11 @@ cycle in which its last beat is taken, as design review finding P1 requires.
 * The parser already waits on that header and the parsed header queue is
   empty. Neither the head's claim nor a full queue can then turn the header
   away in the next cycle, because it is the head's next header and its beat
-  has not yet reached the payload queue, where the head could claim it.
+  has not yet reached the payload queue, where the head could claim it. This
+  case does not apply to a header that starts at lane 57 or above with more
+  than 8 bytes of the segment from its start on. Its common header then ends
+  in the next beat, and another header can start after it in the segment's
+  last beat, where only the head would find it.
 * The header is parsed in this cycle, the parser waited on it in the cycle
   before, the PDU update queue has room and bits 15:8 of its PDU length are
   not all zero. Such a header starts at most 135 bytes before the segment
@@ -846,7 +850,8 @@ segment's beat count. The count is known by cycle 7, so beats from the
 seventh on are parsed at the input as long as each header's position is
 known before its beat arrives, which PDUs of 512 bytes or more ensure. The
 wait is therefore zero after a segment of 11 beats or more whose PDUs are at
-least 512 bytes long. After a one-beat segment the next first beat comes at
+least 512 bytes long, except for one cycle when its last header starts at
+lane 57 or above of its second-to-last beat. After a one-beat segment the next first beat comes at
 cycle 6 or 7 instead of 3. ``PDU_HOLD_COUNT`` counts the cycles of the hold.
 
 An AHB context access is not issued while its flow has a segment between its

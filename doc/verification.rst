@@ -304,14 +304,18 @@ pdu_lanes          a PDU header starting at every lane 0 to 63 of a middle beat,
                    (padding), 72 and 128, so that headers end in the same beat,
                    at its last lane and in the next beats; the common header
                    split across two beats at every lane from 57 to 63
-pdu_cut            S2 of section 6; a 24-byte header, a 32-byte one with           model match, CUT then SPLIT with
-                   padding and a 72-byte one cut at every split point from 1 to    ``continued``, entries in use in
-                   E - 1, common header cut at 1 to 7 bytes, a header cut over     ``PDU_STATUS``, TABLE_FULL and split
-                   three short segments, the next segment sent out of order        ended on the 17th flow,
-                   first, a context write that frees an entry, 17 flows cut at     CUT, CUT then TABLE_FULL with two
-                   once; a full table with two entries freed in its middle and     entries free, ``PDU_STATUS`` back to
-                   three cuts back to back; 16 resumes of cut headers queued       0 after the resumes
-                   behind a 1,500-byte segment and 18 more long segments
+pdu_cut            S2 of section 6; a 24-byte header, a 32-byte one with padding   model match, CUT then SPLIT with
+                   and a 72-byte one cut at every split point from 1 to E - 1,     ``continued``, entries in use in
+                   common header cut at 1 to 7 bytes, a header cut over three      ``PDU_STATUS``, TABLE_FULL and split
+                   short segments, the next segment sent out of order first, a     ended on the 17th flow, CUT, CUT then
+                   context write that frees an entry, 17 flows cut at once; a      TABLE_FULL with two entries free,
+                   full table with two entries freed in its middle and three cuts  ``PDU_STATUS`` back to 0 after the
+                   back to back; 16 resumes of cut headers queued behind a         resumes, a CUT record without removed
+                   1,500-byte segment and 18 more long segments; then zero-length  bytes, ``pdu_count`` 1 and the entry kept
+                   segments that resume a cut data PDU header at a beat boundary   for the zero-length segments
+                   (s + H a multiple of 64), cut after 1 to 12 bytes and sent 0
+                   to 15 cycles behind the cutting segment, with controls off the
+                   boundary
 pdu_limits         S5 of section 6; PLEN of 65,535 (count at its largest),         model match, status codes, no data
                    65,536, 65,560 and 0xFFFF_FFFF; HLEN 7, PDO below HLEN plus     byte read as a header, bytes after the
                    digest, PLEN below PDO, data digest with data, 97 delivered     header placed
@@ -327,14 +331,14 @@ pdu_context        context reads and writes of a flow issued 0 to 23 cycles     
                    late, a write of ``pdu_count`` 0 during traffic, reseeding      write, every entry of the sixteen
                    with a pending cut header; flows 3200 to 3215 (one row in all   flows read back as the model's
                    sixteen banks) seeded and updated twice, then read back
-pdu_records        PDU records against segment records in order, ring of 1 and 4   records and counters match, waits
-                   slots with PDU records, ``hw_ready`` low for 200 cycles under   inside segments only while slots or
-                   PDU traffic, 24-byte responses back to back (two removed runs   the ring are full
-                   in one beat), PDUs closer than 256 bytes filling the PDU slots;
-                   then a header with digest at lane 56 of beat k, k swept from
-                   112 to 159, with ``pw_ready`` low until the staging buffer is
-                   full, so that a record's second line is still queued (review
-                   P3)
+pdu_records        PDU records against segment records in order, ring of 1 and 4   records and counters match, waits inside
+                   slots with PDU records, ``hw_ready`` low for 200 cycles under   segments only while slots or the ring are
+                   PDU traffic, 24-byte responses back to back (two removed runs   full
+                   in one beat), PDUs closer than 256 bytes filling the PDU
+                   slots; then a header with digest at lane 56 of beat k, k swept
+                   from 112 to 159, with ``pw_ready`` low until the staging
+                   buffer is full, so that a record's second line is still queued
+                   (review P3)
 pdu_reset          ``core_rst_n`` with cut entries pending and PDU updates         cleared state and ``pdu_count`` 0 after
                    queued, ``ahb_rst_n`` during a ``PDU_CONTROL`` write, reset     reset, reset values, ERROR at 0x098,
                    values and access types of the storage registers, unused        0x09C and 0x0B4 to 0x0FC, ``irq`` from
@@ -345,11 +349,15 @@ pdu_random         192 segments on 16 flows carrying random PDU streams (24 to  
                    65,535 bytes, header digest and padding at random, 3% bad
                    headers), random cuts, 10% out of order, random gaps and
                    backpressure
-pdu_s1_hold        review P1; segment A of a flow with 128-byte PDUs whose         model match, ``FIGURE latency_cycles``
-                   headers start at lane 20 of beats 15, 17 and 19 of 20, so that  at most 18
-                   the third finds the parsed-header queue full; segment C of the
-                   same flow right behind it; then the same with 320-byte PDUs
-                   at beats 8 and 13 of 14, where the head holds the parser
+pdu_s1_hold        review P1; segment A of a flow with 128-byte PDUs whose         model match, ``FIGURE latency_cycles`` at
+                   headers start at lane 20 of beats 15, 17 and 19 of 20, so that  most 18; every B within 18 cycles, and
+                   the third finds the parsed-header queue full; segment C of the  the run fails if backpressure has turned
+                   same flow right behind it; then the same with 320-byte PDUs at  the latency check off before a B
+                   beats 8 and 13 of 14, where the head holds the parser; then 22
+                   pairs in which segment A holds a short PDU header at lane 57
+                   to 63 of its second-to-last beat and one more header start in
+                   its last beat, with segment B of the same or another flow
+                   right behind it
 pdu_dense_rate     review P2; 96 segments of 1,500 bytes on their own flows, each  ``FIGURE throughput_gbps`` at least 535
                    with three PDUs of 512 bytes and 28-byte headers at lane 54 of
                    beats 0, 8 and 16, both write streams always ready
@@ -402,10 +410,21 @@ The cases below are not checked by the storage runs.
   monitor on the ten runs saw no head decision in the cycle after a cut
   write in about 3,250 decisions, which is evidence and not a proof.
 * A segment whose last beat holds two PDU header starts. The second is
-  found too late for the S1 hold, so the next segment of the flow waits at
+  found too late for the S1 hold, so the next segment of any flow waits at
   C1 instead, and its first write left after 19 to 21 cycles in seven cases
   run outside the bench (section 11.6 of the block specification lists it as
-  an exception). No bench run holds such a case.
+  an exception). ``pdu_order`` and ``pdu_latency`` hold such segments, but
+  none has a segment taken right behind it, so the bench's exemption for that
+  segment is never used.
+* The latency of segments after write-stream backpressure. The latency check
+  turns off for the rest of a run at the first cycle of backpressure, so
+  ``pdu_records`` and ``pdu_random`` check no latency, and only the segments
+  B of ``pdu_s1_hold`` are marked so that a run fails when they go unchecked.
+* ``PDU_HOLD_COUNT`` for holds of one cycle. The counter samples the hold in
+  a cycle in which ``seg_ready`` is already low from the cycle before, so a
+  one-cycle hold is not counted. Runs outside the bench saw 56 such holds
+  counted as 0. This is a known miss of the RTL against section 11.6 of the
+  block specification, and ``pdu_order`` cannot see it.
 * Other vector seeds. The committed vectors use one seed. Runs outside the
   bench with seeds 2 to 9 first found three misses, and each was traced:
 
