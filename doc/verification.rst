@@ -213,6 +213,13 @@ The cases below are not checked by the testbench.
   the difference. The surviving mutant of the fit test (bit 0 of the placed
   byte count stuck at 1 in the sum with the offset) changes only this choice
   and is equivalent.
+* Whether the response registers of the register file load during core
+  reset. The mutant that drops ``reset_n`` from their load survives and is
+  equivalent, because an acknowledge that has been raised stays up through
+  the reset, so ``take`` is high in reset only while no acknowledge is up,
+  and every load in reset is followed by another load at the take after the
+  release, ahead of the acknowledge that the bridge samples. The assertion
+  ``acknowledge_held`` fails ``core_reset`` when the acknowledge falls early.
 * A boundary whose two writes rotate by the same amount, where the write
   after it ends inside the beat that holds the boundary. That beat passes the
   rotator twice and can cost a ``seg_ready`` drop, as the Witten-RPA block

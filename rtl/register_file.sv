@@ -311,4 +311,13 @@ module register_file #(
   assign core_read_data = response_data_q;
   assign core_error     = response_error_q;
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Checked through core reset as well, because the bridge must see every
+  // acknowledge that has been raised.
+  acknowledge_held : assert property (@(posedge clock)
+    acknowledge_q && request_synced |=> acknowledge_q);
+
 endmodule
