@@ -233,30 +233,13 @@ foreach {pin type} {VDD primary_power VSS primary_ground} {
     }
 }
 
-# Asynchronous arcs that the chip's timing needs
-proc pin_group {liberty pin} {
-    set start [string first "pin(\"$pin\")" $liberty]
-    if {$start < 0} {
-        return ""
-    }
-    set end [string first "pin(" $liberty [expr {$start + 1}]]
-    if {$end < 0} {
-        set end end
-    }
-    return [string range $liberty $start $end]
-}
-foreach {from outputs} {
-    core_rst_n {seg_ready pw_valid hw_valid}
-    ahb_rst_n  {ahb_hreadyout ahb_hresp irq}
-} {
-    foreach output $outputs {
-        if {[string first "related_pin : \"$from\";" [pin_group $liberty $output]] < 0} {
-            error "$model holds no arc from $from to $output"
-        }
-    }
-}
-
 set liberty [string map [list $line "$line  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n"] $liberty]
 set file [open $model w]
 puts -nonewline $file $liberty
 close $file
+
+# Asynchronous arcs that the chip's timing needs
+if {[catch {exec tclsh scripts/check_model_arcs.tcl $model} report]} {
+    error "reset arcs missing from the model:\n$report"
+}
+puts $report

@@ -71,6 +71,12 @@ step "early sign-off on the placed database" \
 step "scan shift through every chain" python3 scripts/scan_shift.py "$flow_dir/3_place.odb"
 step "SLVT share" openroad -no_init -python -exit scripts/slvt_share.py "$flow_dir/3_place.odb"
 step "LEF check fails on each bad case" make check-lef-cases VARIANT="$variant"
+step "model check refuses a timing model without a reset arc" \
+    bash -c 'if tclsh scripts/check_model_arcs.tcl tests/cases/model_reset_arc_missing.lib \
+                 > build/ci/model_arcs_bad.log 2>&1; then
+                 exit 1
+             fi
+             grep "^FAIL  no arc from core_rst_n to hw_valid" build/ci/model_arcs_bad.log'
 step "stream refuses a master that no LEF names" \
     bash -c 'if PLATFORM_DIR="$FLOW_HOME/platforms/asap7" python3 flow/stream.py \
                  tests/cases/stream_unknown_master.def build/ci/stream_bad.gds > build/ci/stream_bad.log 2>&1; then

@@ -148,7 +148,8 @@ the final database. Each was seen to fail once on the bad input listed.
 |---|---|---|
 | No control output unknown after reset, four-state (Icarus) | `scripts/xprop_check.py` | `tests/cases/xprop_unreset_top.v` |
 | Utilization, macros, pin sides and order, M7 groups and strap reach, chains | `scripts/check_floorplan.py` | `tests/cases/check_floorplan_bad.tcl` |
-| SLVT share of instances | <= 28% | 0.3% (282 cells of the threshold swap) | r30 final database (own check) |
+| SLVT share of instances | `scripts/slvt_share.py` | `tests/cases/slvt_share_bad.def` |
+| Timing model holds the arcs from both reset pins to the outputs that they gate | `scripts/check_model_arcs.tcl` (run by `make views`) | `tests/cases/model_reset_arc_missing.lib` |
 | Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
