@@ -198,18 +198,18 @@ endpoints short and inserted 915 hold buffers. Run r16b was stopped once
 r16c reached detailed routing. The table compares the global routes (SS,
 global routing parasitics).
 
-===============  ==========================  ==========================
-Figure           r14 (82074a6)               r16c
-===============  ==========================  ==========================
-Overflow         0                           0 (13 iterations)
-WNS after repair -244.0 ps                   -132.8 ps (191 endpoints)
-WNS after route  -303.1 ps                   -208.0 ps
-TNS              -106.4 ns                   -13.2 ns
-Hold             -85.4 ps                    +10.0 ps
-pw out           -303.1 ps (pw_data[496])    +7.9 ps (pw_address[53])
-seg in           -29.0 ps                    -3.9 ps
-gate enables     -85.5 ps                    -8.6 ps
-===============  ==========================  ==========================
+=================  ==========================  ==========================
+Figure             r14 (82074a6)               r16c
+=================  ==========================  ==========================
+Overflow           0                           0 (13 iterations)
+WNS after repair   -244.0 ps                   -132.8 ps (191 endpoints)
+WNS after route    -303.1 ps                   -208.0 ps
+TNS                -106.4 ns                   -13.2 ns
+Hold               -85.4 ps                    +10.0 ps
+pw out             -303.1 ps (pw_data[496])    +7.9 ps (pw_address[53])
+seg in             -29.0 ps                    -3.9 ps
+gate enables       -85.5 ps                    -8.6 ps
+=================  ==========================  ==========================
 
 The worst endpoints after the repair are the write descriptor head
 (``write_head``), whose load decision comes from the write tracker's count

@@ -2,7 +2,7 @@
 .. r18_write_tracker_and_slew.rst : write tracker flags, slew repair, record
 .. ============================================================================
 
-=======================================================================
+========================================================================
 Run r18: the write tracker's flags, slew after repair, a clean-clone run
 ========================================================================
 

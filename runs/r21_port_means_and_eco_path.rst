@@ -48,7 +48,8 @@ delay buffers of its own. It moved 12 registers on 7 nets with 11 buffers.
 Figure at the tree stage (p3, SS)      p3-tree     e5          e6
 =====================================  ==========  ==========  ==========
 Largest deviation from port mean       not read    54.1 ps     33.3 ps
-Spread seg, pw, hw                     72.4, 76.5, 25.2, 76.5,  25.2, 41.9,
+Spread seg, pw, hw                     72.4 ps,    25.2 ps,    25.2 ps,
+                                       76.5 ps,    76.5 ps,    41.9 ps,
                                        93.6 ps     49.4 ps     49.4 ps
 Worst clock-pin slew, TT               57.6 ps     57.6 ps     57.6 ps
 Setup after tree repair (WNS, TNS)     -20.4 ps,   -12.3 ps,   -12.3 ps,
