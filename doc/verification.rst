@@ -409,13 +409,15 @@ The cases below are not checked by the storage runs.
   only the behaviour when it is full.
 * The timing of the aligner's write-end count, which is a matter for the
   placed slack of the boundary prediction path.
-* Two mutants survive the runs. Bit 14 of the tracker's record count stuck at
-  0 needs 16,384 PDU records in one segment, and a segment of at most 65,535
-  bytes with headers of PLEN 8 or more makes at most 8,193. The cut table's
-  test for two free entries matters only when a cut write is still in flight
-  as the head decides another cut, which the S1 hold appears to exclude. A
-  monitor on the ten runs saw no head decision in the cycle after a cut
-  write in about 3,250 decisions, which is evidence and not a proof.
+* Three mutants survive the runs. The register file's response load without
+  ``reset_n`` is equivalent, as in the base (section 5). Bit 14 of the
+  tracker's record count stuck at 0 needs 16,384 PDU records in one segment,
+  and a segment of at most 65,535 bytes with headers of PLEN 8 or more makes
+  at most 8,193. The cut table's test for two free entries matters only when
+  a cut write is still in flight as the head decides another cut, which the
+  S1 hold appears to exclude. A monitor on the ten runs saw no head decision
+  in the cycle after a cut write in about 3,250 decisions, which is evidence
+  and not a proof.
 * A segment whose last beat holds two PDU header starts. The second is
   found too late for the S1 hold, so the next segment of any flow waits at
   C1 instead, and its first write left after 19 to 21 cycles in seven cases
