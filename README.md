@@ -19,7 +19,23 @@ corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The base revision is **signed off** by recorded run r30 (SIGNOFF PASS). The storage revision is **not signed off**, and no release has been declared.
+The base revision was **signed off** by recorded run r30 (SIGNOFF PASS) at commit `3d7d0df`. The RTL has changed since, and the present RTL of neither revision is signed off. The storage revision is **not signed off**, and no release has been declared.
+
+The changes after r30 are these. The register file loads its AHB response
+registers only outside core reset and keeps a raised acknowledge up through
+a core reset until the bridge drops its request, so an access that the core
+has taken ends OKAY. The AHB bridge keeps an access whose address phase came
+right after `ahb_rst_n` rose until it leaves reset. The context update loop
+compares the sequence with each source apart. In the storage revision a
+zero-length segment that resumes a cut PDU header at a beat boundary gets its
+CUT record, and the S1 hold covers a header whose common bytes run into the
+last beat. The bench has a test for each that fails on the earlier RTL. The
+timing model now holds the arcs from `core_rst_n` to `seg_ready`, `pw_valid`
+and `hw_valid`. Recorded run r31 (`make signoff RECORD=1 THREADS=14
+STORAGE_THREADS=1` in a clean clone of commit `0bbb2a1`) rebuilds both
+revisions with the RTL changes. Its placement read +18.7 ps at SS with the
+context loop at +87.8 ps (r30: -3.5 and +77.9 ps) and its clock tree +0.6 ps.
+The figures below are r30's, of the earlier RTL, unless a row names r31.
 
 The recorded run is r30: `make signoff RECORD=1 THREADS=14 STORAGE_THREADS=1`
 in an untouched clean clone of commit `3d7d0df`. It built both revisions and
