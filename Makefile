@@ -12,16 +12,18 @@ PYTHON_EXE   ?= python3
 SIGNOFF_TOML ?= signoff/witten_rpa.toml
 RECORD       ?= 0
 
-# The final stage reads the threshold-swap stage's database: setup and hold repaired on the routed
-# parasitics, the changed nets routed again in a process of their own, and then the cells of setup
-# paths still short of the margin swapped to a faster threshold on the same footprint.
-# FINAL_SOURCE=6_eco leaves out the swap, and FINAL_SOURCE=6_route the whole ECO.
+# The final stage reads the threshold-swap stage's database, in which the cells of setup paths
+# short of the margin on the first route's parasitics take a faster threshold on the same
+# footprint. VT_SOURCE=6_eco puts the ECO repair and its route (make eco) ahead of the swap; the
+# repair stopped with GRT-0703 inside repair_timing on r31's routed database.
+# FINAL_SOURCE=6_route leaves the swap out.
 FINAL_SOURCE ?= 6_eco_vt
+VT_SOURCE    ?= 6_route
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-export FLOW_DIR LIB_DIR THREADS PLATFORM_DIR RTL_FILES FINAL_SOURCE
+export FLOW_DIR LIB_DIR THREADS PLATFORM_DIR RTL_FILES FINAL_SOURCE VT_SOURCE
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
@@ -66,8 +68,8 @@ $(FLOW_DIR)/6_eco_repair.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_eco_repair.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb flow/eco_route.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
-$(FLOW_DIR)/6_eco_vt.stamp: $(FLOW_DIR)/6_eco.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_eco.odb flow/eco_vt.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+$(FLOW_DIR)/6_eco_vt.stamp: $(FLOW_DIR)/$(VT_SOURCE).odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/$(VT_SOURCE).odb flow/eco_vt.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
@@ -331,8 +333,8 @@ $(STORAGE_DIR)/6_eco_repair.stamp: $(STORAGE_DIR)/6_route.odb FORCE
 $(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_eco_repair.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(S)flow/eco_route.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) \
 	    $(S)$(FUNC_SDC))
-$(STORAGE_DIR)/6_eco_vt.stamp: $(STORAGE_DIR)/6_eco.odb FORCE
-	$(call stamp,$@,$(STORAGE_DIR)/6_eco.odb $(S)flow/eco_vt.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+$(STORAGE_DIR)/6_eco_vt.stamp: $(STORAGE_DIR)/$(VT_SOURCE).odb FORCE
+	$(call stamp,$@,$(STORAGE_DIR)/$(VT_SOURCE).odb $(S)flow/eco_vt.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 

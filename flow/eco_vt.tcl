@@ -8,7 +8,7 @@
 # A swap that breaks hold at the fast corner is undone.
 
 set out    $::env(FLOW_DIR)
-set source 6_eco
+set source 6_route
 if {[info exists ::env(VT_SOURCE)]} { set source $::env(VT_SOURCE) }
 set margin 10.0
 if {[info exists ::env(VT_SETUP_MARGIN)]} { set margin $::env(VT_SETUP_MARGIN) }
