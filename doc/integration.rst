@@ -218,10 +218,11 @@ arc from ``core_rst_n`` or ``ahb_rst_n`` to any output that the pin gates.
 No arc is written for ``scan_en`` and ``scan_mode``, for ``ahb_htrans[0]``,
 which no register samples, or for ``hw_address[4:0]``. Their header line
 flops have a constant data input and no reset, so synthesis replaced them by
-the constant, and a tie cell drives the five pins through buffers.
-``hw_byte_enable[0]`` is driven by a flop of the header output register and
-``pw_byte_enable[0]`` by the staging buffer's output multiplexer, and both
-have clock-to-output arcs like the other bits.
+the constant, and in the delivered netlist a tie-low cell drives each of the
+five pins. ``hw_byte_enable[0]`` comes from a flop of the header output
+register and ``pw_byte_enable[0]`` from the staging buffer's output
+multiplexer, each through an output buffer, and both have clock-to-output
+arcs from ``core_clk`` like the other bits.
 
 The effect of clearing the drives and of loading one corner is shown below
 for the clock tree database of run r05, with parasitics estimated from
