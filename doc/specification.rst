@@ -822,7 +822,9 @@ cycle in which its last beat is taken, as design review finding P1 requires.
   case does not apply to a header that starts at lane 57 or above with more
   than 8 bytes of the segment from its start on. Its common header then ends
   in the next beat, and another header can start after it in the segment's
-  last beat, where only the head would find it.
+  last beat, where only the head would find it. A header at lane 57 or 58
+  is the exception when bits 15:8 of its PDU length, which lie in its own
+  beat, are not all zero, because its PDU then ends past the segment.
 * The header is parsed in this cycle, the parser waited on it in the cycle
   before, the PDU update queue has room and bits 15:8 of its PDU length are
   not all zero. Such a header starts at most 135 bytes before the segment
@@ -851,8 +853,12 @@ seventh on are parsed at the input as long as each header's position is
 known before its beat arrives, which PDUs of 512 bytes or more ensure. The
 wait is therefore zero after a segment of 11 beats or more whose PDUs are at
 least 512 bytes long, except for one cycle when its last header starts at
-lane 57 or above of its second-to-last beat. After a one-beat segment the next first beat comes at
-cycle 6 or 7 instead of 3. ``PDU_HOLD_COUNT`` counts the cycles of the hold.
+lane 59 or above of its second-to-last beat. The length byte of such a header
+arrives with the last beat, one cycle after the hold is decided. After a
+one-beat segment the next first beat comes at cycle 6 or 7 instead of 3.
+``PDU_HOLD_COUNT`` counts the cycles in which the hold kept an offered first
+beat out. Their reason is registered in the cycle that decides
+``seg_ready``, so the last cycle of each hold is counted.
 
 An AHB context access is not issued while its flow has a segment between its
 C4 update and its PDU update, so that a read or write never sees one update
@@ -1002,7 +1008,9 @@ conditions below.
 * Every PDU carries at least 64 data bytes, so no beat holds two removed runs
   and the compaction stage passes each beat once.
 * Segments have 11 beats or more and PDUs 512 bytes or more, so no S1 hold
-  arises and fewer than two PDU records wait when a first beat arrives.
+  arises and fewer than two PDU records wait when a first beat arrives. The
+  exception is a segment whose last header starts at lane 59 to 63 of its
+  second-to-last beat (section 11.6).
 * The records need at most one header stream line per two input beats.
 
 The last condition holds for the sustained workload. A 1,500-byte segment of
@@ -1033,6 +1041,17 @@ headers carrying data PDUs of 4,096 data bytes and 24-byte headers, a
 segment takes 24.4 beats and crosses 0.351 pages, which gives 536.3 Gb/s.
 Read slots are not a limit, because such a segment needs one descriptor slot
 and at most one PDU update slot in 24 cycles.
+
+A segment whose last header starts at lane 59 to 63 of its second-to-last
+beat holds the next first beat for one cycle, whatever its PDU length, so
+that segment costs ``B + 1`` cycles for ``B`` beats. This misses the rate
+requirement for such traffic. A stream of 26-beat segments that all end so
+runs at 26/27 of the beat rate, about 524 Gb/s before page bubbles. The hold
+must be decided from registers in the cycle in which the last beat is taken,
+and bits 15:8 of the PDU length of such a header are then still at the input
+port. In the sustained workload about one segment in a thousand ends so
+(a header in one of 24 beats, 5 of 64 lanes, 1,500 of every 4,120 bytes),
+which costs under 0.01% of the rate.
 
 11.11 Reset
 -----------
