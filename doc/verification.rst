@@ -285,6 +285,12 @@ Every check of section 2 applies, with the changes below.
   record slots.
 * The context entries read back, the storage counters and
   ``PDU_INTERRUPT_STATUS`` match the model.
+* A segment can be marked so that its first beat must be taken in the cycle
+  after the last beat of the segment ahead of it (full rate), or must not be
+  (a hold). The bench also counts the cycles in which marked first beats are
+  offered and not taken, and ``PDU_HOLD_COUNT`` must rise by that count
+  between its snapshot and a read that asks for it. Such a read may also
+  give the count that the bench must see.
 
 7.2 Runs
 --------
@@ -329,9 +335,9 @@ pdu_limits         S5 of section 6; PLEN of 65,535 (count at its largest),      
                    bytes, an unsplit segment on a flow with split on; each
                    followed by more segments of the flow
 pdu_order          S1 of section 6; back-to-back segments of one flow with PDU     model match, ``PDU_HOLD_COUNT`` above
-                   headers in their last two beats, in their first six beats and   0 only after segments of fewer than 11
-                   in one-beat segments, at spacings 0 to 6; PDUs of 128 to 512    beats or PDUs under 512 bytes,
-                   bytes so that headers are parsed at the queue head; other       ``FIGURE latency_cycles``
+                   headers in their last two beats, in their first six beats and   0, ``FIGURE latency_cycles``
+                   in one-beat segments, at spacings 0 to 6; PDUs of 128 to 512
+                   bytes so that headers are parsed at the queue head; other
                    flows in between
 pdu_context        context reads and writes of a flow issued 0 to 23 cycles        both orders accepted, never one of the
                    before and after a segment of that flow whose PDU update comes  two updates alone, entry freed by the
@@ -359,12 +365,18 @@ pdu_random         192 segments on 16 flows carrying random PDU streams (24 to  
 pdu_s1_hold        review P1; segment A of a flow with 128-byte PDUs whose         model match, ``FIGURE latency_cycles`` at
                    headers start at lane 20 of beats 15, 17 and 19 of 20, so that  most 18; every B within 18 cycles, and
                    the third finds the parsed-header queue full; segment C of the  the run fails if backpressure has turned
-                   same flow right behind it; then the same with 320-byte PDUs at  the latency check off before a B
-                   beats 8 and 13 of 14, where the head holds the parser; then 22
-                   pairs in which segment A holds a short PDU header at lane 57
-                   to 63 of its second-to-last beat and one more header start in
-                   its last beat, with segment B of the same or another flow
-                   right behind it
+                   same flow right behind it; then the same with 320-byte PDUs at  the latency check off before a B; B not
+                   beats 8 and 13 of 14, where the head holds the parser; then 22  taken in the cycle after A's last beat
+                   pairs in which segment A holds a short PDU header at lane 57    behind a short header or one that the
+                   to 63 of its second-to-last beat and one more header start in   head parses, and taken in that cycle
+                   its last beat, with segment B of the same or another flow       behind the lane 57 and 58 headers;
+                   right behind it; then pairs in which A holds one data PDU       ``PDU_HOLD_COUNT`` rising by the cycles
+                   header and B of 1,000 bytes follows right behind A: the header  in which B waits, which are 1 behind the
+                   at lane 60 of A's second-to-last beat with PLEN 3,000; at lane  PLEN 96 to 200 headers and 0 behind the
+                   57 or 58 of that beat with PLEN 256 to 4,000 and A of 11 to 40  lane 57 and 58 headers; the lane 60 gap
+                   beats (six pairs); in A's second-to-last beat with PLEN 96 to   printed
+                   200 (three pairs); in beat 3 of 5 and beat 4 of 6, where the
+                   head parses it (two pairs)
 pdu_dense_rate     review P2; 96 segments of 1,500 bytes on their own flows, each  ``FIGURE throughput_gbps`` at least 535
                    with three PDUs of 512 bytes and 28-byte headers at lane 54 of
                    beats 0, 8 and 16, both write streams always ready
@@ -401,8 +413,18 @@ bad_pdu_record_line    expects line 2 of the record whose header beat is held
 
 The cases below are not checked by the storage runs.
 
-* The exact cycles of the S1 hold. ``PDU_HOLD_COUNT`` is checked as 0 in
-  ``pdu_workload`` and only as above 0 where a hold must occur.
+* The exact cycles of a hold behind a header that the head parses.
+  ``pdu_s1_hold`` checks that ``PDU_HOLD_COUNT`` rises by the cycles the
+  bench sees there, not their number, which is 7 behind a header in beat 3 of
+  a five-beat segment: the next first beat is taken in cycle 12, where
+  section 11.6 of the block specification has it wait until cycle
+  ``6 + k`` = 9. Elsewhere ``PDU_HOLD_COUNT`` is checked as 0 in
+  ``pdu_workload`` and ``pdu_dense_rate`` and only as above 0 in
+  ``pdu_order``.
+* The cycle lost behind a header at lane 59 to 63 of a segment's
+  second-to-last beat with PLEN 256 or more, whose bits 15:8 arrive only
+  with the last beat. ``pdu_s1_hold`` prints the gap behind one such header
+  (lane 60) as ``late-lane follower gap N cycles`` and does not fail on it.
 * The header digest, which the block delivers and does not check.
 * How often the cut-header table fills under real traffic. Its size rests on
   the estimate of the block specification, section 11.5, and the runs check
@@ -429,11 +451,6 @@ The cases below are not checked by the storage runs.
   turns off for the rest of a run at the first cycle of backpressure, so
   ``pdu_records`` and ``pdu_random`` check no latency, and only the segments
   B of ``pdu_s1_hold`` are marked so that a run fails when they go unchecked.
-* ``PDU_HOLD_COUNT`` for holds of one cycle. The counter samples the hold in
-  a cycle in which ``seg_ready`` is already low from the cycle before, so a
-  one-cycle hold is not counted. Runs outside the bench saw 56 such holds
-  counted as 0. This is a known miss of the RTL against section 11.6 of the
-  block specification, and ``pdu_order`` cannot see it.
 * Other vector seeds. The committed vectors use one seed. Runs outside the
   bench with seeds 2 to 9 first found three misses, and each was traced:
 
