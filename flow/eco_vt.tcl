@@ -22,6 +22,10 @@ read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# The route stage writes no extraction, so the swap extracts its source database itself.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$source.spef
 read_spef -corner slow $out/$source.spef
 read_spef -corner fast $out/$source.spef
 
