@@ -69,7 +69,7 @@ $(FLOW_DIR)/6_eco_repair.stamp: $(FLOW_DIR)/6_route.odb FORCE
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_eco_repair.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_eco_repair.odb flow/eco_route.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_eco_vt.stamp: $(FLOW_DIR)/$(VT_SOURCE).odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/$(VT_SOURCE).odb flow/eco_vt.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
+	$(call stamp,$@,$(FLOW_DIR)/$(VT_SOURCE).odb flow/extract.tcl flow/eco_vt.tcl flow/report.tcl $(PLATFORM_TCL) $(FUNC_SDC))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream.py $(PLATFORM_TCL) $(FUNC_SDC))
 
@@ -133,6 +133,8 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
 	@grep -A20 '^Timing at' $(FLOW_DIR)/6_eco.log
 
 $(FLOW_DIR)/6_eco_vt.odb: $(FLOW_DIR)/6_eco_vt.stamp
+	EXTRACT_SOURCE=$(VT_SOURCE) $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/6_eco_vt.extract.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/6_eco_vt.extract.log; false)
 	STAGE=6_eco_vt $(OPENROAD) flow/eco_vt.tcl > $(FLOW_DIR)/6_eco_vt.log 2>&1 || (tail -20 $(FLOW_DIR)/6_eco_vt.log; false)
 	@grep '^eco_vt: \(before\|after\|[0-9]* cells\)' $(FLOW_DIR)/6_eco_vt.log
 
@@ -334,7 +336,7 @@ $(STORAGE_DIR)/6_eco.stamp: $(STORAGE_DIR)/6_eco_repair.odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/6_eco_repair.odb $(S)flow/eco_route.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) \
 	    $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_eco_vt.stamp: $(STORAGE_DIR)/$(VT_SOURCE).odb FORCE
-	$(call stamp,$@,$(STORAGE_DIR)/$(VT_SOURCE).odb $(S)flow/eco_vt.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
+	$(call stamp,$@,$(STORAGE_DIR)/$(VT_SOURCE).odb $(S)flow/extract.tcl $(S)flow/eco_vt.tcl $(S)flow/report.tcl $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 $(STORAGE_DIR)/6_final.stamp: $(STORAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$@,$(STORAGE_DIR)/$(FINAL_SOURCE).odb $(S)flow/final.tcl $(S)flow/stream.py $(S)$(PLATFORM_TCL) $(S)$(FUNC_SDC))
 
@@ -380,6 +382,7 @@ $(STORAGE_DIR)/6_eco.odb: $(STORAGE_DIR)/6_eco.stamp
 	@grep -A20 '^Timing at' $(STORAGE_DIR)/6_eco.log
 
 $(STORAGE_DIR)/6_eco_vt.odb: $(STORAGE_DIR)/6_eco_vt.stamp
+	$(call storage_stage,EXTRACT_SOURCE=$(VT_SOURCE),flow/extract.tcl,6_eco_vt.extract)
 	$(call storage_stage,STAGE=6_eco_vt,flow/eco_vt.tcl,6_eco_vt)
 
 $(STORAGE_DIR)/6_final.odb: $(STORAGE_DIR)/6_final.stamp

@@ -23,9 +23,8 @@ read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# The route stage writes no extraction, so the swap extracts its source database itself.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$source.spef
+# The extraction of the source database comes from flow/extract.tcl, run in a session of its own
+# just before this one: extracting here would drop the database's wire patches before it is written.
 read_spef -corner slow $out/$source.spef
 read_spef -corner fast $out/$source.spef
 

@@ -130,7 +130,7 @@ placement at 98.6% of the free area is most of it.
 | `make ci` | the checks of every landing |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make cts`, `make groute`, `make route`, `make final` | later stages, each from the previous checkpoint |
-| `make eco-vt` | threshold swap on the first route's database (`flow/eco_vt.tcl`): cells of setup paths under 10 ps of slack at SS take the faster threshold of the same footprint (RVT to LVT, LVT to SLVT), clock-network cells excepted, and a swap that breaks hold at FF is undone; no cell moves and no wire changes. The final stage reads its database (`FINAL_SOURCE=6_route` leaves the swap out) |
+| `make eco-vt` | threshold swap on the first route's database (`flow/eco_vt.tcl`, reading an extraction that `flow/extract.tcl` writes in a session of its own, since extracting drops the database's wire patches): cells of setup paths under 10 ps of slack at SS take the faster threshold of the same footprint (RVT to LVT, LVT to SLVT), clock-network cells excepted, and a swap that breaks hold at FF is undone; no cell moves and no wire changes. The final stage reads its database (`FINAL_SOURCE=6_route` leaves the swap out) |
 | `make eco` | outside the flow: timing and hold repair on the routed database's extraction (`flow/eco.tcl`), then the whole block routed again from its guides (`flow/eco_route.tcl`); `make eco-vt VT_SOURCE=6_eco` swaps on its database; last run in r30 at `3d7d0df` |
 | `make unit-sizes` | cells, flops and area of each unit for the base and the storage revision, from a synthesis that keeps the hierarchy |
 | `make tree-report` | clock arrivals, slews and gate loads after the tree, at SS and TT, and the port-register spread |
