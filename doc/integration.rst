@@ -33,14 +33,14 @@ ahb_clk, ahb_rst_n          none         south
 ==========================  ===========  ==========  ==================================
 
 The budgets count from the mean clock arrival at the block's port registers,
-which the plan balances within 30 ps. In the recorded run r30 they spread
-by 35.4 ps (seg), 68.4 ps (pw) and 45.8 ps (hw) at SS on the final
+which the plan balances within 30 ps. In the recorded run r32 they spread
+by 28.2 ps (seg), 43.4 ps (pw) and 30.0 ps (hw) at SS on the final
 extraction, so the timing views, not the budgets alone, must be used at the
 top. Every data port is registered inside the
 block except ``seg_ready``, ``pw_valid``, ``hw_valid`` (each gated by the core
 reset), and the AHB outputs (gated by ``ahb_rst_n``).
 
-The slack of each interface on the final database of the recorded run r30
+The slack of each interface on the final database of the recorded run r32
 is listed below, at SS in functional mode with extracted parasitics (the
 flow's final report with the extraction read back). The base is signed off
 by that run (SIGNOFF PASS).
@@ -48,14 +48,16 @@ by that run (SIGNOFF PASS).
 ============================  ==========  ==========
 Interface                     In (ps)     Out (ps)
 ============================  ==========  ==========
-Segment input                 +17.7       +172.4
-Payload write stream          +46.7       +21.5
-Header write stream           +155.4      +38.5
-AHB-Lite slave, interrupt     +853.6      +1,132.2
+Segment input                 +38.0       +55.7
+Payload write stream          +22.1       +25.1
+Header write stream           +135.0      +98.1
+AHB-Lite slave, interrupt     +825.1      +1,128.9
 ============================  ==========  ==========
 
-Sign-off of the same database met setup at every corner (worst +11.4 ps at
-SS, inside the block's context update loop) and hold (worst +8.7 ps at FF).
+Sign-off of the same database met setup at every corner and hold at every
+corner. Its worst setup path is a payload write output, +5.0 ps at SS to
+``pw_data[507]``, closer than the flow's report of that interface, and its
+worst hold path a segment input, +1.5 ps at FF from ``seg_data[492]``.
 
 A segment's first payload write leaves 14 core cycles after its first input
 beat in the base and 14 to 18 in the storage revision, and segments of
@@ -120,12 +122,9 @@ drop again.
 
 The load is the workload's power at the typical corner and 0.7 V, with 3 mW
 per ``fakeram_256x64`` and 6 mW per ``fakeram7_64x256`` added to each SRAM's
-own Liberty power, as the sign-off counts them (180.2 mW in run r12). Under
-that load and feed the sign-off's static drop on r12's final database was
-1.51% on VDD (10.6 mV) and 1.02% on VSS, on r16c's it was 1.18% on VDD
-(8.27 mV) and 0.94% on VSS, on r18's it was 1.185% on VDD (8.29 mV) and
-0.79% on VSS, on r20's it was 1.109% on VDD (7.76 mV) and 0.839% on
-VSS, and on r30's it was 1.08% on VDD (7.55 mV) and 0.91% on VSS (6.39 mV). The SRAMs' Liberty is typical only,
+own Liberty power, as the sign-off counts them (176.8 mW in run r32). Under
+that load and feed the sign-off's static drop on r32's final database is
+1.10% on VDD (7.72 mV) and 0.92% on VSS (6.42 mV). The SRAMs' Liberty is typical only,
 so their timing and power figures, and the drop, are estimates. The block's
 own limit is 3% per rail, and the drop across the chip's grid to the bumps
 comes on top of it.

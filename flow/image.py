@@ -22,6 +22,7 @@ options.lefdef_config.lef_files = [
     f"{lef_dir}/asap7_tech_1x_201209.lef",
     f"{lef_dir}/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{lef_dir}/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{lef_dir}/asap7sc7p5t_28_SL_1x_220121a.lef",
     f"{lef_dir}/fakeram_256x64.lef",
     f"{lef_dir}/fakeram7_64x256.lef",
 ]
