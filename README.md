@@ -9,9 +9,9 @@ page-aligned. It is one flat ASAP7 block, `witten_rpa`, at 1.0625 GHz
 (web-offload) revision; the storage revision with NVMe/TCP PDU header split is
 built as an ECO of it in the same floorplan.
 
-![Base revision, run r32 final database](doc/layout.png)
+![Base revision, run r33 final database](doc/layout.png)
 
-*Base revision, run r32 final database (cells only, drawn by `flow/image.py`
+*Base revision, run r33 final database (cells only, drawn by `flow/image.py`
 from the final DEF): context banks along the north and south edges, payload
 staging macros near the east edge with their pin channel and the output
 stage's strip beside the pw\_ pins, header staging macro at the north-east
@@ -19,24 +19,21 @@ corner, and the six reserved M7 track groups hatched.*
 
 ## Status
 
-The base revision's present RTL is **signed off** by recorded run r32:
-SIGNOFF PASS with 28 checks passed, setup +5.0 ps at SS and hold +1.5 ps at
-FF at every corner and mode, after a threshold swap of 501 cells on the first
-route's database. r32 is `make signoff RECORD=1 THREADS=14
-STORAGE_THREADS=1` in a clean clone of `2129fea`, resumed twice after its
-first route: at `c73b32a`, whose swap wrote its database without the route's
-wire patches (sign-off failed routing, DRC and LVS), and at `a5fe0c1` with
-four threads, which signed off. The record is
-[runs/r32_recorded_signoff.rst](runs/r32_recorded_signoff.rst). Recorded run
-r33, the same command in a clean clone of `a5fe0c1` at one thread count, had
-not finished at this commit. The storage revision is **not signed off**, and
-no release has been declared.
+The base revision's present RTL is **signed off** by recorded run r33,
+`make signoff RECORD=1 THREADS=14 STORAGE_THREADS=1` in a clean clone of
+`a5fe0c1`, run once from an empty build folder: SIGNOFF PASS with 28 checks
+passed, setup +5.0 ps at SS and hold +1.5 ps at FF at every corner and mode,
+after a threshold swap of 501 cells on the first route's database. The record
+is [runs/r33_recorded_signoff.rst](runs/r33_recorded_signoff.rst). Run r32
+([record](runs/r32_recorded_signoff.rst)), resumed at the same commit, gave
+the same final database byte for byte. The storage revision is **not signed
+off**, and no release has been declared.
 
 The project's own misses on the base stand in
 [signoff/pending](signoff/pending) with their attempts: the port-register
 skew against the plan's 30 ps, and the 100 ps setup margin that the plan keeps
 on the context update loop for the storage revision (+87.8 ps placed,
-+36.4 ps at global route, +23.7 ps final in r32).
++36.4 ps at global route, +23.7 ps final in r33).
 
 The ECO repair and its whole-block route (`make eco`: `flow/eco.tcl` and
 `flow/eco_route.tcl`) are no longer part of the flow or CI, because the
@@ -46,16 +43,16 @@ where `make signoff` ran them. At the head, `make eco` builds them and
 `make eco-vt VT_SOURCE=6_eco` puts them ahead of the swap.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
-with its specification, reference model and bench. In r32 it synthesized to
+with its specification, reference model and bench. In r33 it synthesized to
 105,595 cells and was placed in the base floorplan with -664.4 ps of setup
 at SS. Its function checks pass: lock, design, the bench (16 items, latency
 14 to 18 cycles, 539.1 Gb/s), coverage and mutants (run s32-function on
-commit `8d8a0c7`, and r32's storage sign-off). A segment whose last PDU header starts at lane 59 to 63
+commit `8d8a0c7`, and r33's storage sign-off). A segment whose last PDU header starts at lane 59 to 63
 of its second-to-last beat holds the next first beat for one cycle whatever
 its PDU length, which misses the rate for such traffic (block
 specification, section 11.10). The revision is not taken into the tree and
 routing, because it does not fit the base's outline at its present size
-(64.42% starting utilization against 48% in r32): smaller structures that
+(64.42% starting utilization against 48% in r33): smaller structures that
 keep the function of the specification's section 11 reach about 60.4% (run
 s27), so 48% needs a decision on the requirement. It therefore has no routed
 sign-off, final netlist or views. Its placement and slack misses stand in
@@ -66,28 +63,28 @@ that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed setup WNS | 0.941 ns | +18.7 ps (TNS 0), hold +2.5 ps | r32 placement |
-| Core clock at SS after the clock tree | WNS >= 0 | +0.6 ps (TNS 0), hold +4.7 ps | r32 clock tree repair |
-| Setup at SS, routed and extracted | >= 0 | +5.0 ps at SS, every corner and both modes met; first route -44.4 ps, threshold swap of 501 cells +12.3 ps in the flow | r32 sign-off |
-| Hold at every corner | >= 0 | +1.5 ps at FF, every corner and both modes met | r32 sign-off |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage; storage loses one cycle behind a segment whose last header starts at lane 59 to 63 of its second-to-last beat (1 cycle in `pdu_s1_hold`; 26/27 of the beat rate for traffic made only of such 26-beat segments), a listed miss | bench `workload`, r32 sign-off (base); s32-function and r32 storage sign-off (storage) |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 14 to 18 storage | bench, all runs; r32 sign-off (base), s32-function (storage) |
-| Context update loop, setup slack | >= 100 ps kept for the storage revision | +87.8 ps placed, +36.4 ps at global route, +23.7 ps final | r32 placement, global route and final report |
-| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +364.3 ps placed, +266.4 ps final | r32 placement and final report |
-| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +290.1 ps placed, +191.0 ps final | r32 placement and final report |
-| SLVT share of instances | <= 28% | 0.4% (353 SLVT cells from the swap) | r32 final database (own check) |
-| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.42% base; 64.42% storage (fails, listed) | floorplan check on r32's placed databases |
-| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,666 synthesized (17,521 flops), 53% over; storage 105,595 (r32) | r32 synthesis |
-| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r32 sign-off |
-| Static IR drop per rail | <= 3% | 1.10% on VDD (7.72 mV), 0.92% on VSS | r32 sign-off |
-| Global routing overflow | 0 | 0 | r32 global route |
-| Detailed routing violations | 0 | 0 (first route, 6 passes at 14 threads); sign-off routing, DRC and LVS pass | r32 route and sign-off |
-| Clock-pin slew at TT | <= 60 ps | 49.4 ps | r32 sign-off |
-| Port-register skew (plan) | <= 30 ps | 28.2 ps (seg), 43.4 ps (pw), 30.0 ps (hw), 5.7 ps (ahb) at SS (pw and hw fail, listed); sign-off's own bound passes (22.7 ps against 47.05 ps) | r32 final database (own check); r32 sign-off |
-| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner | r32 sign-off |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; in the base two equivalent mutants survive (the fit test's bit 0 and the response load), in the storage revision the response load and two more (listed in the verification plan) | r32 sign-off (base) and storage sign-off |
-| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r32 (own check) |
-| Full sign-off | SIGNOFF PASS | base **SIGNOFF PASS** (28 passed); storage SIGNOFF FAIL (placed only) | r32 sign-off |
+| Core clock at SS, placed setup WNS | 0.941 ns | +18.7 ps (TNS 0), hold +2.5 ps | r33 placement |
+| Core clock at SS after the clock tree | WNS >= 0 | +0.6 ps (TNS 0), hold +4.7 ps | r33 clock tree repair |
+| Setup at SS, routed and extracted | >= 0 | +5.0 ps at SS, every corner and both modes met; first route -44.4 ps, threshold swap of 501 cells +12.3 ps in the flow | r33 sign-off |
+| Hold at every corner | >= 0 | +1.5 ps at FF, every corner and both modes met | r33 sign-off |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage; storage loses one cycle behind a segment whose last header starts at lane 59 to 63 of its second-to-last beat (1 cycle in `pdu_s1_hold`; 26/27 of the beat rate for traffic made only of such 26-beat segments), a listed miss | bench `workload`, r33 sign-off (base); s32-function and r33 storage sign-off (storage) |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 14 to 18 storage | bench, all runs; r33 sign-off (base), s32-function (storage) |
+| Context update loop, setup slack | >= 100 ps kept for the storage revision | +87.8 ps placed, +36.4 ps at global route, +23.7 ps final | r33 placement, global route and final report |
+| Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +364.3 ps placed, +266.4 ps final | r33 placement and final report |
+| Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +290.1 ps placed, +191.0 ps final | r33 placement and final report |
+| SLVT share of instances | <= 28% | 0.4% (353 SLVT cells from the swap) | r33 final database (own check) |
+| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.42% base; 64.42% storage (fails, listed) | floorplan check on r33's placed databases |
+| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,666 synthesized (17,521 flops), 53% over; storage 105,595 (r33) | r33 synthesis |
+| Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r33 sign-off |
+| Static IR drop per rail | <= 3% | 1.10% on VDD (7.72 mV), 0.92% on VSS | r33 sign-off |
+| Global routing overflow | 0 | 0 | r33 global route |
+| Detailed routing violations | 0 | 0 (first route, 6 passes at 14 threads); sign-off routing, DRC and LVS pass | r33 route and sign-off |
+| Clock-pin slew at TT | <= 60 ps | 49.4 ps | r33 sign-off |
+| Port-register skew (plan) | <= 30 ps | 28.2 ps (seg), 43.4 ps (pw), 30.0 ps (hw), 5.7 ps (ahb) at SS (pw and hw fail, listed); sign-off's own bound passes (22.7 ps against 47.05 ps) | r33 final database (own check); r33 sign-off |
+| Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner | r33 sign-off |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; in the base two equivalent mutants survive (the fit test's bit 0 and the response load), in the storage revision the response load and two more (listed in the verification plan) | r33 sign-off (base) and storage sign-off |
+| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r33 (own check) |
+| Full sign-off | SIGNOFF PASS | base **SIGNOFF PASS** (28 passed); storage SIGNOFF FAIL (placed only) | r33 sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
@@ -143,26 +140,24 @@ the final database. Each was seen to fail once on the bad input listed.
 |---|---|---|
 | No control output unknown after reset, four-state (Icarus) | `scripts/xprop_check.py` | `tests/cases/xprop_unreset_top.v` |
 | Utilization, macros, pin sides and order, M7 groups and strap reach, chains | `scripts/check_floorplan.py` | `tests/cases/check_floorplan_bad.tcl` |
-| SLVT share of instances | <= 28% | 0.4% (353 SLVT cells from the swap) | r32 final database (own check) |
+| SLVT share of instances | `scripts/slvt_share.py` | `tests/cases/slvt_share_bad.def` |
 | Timing model holds the arcs from both reset pins to the outputs that they gate | `scripts/check_model_arcs.tcl` (run by `make views`) | `tests/cases/model_reset_arc_missing.lib` |
-| Port-register skew and insertion delay | `scripts/port_skew.tcl` | r30 final database (own check); r31 sign-off |
+| Port-register skew and insertion delay | `scripts/port_skew.tcl` | `tests/cases/port_skew_bad.tcl` (writes a database with one AHB input register clocked late) |
 | Scan shift through every chain | `scripts/scan_shift.py` | `tests/cases/scan_shift_bad.tcl` |
 | Hand-off LEF: M7 groups free of obstruction, pin sides and lane order | `scripts/check_lef.py` | `tests/cases/lef_*.lef` |
 | Storage revision's placed database against the base's (outline, pins, macros, grid, M7 groups) | `scripts/compare_placed.py` | `tests/cases/compare_placed_bad.tcl` |
 | Every cell of the final DEF has a LEF before the GDS is streamed | `flow/stream.py` | `tests/cases/stream_unknown_master.def` |
 
-The port-register check reads the final extraction. On run r30's final
+The port-register check reads the final extraction. On run r33's final
 database the four-state check on the netlist, the SLVT share, the scan shift
 through all 16 chains, the floorplan check and the LEF check passed, and the
-port-register skew failed (35.4 ps seg, 68.4 ps pw, 45.8 ps hw, 6.6 ps ahb at
-SS, against 30 ps), a listed miss. On r31's final database the four-state
-check and the SLVT share passed, and the other checks were lost before they
-were read. Synthesis keeps each synchronous reset as a library AND or OR cell
+port-register skew failed (28.2 ps seg, 43.4 ps pw, 30.0 ps hw, 5.7 ps ahb at
+SS, against 30 ps), a listed miss. Synthesis keeps each synchronous reset as a library AND or OR cell
 right ahead of its flop (`flow/reset_last.v`), so that the four-state check
 passes on the netlist, and CI runs that check on the synthesized netlist too.
 On the placed storage revision the floorplan check fails on its starting
-utilization (64.56% in r30) and the comparison with the base's placed
-database passes (r30).
+utilization (64.42% in r33) and the comparison with the base's placed
+database passes (r33).
 
 The constraints set no slew limit on clock paths, so no clock-slew script is
 needed; the tree report gives the slews at SS and TT for the sign-off's limit.
