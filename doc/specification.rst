@@ -674,7 +674,7 @@ and ``pdu_count`` wait for its record in one of eight completion entries (six
 at ``HEADER_BYTES = 192``), so at most eight segments are admitted at a time.
 A segment of ``B`` beats keeps its slot until its last beat has left the
 compaction stage, about ``9 + B`` cycles after its first beat, and its records
-have been sent. Under the conditions of section 11.10 a segment of 11 beats
+have been sent. Under the conditions of section 11.10 a segment of 12 beats
 holds at most two PDU headers, so its records take at most 30 cycles and at
 most five such segments are in the block at once. A longer segment can hold
 more headers (three in 24 beats with PDUs of 512 bytes), but it also stays
@@ -822,17 +822,22 @@ cycle in which its last beat is taken, as design review finding P1 requires.
   case does not apply to a header that starts at lane 57 or above with more
   than 8 bytes of the segment from its start on. Its common header then ends
   in the next beat, and another header can start after it in the segment's
-  last beat, where only the head would find it. A header at lane 57 or 58
-  is the exception when bits 15:8 of its PDU length, which lie in its own
-  beat, are not all zero, because its PDU then ends past the segment.
+  last beat, where only the head would find it. The exception is a header
+  whose bits 15:8 of the PDU length are not all zero, because its PDU then
+  ends past the segment. These bits lie in the header's own beat at lanes 57
+  and 58, and in lanes 0 to 4 of the last beat at lanes 59 to 63, where
+  they are read at the port in the cycle in which that beat is taken. A
+  header at lane 59 to 63 is therefore covered only in that cycle, not
+  while the sender holds ``seg_valid`` low ahead of the last beat.
 * The header is parsed in this cycle, the parser waited on it in the cycle
   before, the PDU update queue has room and bits 15:8 of its PDU length are
   not all zero. Such a header starts at most 135 bytes before the segment
   end, so a PDU of 256 bytes or more makes it the segment's last header,
   whatever its checks give.
 
-The hold reads only registers and that length byte, and none of the shared
-checks, so that it reaches ``seg_ready`` in the same cycle. A header of a PDU
+The hold reads only registers, the length bytes named here and in the next
+paragraphs, and none of the shared checks, so that it reaches ``seg_ready``
+in the same cycle. A header of a PDU
 shorter than 256 bytes that is parsed in the last two beats therefore holds
 the next first beat for one cycle, although it is found at the input. A
 segment whose last beat holds two header starts is not covered. Its second
@@ -841,20 +846,36 @@ parsed, when the next first beat may already have been taken. The segment
 taken then waits at C1 for the head's PDU update, and its first write can miss
 the bound of section 11.9.
 
-A later segment's flow comparison at C2 comes at least three cycles after its
-first beat. A header that is parsed at the input from beat ``k`` has its
-update ready in cycle ``k + 3``, and the next first beat cannot come before
-cycle ``k + 1``, so headers found at the input never make a segment late. A
-header in beat ``k`` that waits for the queue head is parsed in cycle
-``7 + k`` and its update is ready in cycle ``9 + k``. The next first beat then
-waits until cycle ``6 + k`` instead of cycle ``B``, where ``B`` is the
-segment's beat count. The count is known by cycle 7, so beats from the
-seventh on are parsed at the input as long as each header's position is
-known before its beat arrives, which PDUs of 512 bytes or more ensure. The
-wait is therefore zero after a segment of 11 beats or more whose PDUs are at
-least 512 bytes long, except for one cycle when its last header starts at
-lane 59 or above of its second-to-last beat. The length byte of such a header
-arrives with the last beat, one cycle after the hold is decided. After a
+A later segment's descriptor reaches C1 two cycles after its first beat is
+taken, and there it finds every earlier update queued. A header that is
+parsed at the input from beat ``k`` has its update ready in cycle ``k + 3``,
+and the next first beat cannot come before cycle ``k + 1``, so headers found
+at the input never make a segment late. The first header's position comes
+with the context result at C4, in cycle 5, or in cycle 6 when the segment's
+context read waited for its slot. Reads are issued in alternate cycles, and
+the read waits when the first beat is taken on an odd number of
+``core_clk`` edges after the first edge at which ``core_rst_n`` is high. A first header in beat
+``k <= 4``, or ``k <= 5`` after that wait, has therefore passed the input
+register and waits for the queue head. Such a header is parsed when it lies
+in the head beat or in the beat behind it. When
+its PDU length, read straight from the parser's window or from the parsed
+header queue, reaches past the segment end, the header is the segment's
+last, and the hold ends in the cycle of that parse. The update is queued in
+the next cycle, as the head takes the header's beat, which is cycle
+``6 + k`` for a header in beat ``k``, or ``7 + k`` when the segment's
+context read waited for its slot. The next first beat is taken in that
+cycle instead of cycle ``B``, where ``B`` is the segment's beat count. A
+header that fails a check, is cut by the segment end or is followed by
+another header in the segment keeps the hold until the segment's update is
+queued. When the head passes the header's beat twice or waits for a record
+slot, the update comes a cycle or two after the next first beat, which then
+waits at C1 for the difference.
+
+Later headers are parsed at the input as long as each header's position is
+known before its beat arrives, which PDUs of 512 bytes or more ensure. The wait is therefore zero after a
+segment of 12 beats or more whose PDUs are at least 512 bytes long, because
+a first header in beat 5 after a read-slot wait lets the next first beat in
+only in cycle 12. After a
 one-beat segment the next first beat comes at cycle 6 or 7 instead of 3.
 ``PDU_HOLD_COUNT`` counts the cycles in which the hold kept an offered first
 beat out. Their reason is registered in the cycle that decides
@@ -997,6 +1018,9 @@ hold adds nothing to its latency. This is the case of design review finding
 P1, and run ``pdu_s1_hold`` checks both the latency and the data of the
 segments that follow. The exception is a segment taken right behind one whose
 last beat holds two header starts, which waits at C1 and can miss the bound.
+A segment taken behind one whose last header the head parses can also wait
+at C1, for a cycle or two, when the head passes that header's beat twice or
+waits for a record slot (section 11.6).
 
 11.10 Throughput
 ----------------
@@ -1007,10 +1031,8 @@ conditions below.
 * Both write streams are ready and the ring is not full.
 * Every PDU carries at least 64 data bytes, so no beat holds two removed runs
   and the compaction stage passes each beat once.
-* Segments have 11 beats or more and PDUs 512 bytes or more, so no S1 hold
-  arises and fewer than two PDU records wait when a first beat arrives. The
-  exception is a segment whose last header starts at lane 59 to 63 of its
-  second-to-last beat (section 11.6).
+* Segments have 12 beats or more and PDUs 512 bytes or more, so no S1 hold
+  arises and fewer than two PDU records wait when a first beat arrives.
 * The records need at most one header stream line per two input beats.
 
 The last condition holds for the sustained workload. A 1,500-byte segment of
@@ -1041,17 +1063,6 @@ headers carrying data PDUs of 4,096 data bytes and 24-byte headers, a
 segment takes 24.4 beats and crosses 0.351 pages, which gives 536.3 Gb/s.
 Read slots are not a limit, because such a segment needs one descriptor slot
 and at most one PDU update slot in 24 cycles.
-
-A segment whose last header starts at lane 59 to 63 of its second-to-last
-beat holds the next first beat for one cycle, whatever its PDU length, so
-that segment costs ``B + 1`` cycles for ``B`` beats. This misses the rate
-requirement for such traffic. A stream of 26-beat segments that all end so
-runs at 26/27 of the beat rate, about 524 Gb/s before page bubbles. The hold
-must be decided from registers in the cycle in which the last beat is taken,
-and bits 15:8 of the PDU length of such a header are then still at the input
-port. In the sustained workload about one segment in a thousand ends so
-(a header in one of 24 beats, 5 of 64 lanes, 1,500 of every 4,120 bytes),
-which costs under 0.01% of the rate.
 
 11.11 Reset
 -----------
@@ -1168,8 +1179,12 @@ at its present size and placement. The byte-enable mask keeps +107.4 ps.
 
 The S1 hold of section 11.6 reaches the ``seg_ready`` register from the
 parser's target, the position of the header that the input side parses next,
-the parsed header queue count and one byte of the input register, and not
-through the shared checks. The header
+the parsed header queue count, one byte of the input register and one of
+lanes 0 to 4 of ``seg_data``, and not through the shared checks. Its end
+behind a header that the head parses also reads that header's PDU length
+through the head side's group select and byte shift, and compares it with
+the bytes left, so the window's select now reaches ``seg_ready`` as well.
+That path has not been timed on a placed revision. The header
 stream's read in the cycle after a line has left compares its address with
 the four line queue entries, and that compare reaches the address and write
 enable pins of the header staging macro.

@@ -367,16 +367,21 @@ pdu_s1_hold        review P1; segment A of a flow with 128-byte PDUs whose      
                    the third finds the parsed-header queue full; segment C of the  the run fails if backpressure has turned
                    same flow right behind it; then the same with 320-byte PDUs at  the latency check off before a B; B not
                    beats 8 and 13 of 14, where the head holds the parser; then 22  taken in the cycle after A's last beat
-                   pairs in which segment A holds a short PDU header at lane 57    behind a short header or one that the
-                   to 63 of its second-to-last beat and one more header start in   head parses, and taken in that cycle
-                   its last beat, with segment B of the same or another flow       behind the lane 57 and 58 headers;
-                   right behind it; then pairs in which A holds one data PDU       ``PDU_HOLD_COUNT`` rising by the cycles
-                   header and B of 1,000 bytes follows right behind A: the header  in which B waits, which are 1 behind the
-                   at lane 60 of A's second-to-last beat with PLEN 3,000; at lane  PLEN 96 to 200 headers and 0 behind the
-                   57 or 58 of that beat with PLEN 256 to 4,000 and A of 11 to 40  lane 57 and 58 headers; the lane 60 gap
-                   beats (six pairs); in A's second-to-last beat with PLEN 96 to   printed
-                   200 (three pairs); in beat 3 of 5 and beat 4 of 6, where the
-                   head parses it (two pairs)
+                   pairs in which segment A holds a short PDU header at lane 57    behind a short header, also after idle
+                   to 63 of its second-to-last beat and one more header start in   cycles; B taken in that cycle behind
+                   its last beat, with segment B of the same or another flow       every header at lane 57 to 63 whose PDU
+                   right behind it; then 22 such pairs with ``seg_valid`` low for  runs past A; behind a header that the
+                   1 to 3 cycles ahead of A's last beat (PLEN 30 to 70, lanes 57   head parses, B taken exactly in cycle
+                   to 63); then pairs in which A holds one data PDU header and B   ``6 + k + w`` (``w`` = 1 when A's read
+                   of 1,000 bytes follows right behind A: at lane 57 to 63 of A's  waited for its slot) or right after A;
+                   second-to-last beat with PLEN 256 to 4,000 and A of 11 to 40    both values of ``w`` seen; behind a
+                   beats (fifteen pairs); in A's second-to-last beat with PLEN 96  header in beat 5 parsed at the input, B
+                   to 200 (three pairs); in beat ``k`` = 0 to 5 of A with PLEN     no later than that; ``PDU_HOLD_COUNT``
+                   1,000 or more, where the head parses it unless the header's     rising by the cycles in which B waits
+                   position is known before its beat passes the input (A of 2      (exact behind the head-parsed headers
+                   to 14 beats, B of the same or another flow)                     from five beats of A on, 1 behind PLEN
+                                                                                   96 to 200, 0 behind headers at lane 57
+                                                                                   to 63)
 pdu_dense_rate     review P2; 96 segments of 1,500 bytes on their own flows, each  ``FIGURE throughput_gbps`` at least 535
                    with three PDUs of 512 bytes and 28-byte headers at lane 54 of
                    beats 0, 8 and 16, both write streams always ready
@@ -413,18 +418,15 @@ bad_pdu_record_line    expects line 2 of the record whose header beat is held
 
 The cases below are not checked by the storage runs.
 
-* The exact cycles of a hold behind a header that the head parses.
-  ``pdu_s1_hold`` checks that ``PDU_HOLD_COUNT`` rises by the cycles the
-  bench sees there, not their number, which is 7 behind a header in beat 3 of
-  a five-beat segment: the next first beat is taken in cycle 12, where
-  section 11.6 of the block specification has it wait until cycle
-  ``6 + k`` = 9. Elsewhere ``PDU_HOLD_COUNT`` is checked as 0 in
-  ``pdu_workload`` and ``pdu_dense_rate`` and only as above 0 in
-  ``pdu_order``.
-* The cycle lost behind a header at lane 59 to 63 of a segment's
-  second-to-last beat with PLEN 256 or more, whose bits 15:8 arrive only
-  with the last beat. ``pdu_s1_hold`` prints the gap behind one such header
-  (lane 60) as ``late-lane follower gap N cycles`` and does not fail on it.
+* The exact cycle of the next first beat behind a header that the input
+  parses late in its segment. ``pdu_s1_hold`` bounds it by the head's cycle
+  behind a first header in beat 5, and checks the exact cycle only behind
+  headers that the head parses.
+* Whether the next segment waits at C1 behind a header that the head parses
+  in a beat that it passes twice, or while it waits for a record slot. Such
+  a segment is taken before the update is queued (block specification,
+  section 11.6). No run marks such a pair, and the latency check of every
+  segment without backpressure is the only check that reads it.
 * The header digest, which the block delivers and does not check.
 * How often the cut-header table fills under real traffic. Its size rests on
   the estimate of the block specification, section 11.5, and the runs check
