@@ -1184,7 +1184,9 @@ lanes 0 to 4 of ``seg_data``, and not through the shared checks. Its end
 behind a header that the head parses also reads that header's PDU length
 through the head side's group select and byte shift, and compares it with
 the bytes left, so the window's select now reaches ``seg_ready`` as well.
-That path has not been timed on a placed revision. The header
+The hold is formed for both readings of the port byte, which picks one last.
+On the revision placed in run r36 the segment input group reads -21.3 ps,
+from ``seg_valid``, and the port byte's path is not its worst. The header
 stream's read in the cycle after a line has left compares its address with
 the four line queue entries, and that compare reaches the address and write
 enable pins of the header staging macro.

@@ -43,16 +43,14 @@ where `make signoff` ran them. At the head, `make eco` builds them and
 `make eco-vt VT_SOURCE=6_eco` puts them ahead of the swap.
 
 The storage revision (NVMe/TCP PDU header split) is `eco/storage.patch`,
-with its specification, reference model and bench. In r33 it synthesized to
-105,595 cells and was placed in the base floorplan with -664.4 ps of setup
+with its specification, reference model and bench. In run r36 (commit
+`bf408d1`, [record](runs/r34_r36_storage_hold.rst)) it synthesized to
+107,272 cells and was placed in the base floorplan with -668.6 ps of setup
 at SS. Its function checks pass: lock, design, the bench (16 items, latency
-14 to 18 cycles, 539.1 Gb/s), coverage and mutants (run s32-function on
-commit `8d8a0c7`, and r33's storage sign-off). A segment whose last PDU header starts at lane 59 to 63
-of its second-to-last beat holds the next first beat for one cycle whatever
-its PDU length, which misses the rate for such traffic (block
-specification, section 11.10). The revision is not taken into the tree and
+14 to 18 cycles, 539.1 Gb/s), coverage and mutants (r36's storage
+sign-off). The revision is not taken into the tree and
 routing, because it does not fit the base's outline at its present size
-(64.42% starting utilization against 48% in r33): smaller structures that
+(64.90% starting utilization against 48% in r36): smaller structures that
 keep the function of the specification's section 11 reach about 60.4% (run
 s27), so 48% needs a decision on the requirement. It therefore has no routed
 sign-off, final netlist or views. Its placement and slack misses stand in
@@ -67,14 +65,14 @@ that made it.
 | Core clock at SS after the clock tree | WNS >= 0 | +0.6 ps (TNS 0), hold +4.7 ps | r33 clock tree repair |
 | Setup at SS, routed and extracted | >= 0 | +5.0 ps at SS, every corner and both modes met; first route -44.4 ps, threshold swap of 501 cells +12.3 ps in the flow | r33 sign-off |
 | Hold at every corner | >= 0 | +1.5 ps at FF, every corner and both modes met | r33 sign-off |
-| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage; storage loses one cycle behind a segment whose last header starts at lane 59 to 63 of its second-to-last beat (1 cycle in `pdu_s1_hold`; 26/27 of the beat rate for traffic made only of such 26-beat segments), a listed miss | bench `workload`, r33 sign-off (base); s32-function and r33 storage sign-off (storage) |
-| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 14 to 18 storage | bench, all runs; r33 sign-off (base), s32-function (storage) |
+| Sustained throughput, segments of 1,500 B or more | >= 535 Gb/s | 539 Gb/s base, 539.1 Gb/s storage; no input cycle lost behind the full-rate pairs of `pdu_s1_hold` at lanes 57 to 63 | bench `workload`, r33 sign-off (base); r36 storage sign-off (storage) |
+| First-beat-to-first-write latency, no backpressure | <= 18 cycles (design target 16) | 14 cycles base, 14 to 18 storage | bench, all runs; r33 sign-off (base), r36 storage sign-off (storage) |
 | Context update loop, setup slack | >= 100 ps kept for the storage revision | +87.8 ps placed, +36.4 ps at global route, +23.7 ps final | r33 placement, global route and final report |
 | Boundary prediction, setup slack | >= 100 ps kept for the storage revision | +364.3 ps placed, +266.4 ps final | r33 placement and final report |
 | Byte-enable mask, setup slack | >= 100 ps kept for the storage revision | +290.1 ps placed, +191.0 ps final | r33 placement and final report |
 | SLVT share of instances | <= 28% | 0.4% (353 SLVT cells from the swap) | r33 final database (own check) |
-| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.42% base; 64.42% storage (fails, listed) | floorplan check on r33's placed databases |
-| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,666 synthesized (17,521 flops), 53% over; storage 105,595 (r33) | r33 synthesis |
+| Starting utilization (plan's definition) | 44% base (at most 48 / 1.08 = 44.44%), 48% storage | 44.42% base; 64.90% storage (fails, listed) | floorplan check on r33's (base) and r36's (storage) placed databases |
+| Instances after scan (estimate) | about 48,000 (base), about 52,000 (storage) | 73,666 synthesized (17,521 flops), 53% over; storage 107,272 (r36) | r33 and r36 synthesis |
 | Die area (outline set at RTL freeze) | <= 49,980 um2 | 49,979 um2 (223.56 um square) | r33 sign-off |
 | Static IR drop per rail | <= 3% | 1.10% on VDD (7.72 mV), 0.92% on VSS | r33 sign-off |
 | Global routing overflow | 0 | 0 | r33 global route |
@@ -82,9 +80,9 @@ that made it.
 | Clock-pin slew at TT | <= 60 ps | 49.4 ps | r33 sign-off |
 | Port-register skew (plan) | <= 30 ps | 28.2 ps (seg), 43.4 ps (pw), 30.0 ps (hw), 5.7 ps (ahb) at SS (pw and hw fail, listed); sign-off's own bound passes (22.7 ps against 47.05 ps) | r33 final database (own check); r33 sign-off |
 | Slew, capacitance, fanout (libraries) | 0.32 ns slew | no pin over at any corner | r33 sign-off |
-| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; in the base two equivalent mutants survive (the fit test's bit 0 and the response load), in the storage revision the response load and two more (listed in the verification plan) | r33 sign-off (base) and storage sign-off |
-| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r33 (own check) |
-| Full sign-off | SIGNOFF PASS | base **SIGNOFF PASS** (28 passed); storage SIGNOFF FAIL (placed only) | r33 sign-off |
+| Sign-off function group (lock, design, bench, coverage, mutants) | pass | pass for both revisions; in the base two equivalent mutants survive (the fit test's bit 0 and the response load), in the storage revision the response load and two more (listed in the verification plan) | r33 sign-off (base), r36 storage sign-off |
+| Placed databases of both revisions identical in outline, pins, macros and M7 groups | pass | pass | r36 (own check) |
+| Full sign-off | SIGNOFF PASS | base **SIGNOFF PASS** (28 passed); storage SIGNOFF FAIL (placed only) | r33 sign-off (base), r36 storage sign-off |
 
 The instance count is off the estimate at the chosen sizing parameter
 (`HEADER_BYTES` = 128): see [runs/r01_sizing.rst](runs/r01_sizing.rst).
