@@ -854,15 +854,16 @@ at the input never make a segment late. The first header's position comes
 with the context result at C4, in cycle 5, or in cycle 6 when the segment's
 context read waited for its slot. Reads are issued in alternate cycles, and
 the read waits when the first beat is taken on an odd number of
-``core_clk`` edges after the first edge at which ``core_rst_n`` is high. A first header in beat
-``k <= 4``, or ``k <= 5`` after that wait, has therefore passed the input
-register and waits for the queue head. Such a header is parsed when it lies
+``core_clk`` edges after the first edge at which ``core_rst_n`` is high. A
+first header whose common header ends in beat 4 or earlier, or in beat 5 or
+earlier after that wait, has therefore passed the input register and waits
+for the queue head. Such a header is parsed when it lies
 in the head beat or in the beat behind it. When
 its PDU length, read straight from the parser's window or from the parsed
 header queue, reaches past the segment end, the header is the segment's
 last, and the hold ends in the cycle of that parse. The update is queued in
 the next cycle, as the head takes the header's beat, which is cycle
-``6 + k`` for a header in beat ``k``, or ``7 + k`` when the segment's
+``6 + k`` for a header that starts in beat ``k``, or ``7 + k`` when the segment's
 context read waited for its slot. The next first beat is taken in that
 cycle instead of cycle ``B``, where ``B`` is the segment's beat count. A
 header that fails a check, is cut by the segment end or is followed by
